@@ -1,0 +1,63 @@
+eaves-dhr design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. Rows R1 to m3 are theirs. Rows
+D1 onwards were found while the specification was written and follow the same
+form. Every fix is in the specification, and the last column names the test or
+run that covers it.
+
+==== ======== ================================================= ================================================ ==========================================
+id   severity failing case                                      fix                                              covered by
+==== ======== ================================================= ================================================ ==========================================
+R1   serious  With the load in series a tile took 37,014        The next tile loads into the spectrum half       bench run ``workload`` (figures
+              cycles, over 34,000, and the copies sustained     during the inverse transform and readout, one    ``tile_cycles`` and ``pixels_per_cycle``)
+              0.44 pixel a cycle. A workload offering a pixel   masked write per stolen cycle, so a tile takes   and run ``sensor`` with blanking
+              every cycle hid it.                               at most 32,008 cycles.
+R2   serious  The pixel port had neither the pixel clock nor    ``pixel_phase`` input. At most one pixel is      bench run ``source_hold``
+              its phase, so a source holding each pixel for     taken per phase, and ``pixel_ready`` changes
+              20 ns had it taken twice.                         only at pixel clock edges.
+R3   serious  Carriers were sampled at a tile's first pixel     Hold and idle sequence. Setup writes outside     bench run ``setup``
+              and kernels read 18,600 cycles later, so a        hold and idle get ERROR and change nothing, and
+              rewrite mixed old and new setup, unmarked.        each copy keeps its sampled carriers.
+R4   serious  The second stage of a reset synchronizer was a    In scan mode every internal reset comes from     scan flush simulation of every chain on
+              scan flop, so shifting a 0 reset the logic and    its port, and both synchronizer stages stay      the final netlist
+              broke the flush.                                  off the chains.
+R5   serious  In capture the copies loaded different bank       In scan mode the memories are off, bank read     scan simulation on the final netlist with
+              outputs and inputs, so the comparator flagged     registers capture write data, input registers    one pattern, clean and with one copy's
+              good dies.                                        hold their scanned value, and comparison is      chain forced
+                                                                enabled by a TAP bit after the first load.
+R6   serious  A BIST run started while a copy was busy changed  BIST starts only while held, idle and empty,     assertion in the SRAM wrapper on every
+              ``A_BIST_EN`` between accesses, against the SRAM  and no macro is accessed in the cycle before or  macro, bench run ``mbist`` with a request
+              datasheet.                                        after ``A_BIST_EN`` changes.                     while busy
+R7   serious  After an odd number of AHB accesses a core reset  Both sides of each handshake are cleared by      bench reset runs, each reset alone in each
+              alone cleared the core's toggles but not the      either reset, each releasing through its own     cycle of a transfer between clocks
+              fabric's, and the core repeated the last access.  synchronizer. AHB answers ERROR while the core
+                                                                is in reset.
+R8   serious  A synchronized ``ahb_hresetn`` missed the first   ``ahb_hresetn`` and ``jtag_trst_n`` are used     bench reset runs with an access in the
+              address phase after reset, and the TAP ignored    directly and timed as inputs of their domains.   first cycle after each reset
+              TMS on two TCK edges after ``jtag_trst_n``.
+R9   serious  Strip and arm left 0.547 mm2 for 0.34 mm2 of top  Partition about 1,750 x 810 um, strip about      utilization and channel script in CI,
+              cells (62% before halos), and the strip had too   120 um high, measured again at first placement.  top global-route congestion map
+              few tracks for the phase and kernel buses.
+m1   minor    TDO launched on the falling edge has about 1 ns   TDO flop beside its pin.                         sign-off timing of the test port in every
+              after the 45% budget and 1.5 ns of uncertainty.                                                    mode
+m2   minor    A registered stream stage in the strip without a  Skid buffer at every register stage of a         bench run ``backpressure``
+              skid buffer dropped phase pairs when              stream.
+              ``height_ready`` fell.
+m3   minor    The split and crop pipelines were counted as      The seven-cycle cap holds for every              assertion in the partition on
+              longer than the seven-cycle cap.                  bank-to-bank pipeline.                           read-to-write latency
+D1   serious  The crop reads one spectrum word and writes one   The field writes pass through a small buffer     exhaustive bound script over all carriers,
+              field word a cycle, and for some carriers both    that drains to any bank not being read. Its      buffer overflow assertion, bench run
+              fall on one bank. The kernel bus has no           depth bound is proved over every legal carrier.  ``corners``
+              back-pressure, so a stall loses kernel words.
+D2   serious  Idle covers only the crop, so a BIST run could    A BIST start also needs ``empty``: no tile       bench run ``mbist`` with a request while
+              start while a copy was still in its inverse       between dispatch and its last phase pair.        tiles are in flight
+              transform.
+D3   minor    A ratio written during hold reached tiles still   Each copy's tile keeps the ratio in force at     bench run ``setup`` with tiles in flight
+              in the combiner, which were dispatched with the   its dispatch.
+              old one.
+D4   minor    A ratio above 8 let the fringe order overflow     RATIO is unsigned Q3.12 (at most 7.9998), so     bench run ``corners`` with the largest
+              the 16-bit height.                                the fringe order stays within -5 to 5.           ratio
+==== ======== ================================================= ================================================ ==========================================

@@ -1,0 +1,217 @@
+eaves-dhr interface
+===================
+
+This is what is seen at the ports and registers of ``eaves_dhr`` and of its
+partition ``eaves_recon``. The function and the arithmetic are in
+*eaves-dhr specification*. A port named ``_n`` is active low, and every other
+level is active high. All transfers happen at rising edges of the named clock.
+
+Top ports
+---------
+
+=================== ===== ====== ============ ==============================================
+port                dir   width  clock        function
+=================== ===== ====== ============ ==============================================
+``clk_core``        in    1                   core clock, 100 MHz
+``rst_core_n``      in    1      async        core reset, synchronized inside
+``pixel_phase``     in    1      clk_core     high in every second core cycle
+``pixel_valid``     in    1      clk_core     pixel offered
+``pixel_first``     in    1      clk_core     first pixel of a tile
+``pixel_data``      in    12     clk_core     pixel, unsigned
+``pixel_ready``     out   1      clk_core     pixel may be taken
+``height_valid``    out   1      clk_core     beat offered
+``height_last``     out   1      clk_core     last beat of a tile
+``height_data``     out   32     clk_core     two heights, the earlier in bits 15:0
+``height_ready``    in    1      clk_core     beat may be taken
+``ahb_hclk``        in    1                   fabric clock, 50 MHz
+``ahb_hresetn``     in    1      ahb_hclk     fabric reset, released synchronously
+``ahb_hsel``        in    1      ahb_hclk     slave select
+``ahb_haddr``       in    16     ahb_hclk     byte address
+``ahb_htrans``      in    2      ahb_hclk     transfer type
+``ahb_hwrite``      in    1      ahb_hclk     write
+``ahb_hsize``       in    3      ahb_hclk     size, must be 2 (word)
+``ahb_hburst``      in    3      ahb_hclk     not used
+``ahb_hprot``       in    4      ahb_hclk     not used
+``ahb_hwdata``      in    32     ahb_hclk     write data
+``ahb_hready``      in    1      ahb_hclk     previous transfer done
+``ahb_hreadyout``   out   1      ahb_hclk     this slave done
+``ahb_hresp``       out   1      ahb_hclk     ERROR when high
+``ahb_hrdata``      out   32     ahb_hclk     read data
+``jtag_tck``        in    1                   test clock, 20 MHz at most
+``jtag_trst_n``     in    1      async        test reset, released with TCK low
+``jtag_tms``        in    1      jtag_tck     test mode select, sampled on the rising edge
+``jtag_tdi``        in    1      jtag_tck     test data in, sampled on the rising edge
+``jtag_tdo``        out   1      jtag_tck     test data out, changes on the falling edge
+``scan_mode``       in    1      static       test mode
+``scan_enable``     in    1      clk_core     shift
+``scan_in``         in    4      clk_core     chains 0 and 1 of every copy, top chains 2 and 3
+``scan_out``        out   4      clk_core     selected copy's chains 0 and 1, top chains
+=================== ===== ====== ============ ==============================================
+
+Pins lie on the west edge for pixels, on the notch's inner edges for heights,
+and on the south edge for AHB, the test port, scan and the core clock and reset.
+
+Partition ports
+---------------
+
+Every port of ``eaves_recon`` is registered right at the boundary, in and out,
+and all of them lie in the middle third of its south edge. The clock is
+``clk_core`` throughout.
+
+========================== ===== ====== ==================================================
+port                       dir   width  function
+========================== ===== ====== ==================================================
+``clk_core``               in    1      core clock
+``rst_core_n``             in    1      synchronized core reset from the top
+``tile_valid``             in    1      windowed sample of the current tile
+``tile_first``             in    1      first sample of a tile
+``tile_data``              in    16     sample, two's complement, 0 to 32,760
+``tile_ready``             out   1      a new tile may start
+``kernel_request``         out   1      the crop wants its two kernel bursts
+``kernel_valid``           in    1      kernel word for this copy
+``kernel_data``            in    32     kernel word, shared by all copies
+``phase_valid``            out   1      phase pair offered
+``phase_ready``            in    1      phase pair may be taken
+``phase_data``             out   32     field 1's phase in bits 31:16, field 0's in 15:0
+``config_carrier0_row``    in    6      first wavelength's carrier row
+``config_carrier0_column`` in    5      first wavelength's carrier column, 0 to 16
+``config_carrier1_row``    in    6      second wavelength's carrier row
+``config_carrier1_column`` in    5      second wavelength's carrier column, 0 to 16
+``bist_enable``            in    1      BIST run active, drives every bank's ``A_BIST_EN``
+``bist_read``              in    1      BIST read of all four banks
+``bist_write``             in    1      BIST write of all four banks
+``bist_address``           in    10     BIST address
+``bist_data``              in    1      data background, written or expected on all 32 bits
+``bist_fail``              out   4      sticky fail flag of each bank
+``scan_mode``              in    1      test mode
+``scan_enable``            in    1      shift
+``scan_in``                in    2      chain inputs
+``scan_out``               out    2     chain outputs, each behind a lockup latch
+========================== ===== ====== ==================================================
+
+Tile stream
+~~~~~~~~~~~
+
+``tile_ready`` is a level. It is high while the copy's lower bank half is free,
+from the end of a crop until a tile's first sample arrives, and it is low while
+``rst_core_n`` is low. It falls in the cycle after the input register takes
+``tile_first`` and stays low until that tile's crop has ended. The distributor
+starts a tile on a copy only after it has seen ``tile_ready`` high at least eight
+cycles after that copy's previous tile began, and then sends 4,096 samples, each
+with ``tile_valid`` for one cycle. The copy takes every sample. There is no
+back-pressure inside a tile.
+
+The carriers are sampled with ``tile_first`` and kept for that tile.
+
+Kernel bus
+~~~~~~~~~~
+
+``kernel_request`` rises when the copy reaches the crop and falls after its
+2,048th kernel word. The kernel store serves requesting copies in rotation, a
+1,024-word burst at a time: first kernel 0 and then, on the copy's next turn,
+kernel 1, each in element order ``e`` from 0 to 1023. A word is for a copy in
+the cycle in which its ``kernel_valid`` is high, and the copy takes it then.
+Having sent both bursts, the store waits until it sees that copy's
+``kernel_request`` low before it serves the copy again.
+
+Phase stream
+~~~~~~~~~~~~
+
+A pair is transferred at an edge at which ``phase_valid`` and ``phase_ready``
+are high. Data and valid hold until then. Each tile gives 1,024 pairs in field
+raster order.
+
+BIST port
+~~~~~~~~~
+
+Bank ``b`` of a copy is the bank with index ``b = 2 * (odd parity) + (even
+parity)`` of the word index. The MBIST controller raises ``bist_enable``, waits
+two cycles, presents one operation a cycle (``bist_read`` or ``bist_write``, with
+``bist_address`` and ``bist_data``), waits until the last read has been
+compared and two more cycles, and drops ``bist_enable``. A read compares all 32
+bits of each bank with ``bist_data``, and a mismatch sets that bank's
+``bist_fail`` bit, which stays set until ``bist_enable`` next rises.
+
+AHB registers
+-------------
+
+Every register is 32 bits and sits in the core domain. Each transfer crosses
+into the core and back by a toggle handshake, so the slave inserts wait states
+(``ahb_hreadyout`` low) for about seven fabric cycles. An ERROR response takes
+the usual two cycles. Only word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]``
+= 0) are served. IDLE and BUSY transfers get a zero-wait OKAY.
+
+=============== ======== ======= ============================================= ==========
+address         name     access  fields                                        after reset
+=============== ======== ======= ============================================= ==========
+0x0000          CONTROL  rw      [0] hold: stop dispatch at the next tile      0x1
+                                 boundary
+0x0004          STATUS   ro      [0] idle, [1] empty: no tile between          0x3
+                                 dispatch and its last phase pair, [2] BIST
+                                 run active
+0x0008          SETUP    rw, s   [0] window enable                             0x1
+0x000C          RATIO    rw, s   [14:0] ratio of synthetic to first            0x0
+                                 wavelength, unsigned Q3.12
+0x0010          CARRIER0 rw, s   [5:0] row, [12:8] column (0 to 16)            0x0
+0x0014          CARRIER1 rw, s   [5:0] row, [12:8] column (0 to 16)            0x0
+0x1000-0x1FFF   KERNEL0  rw, s   element ``e`` at 0x1000 + 4e: [31:16] real,   unknown
+                                 [15:0] imaginary, Q2.14
+0x2000-0x2FFF   KERNEL1  rw, s   as KERNEL0, for the second wavelength         unknown
+=============== ======== ======= ============================================= ==========
+
+Access ``s`` means that the register or kernel word is setup state: it may be
+written only while the engine is held and idle and no BIST run is active, and a
+kernel word may be read only then too. Unwritten bits read as zero.
+
+Outcomes where requests meet
+----------------------------
+
+=================================================== ==============================================
+case                                                outcome
+=================================================== ==============================================
+setup or kernel write while not held, not idle or   ERROR, nothing changes
+during a BIST run
+kernel read while not held, not idle or during a    ERROR, read data zero
+BIST run
+carrier write with a column above 16                ERROR, nothing changes
+write to STATUS, any unmapped address, a size       ERROR, nothing changes
+other than a word, an unaligned address
+any transfer while the core is in reset             ERROR, nothing changes
+hold set while a tile is entering                   the tile completes, the next one waits
+hold cleared while a BIST run is active             dispatch stays stopped until the run ends
+BIST start while not held, not idle, not empty or   ignored: no run starts and MBIST_STATUS keeps
+during a run                                        its old value
+core reset during a BIST run                        run ends, done and fail bits cleared
+height back-pressure while tiles arrive             copies stall at their phase output, a copy
+                                                    with a tile waiting then holds
+                                                    ``tile_ready`` low, and ``pixel_ready``
+                                                    falls when that copy is next; no beat or
+                                                    pixel is lost or repeated
+pixels without ``pixel_first`` outside a tile        taken and dropped
+``pixel_first`` inside a tile                       ignored, the pixel belongs to the tile
+two copies requesting kernels                       served in rotation, a burst at a time; the
+                                                    order of their bursts is free
+=================================================== ==============================================
+
+Test port
+---------
+
+The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
+``0101``. Test-Logic-Reset, entered by ``jtag_trst_n`` or five TCK cycles with
+TMS high, selects IDCODE. An instruction code not listed selects BYPASS.
+
+============== ====== ====== =================================================================
+instruction    code   length data register
+============== ====== ====== =================================================================
+IDCODE         0001   32     0x1D4E5001 (version 1, part 0xD4E5, bit 0 set)
+MBIST_CONTROL  1000   1      capture: run active; update with 1: start a run
+MBIST_STATUS   1001   19     [0] done, [18:1] fail flags; capture only
+SCAN_STATUS    1010   4      mismatch flag of each copy; capture reads them, update clears them
+SCAN_SELECT    1011   3      [1:0] copy on ``scan_out[1:0]``, [2] comparison enable; after
+                             reset 0
+BYPASS         1111   1      captures 0
+============== ====== ====== =================================================================
+
+Fail flag ``4k + b`` of MBIST_STATUS belongs to bank ``b`` of copy ``k``; flags 16
+and 17 belong to kernel SRAMs 0 and 1. ``done`` is cleared when a run starts and
+set when it ends.

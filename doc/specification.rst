@@ -1,0 +1,389 @@
+eaves-dhr specification
+=======================
+
+eaves-dhr turns 64 x 64 hologram tiles into surface heights. Each tile holds the
+interference of two wavelengths, each with its own off-axis reference, so its
+spectrum carries two sidebands. We transform the tile, cut out each sideband at
+its carrier, propagate it with a kernel, transform it back and take its wrapped
+phase. The difference of the two phases gives the height at the synthetic
+wavelength, which in turn resolves the fringe order of the first wavelength. The
+result is 32 x 32 heights a tile, sent two to a beat on a 32-bit stream.
+
+The engine has two levels. The top, ``eaves_dhr``, holds the pixel distributor,
+the kernel store with two 1024x32 SRAMs, the combiner, the AHB-Lite front end,
+the IEEE 1149.1 test port, the memory BIST controller and the scan comparator.
+Four identical copies of the reconstruction partition ``eaves_recon``
+(``u_recon0`` to ``u_recon3``) each hold four 1024x32 SRAM banks and do the
+transforms. Tile ``n`` goes to copy ``n mod 4``, and the combiner takes the
+copies' results back in the same order.
+
+Ports and registers are in *eaves-dhr interface*. This document gives the
+function, the arithmetic that the reference model and the RTL share bit for bit,
+the schedule, the resets and the test architecture.
+
+Clocks
+------
+
+======== ============ ================================= ============== =================
+clock    port         domain                            period         shift mode
+======== ============ ================================= ============== =================
+core     ``clk_core`` partitions and all top logic      10 ns          40 ns
+                      except the two below
+fabric   ``ahb_hclk`` AHB-Lite front end                20 ns          40 ns
+test     ``jtag_tck`` TAP controller                    50 ns          50 ns
+======== ============ ================================= ============== =================
+
+The three clocks are asynchronous to each other. The core clock is twice the
+sensor's 50 MHz pixel clock, and the ``pixel_phase`` input marks every second
+core cycle, in which a pixel may be taken. In shift mode the tester drives
+``clk_core`` and ``ahb_hclk`` from one 25 MHz source, so the two are timed
+together there. TCK is never scanned.
+
+Operation
+---------
+
+Software sets up the engine while it is held. After a core reset the hold bit is
+set, so the steps are the same at power-up and at every later change:
+
+#. set ``CONTROL.hold`` (already set after reset),
+#. wait for ``STATUS.idle``,
+#. write the window enable, the ratio, both carriers and both kernels,
+#. clear ``CONTROL.hold``.
+
+The hold bit stops dispatch at the next tile boundary. The idle bit rises once
+the distributor is between tiles and every dispatched tile has finished its
+crop, that is once no copy needs a kernel word or a carrier again. A write to a
+setup register or a kernel word at any other time gets an AHB ERROR response
+and changes nothing. Tiles in flight keep the carriers, window enable and ratio
+that were in force when their first pixel was taken.
+
+Pixels
+~~~~~~
+
+A pixel is taken at a core clock edge at which ``pixel_phase``, ``pixel_valid``
+and ``pixel_ready`` are all high, so at most one pixel is taken per pixel clock
+period even if the source holds it for two core cycles. ``pixel_ready`` changes
+only at edges at which ``pixel_phase`` is high. A tile is 4,096 pixels in raster
+order (row ``r``, then column ``c``, both 0 to 63), the first with
+``pixel_first`` set. Pixels taken while no tile is open and without
+``pixel_first`` are dropped, which lets the stream find the next tile after a
+reset. ``pixel_first`` on a pixel inside an open tile is ignored.
+
+``pixel_ready`` is low while the engine is held or in memory BIST and a tile
+would start, while the copy that is next in rotation still holds the spectrum of
+its previous tile, and while the core is in reset.
+
+Heights
+~~~~~~~
+
+Each tile gives 1,024 heights in raster order of the 32 x 32 field, two to a
+beat, the earlier one in bits 15:0. ``height_last`` marks the 512th beat. A beat
+is transferred at an edge at which ``height_valid`` and ``height_ready`` are
+high, and ``height_valid`` and the data hold until then. Tiles come out in the
+order in which they went in.
+
+Arithmetic
+----------
+
+The reference model (``model/``) implements every step below, and the bench
+compares every height bit for bit. Samples are complex, with 16-bit two's
+complement real and imaginary parts. A bank word holds the real part in bits
+31:16 and the imaginary part in bits 15:0. ``>>>`` is an arithmetic shift, that
+is a division rounded towards minus infinity.
+
+Window
+~~~~~~
+
+The Hann table has 64 unsigned 16-bit entries,
+``W[i] = floor(65535 * 0.5 * (1 - cos(2*pi*i/63)) + 0.5)``. It is symmetric
+(``W[i] = W[63-i]``), with ``W[0] = 0`` and ``W[31] = W[32] = 65494``. For pixel
+``p`` (12 bits, unsigned) at row ``r`` and column ``c`` the copy receives
+
+* ``t = ((p * W[r] + 2048) >> 12) * W[c]``, then ``x = (t + 65536) >> 17``, with
+  the window enabled,
+* ``x = p << 3`` with it disabled.
+
+Either way ``0 <= x <= 32760``.
+
+Packing
+~~~~~~~
+
+Rows ``2k`` and ``2k+1`` form packed row ``k`` (0 to 31), with
+``z[k][c] = x[2k][c] + j * x[2k+1][c]``. An even row's pixel is a masked write
+of the real half of its word and an odd row's of the imaginary half.
+
+Butterfly and block floating point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transform is radix-2, decimation in time, with its input in natural order
+and its output in bit-reversed order. An ``N``-point transform (``N = 2^L``) has
+``L`` passes. In pass ``p`` (0 to ``L-1``) let ``h = N >> (p+1)``. Its
+butterflies take the pairs ``i0 = g*2*h + m`` and ``i1 = i0 + h`` for every group
+``g`` from 0 to ``2^p - 1`` and every ``m`` from 0 to ``h-1``, with the twiddle
+at ``k = brev_p(g) * 64 / 2^(p+1)`` 64ths of a turn, where ``brev_p`` reverses
+the ``p`` low bits of ``g``. After the last pass, position ``i`` holds bin
+``brev_L(i)``.
+
+The twiddle table has ``C[k] = round(16384 * cos(2*pi*k/64))`` and
+``S[k] = round(16384 * sin(2*pi*k/64))``. A forward transform uses
+``w = C[k] - j*S[k]`` and an inverse one ``w = C[k] + j*S[k]``. Only ``k`` from 0
+to 31 occurs, and a quarter wave of 17 entries (16384, 16305, 16069, 15679,
+15137, 14449, 13623, 12665, 11585, 10394, 9102, 7723, 6270, 4756, 3196, 1606, 0)
+gives all of them.
+
+With ``a`` at ``i0``, ``b`` at ``i1`` and the pass's shift ``s``:
+
+* ``t = b * w``, exactly (``t.re = b.re*w.re - b.im*w.im``,
+  ``t.im = b.re*w.im + b.im*w.re``),
+* ``y0 = (a*16384 + t + 2^(13+s)) >>> (14+s)`` for each part,
+* ``y1 = (a*16384 - t + 2^(13+s)) >>> (14+s)`` for each part.
+
+The shift ``s`` of a pass comes from the outputs of the step that wrote its
+input: the load, the previous pass, the row split or the crop. That step raises
+two flags over all the 16-bit parts ``v`` that it writes: ``big`` if any ``v``
+has bit 15 unequal to bit 14, and ``mid`` if any has bit 15 unequal to bit 13.
+Then ``s = 2`` if ``big``, else ``1`` if ``mid``, else ``0``. The flags bound
+every input part to ``|v| <= 8193 * 2^s``, so no output part exceeds 19,778
+and no pass can overflow. The common scale that the shifts take out does not
+change the phase, so it is not kept.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The row transform is a 64-point forward transform of each packed row (six passes
+of 1,024 butterflies over all 32 rows). The row split then turns each packed
+spectrum ``Z`` into the half spectra of its two real rows, for ``u`` from 1 to
+31 and with ``m = 64 - u``:
+
+* even row: ``re = (Z[u].re + Z[m].re + 1) >>> 1``,
+  ``im = (Z[u].im - Z[m].im + 1) >>> 1``,
+* odd row: ``re = (Z[u].im + Z[m].im + 1) >>> 1``,
+  ``im = (Z[m].re - Z[u].re + 1) >>> 1``.
+
+Bin 0 of each row keeps its real DC value and its real Nyquist value in one
+word: the even row gets ``Z[0].re + j*Z[32].re`` and the odd row
+``Z[0].im + j*Z[32].im``.
+
+The column transform is a 64-point forward transform over the 64 rows of each
+of the 32 columns (six passes). Column ``u`` from 1 to 31 then holds the
+spectrum ``S[v][u]`` for ``v`` from 0 to 63. Column 0 holds the transform ``P``
+of the packed DC and Nyquist column, and the DC split replaces it with the DC
+column alone, ``S[v][0].re = (P[v].re + P[n].re + 1) >>> 1`` and
+``S[v][0].im = (P[v].im - P[n].im + 1) >>> 1`` with ``n = (64 - v) mod 64``. The
+Nyquist column is dropped.
+
+Crop and kernel multiply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sideband ``s`` (0 for the first wavelength, 1 for the second) has its carrier at
+row ``vc`` (0 to 63) and column ``uc`` (0 to 16). Its field ``F_s`` is 32 x 32,
+with the carrier moved to the origin. For ``dv`` and ``du`` from -16 to 15 let
+``v = (vc + dv) mod 64`` and ``q = uc + du``. The spectrum sample is
+``G = S[v][q]`` when ``q >= 0`` and ``G = conj(S[(64 - v) mod 64][-q])`` when
+``q < 0``. With ``e = 32 * (dv mod 32) + (du mod 32)`` and ``K = K_s[e]`` from
+kernel memory ``s``:
+
+* ``f.re = sat((G.re*K.re - G.im*K.im + 8192) >>> 14)``,
+* ``f.im = sat((G.re*K.im + G.im*K.re + 8192) >>> 14)``,
+
+where ``sat`` limits to -32768 and 32767, and ``F_s[e] = f``. Kernel parts are
+Q2.14, so 16384 stands for 1.0.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+Each field is transformed back in two dimensions, 32 points along each row
+(index ``du mod 32``, five passes) and then 32 points along each column (five
+passes). Each pass covers both fields, so it has 1,024 butterflies, and both
+fields share its shift. There is no 1/N scaling.
+
+Phase
+~~~~~
+
+The phase of every field sample comes from a CORDIC in vectoring mode with
+``CORDIC_ITERATIONS`` iterations (``I``, 10 to 14). Angles are 16-bit binary
+angles, 65536 to the turn, so -32768 stands for -pi. With ``x = re``,
+``y = im`` (18-bit signed) and ``z = 0``:
+
+* if ``re < 0`` and ``im >= 0``: ``x = im``, ``y = -re``, ``z = 16384``,
+* if ``re < 0`` and ``im < 0``: ``x = -im``, ``y = re``, ``z = -16384``,
+* then for ``i`` from 0 to ``I-1``: if ``y >= 0``, ``x += y >>> i``,
+  ``y -= x >>> i`` (with the old ``x``) and ``z += A[i]``; otherwise the signs
+  swap. ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+  (``floor(65536 * atan(2^-i) / (2*pi) + 0.5)``).
+
+``z`` wraps modulo 65536 and is the wrapped phase. ``x`` and ``y`` stay within
+18 bits. A copy sends its phase pairs in raster order of the field
+(``dv mod 32``, then ``du mod 32``), each pair with field 0's phase in bits
+15:0 and field 1's in bits 31:16.
+
+Height
+~~~~~~
+
+For the first wavelength's phase ``p0`` and the second's ``p1`` (signed 16-bit),
+and the ratio ``R`` of the synthetic to the first wavelength in unsigned Q3.12
+(``RATIO``, 15 bits):
+
+* ``d = (p0 - p1)`` wrapped to signed 16 bits,
+* ``n = (d*R - p0*4096 + 2^27) >>> 28``, the fringe order, which lies in -5 to 5,
+* ``height = (n*65536 + p0) >>> 4``, signed 16 bits.
+
+One height unit is 1/4096 of half the first wavelength.
+
+Partition schedule
+------------------
+
+A copy's four banks hold 4,096 words. The lower half (word index bit 11 low)
+holds the packed tile and then its spectrum, and the upper half holds the two
+fields. Word ``a`` lives in bank (parity of the even bits of ``a``, parity of
+the odd bits of ``a``) at address ``a[11:2]``. The two operands of a butterfly
+differ in one index bit, so they always lie in different banks, and the address
+generator orders each pass so that the bank pair that it reads alternates with
+its complement every cycle. The butterfly pipeline takes seven cycles from bank
+read to bank write, an odd number, so each cycle reads two banks and writes the
+other two.
+
+===== =============================================================
+edge  butterfly pipeline
+===== =============================================================
+0     banks clocked with the read address
+1     read data captured in registers at the bank pins
+2     operand select and twiddle lookup
+3, 4  16 x 16 partial products, then their sums
+5     complex sums
+6     butterfly sums, shift and rounding into the write register
+7     banks clocked with the write
+===== =============================================================
+
+Seven cycles is the limit for every pipeline from a bank read to a bank write,
+and each pass waits for the last write of the one before. The bank read data has
+7.3 ns of clock-to-output at the slow corner, so only a register follows the
+bank pins.
+
+============================================================== ===============
+step of one tile                                                cycles, at most
+============================================================== ===============
+row transform, 6 passes of 1,024 butterflies                    6,186
+row split                                                        2,060
+column transform, 6 passes                                      6,186
+DC split                                                           70
+crop and kernel multiply of both fields                          2,060
+inverse transform, 10 passes                                    10,310
+phase readout through both CORDICs                              1,040
+next tile's 4,096 load writes, one stolen cycle each            4,096
+total, against 34,000                                          32,008
+============================================================== ===============
+
+The next tile loads into the lower half once the crop has read it, during the
+inverse transform and the readout. Each pixel is one masked write in a cycle
+that the transform gives up, so a load never waits for the banks. The copy is
+ready for a new tile from the end of its crop until that tile's first pixel
+arrives, and starts the row transform once all 4,096 pixels are written and the
+previous tile's readout is done. Kernel words come in two bursts of 1,024, one
+a field, one word a cycle without back-pressure, and the crop takes one word a
+cycle.
+
+The time per tile is measured from the start of one row transform to the start
+of the next. At the sensor's peak of one pixel every two cycles a copy gets a
+tile every 32,768 cycles, so the four copies keep pace with the sensor.
+
+Top
+---
+
+==================== ===============================================================
+unit                 function
+==================== ===============================================================
+distributor          takes one pixel a phase, counts the tile raster, applies the
+                     window (two pipelined multiplies), sends the tile to copy
+                     ``n mod 4``, holds ``pixel_ready`` low while that copy is busy,
+                     and keeps the hold and idle state
+kernel store         two kernel SRAMs, one a wavelength; grants 1,024-word bursts in
+                     rotation on one 32-bit bus with a valid for each copy; AHB
+                     access only while held and idle
+combiner             takes phase pairs from the copies in tile order and forms the
+                     heights with the ratio that each tile was dispatched with
+height packer        two heights a beat, ``height_last`` on a tile's last beat
+AHB front end        AHB-Lite slave in the fabric domain; a toggle handshake carries
+                     each register or kernel access into the core domain
+TAP                  IEEE 1149.1 controller with a 4-bit instruction register
+MBIST controller     March C- on all 18 SRAMs at once
+scan comparator      compares the four copies' chains every shift cycle
+==================== ===============================================================
+
+Between the kernel store and the far copies (``u_recon0`` and ``u_recon2``) the
+buses cross up to 4.5 mm, so every signal to and from those copies passes one
+register stage in the strip at mid-length. A valid/ready stream keeps a skid
+buffer at every register stage, so no beat is lost when ``ready`` falls.
+
+Resets
+------
+
+Each clock domain has its own active-low reset.
+
+============== ================== ======================================= ===========
+reset          domain             what it alone does                      minimum
+============== ================== ======================================= ===========
+``rst_core_n`` core, partitions   clears the engine: tiles in flight,     200 ns
+                                  setup registers, kernel bursts, BIST
+                                  run and comparator; sets hold
+``ahb_hresetn`` fabric            returns the AHB slave to idle, drops a  80 ns
+                                  transfer in progress
+``jtag_trst_n`` test              resets the TAP to Test-Logic-Reset      200 ns
+                                  (IDCODE, copy 0, comparison off)
+============== ================== ======================================= ===========
+
+Each minimum covers four cycles of the slowest clock that the reset's
+handshakes reach: the core's handshakes reach the fabric and TCK, the fabric's
+reach the core, and TCK's reach the core. ``rst_core_n`` is asserted
+asynchronously and released through a two-stage synchronizer, whose output also
+resets the copies. ``ahb_hresetn`` is released synchronously to ``ahb_hclk`` as
+AMBA requires, and ``jtag_trst_n`` with TCK low, so both are used directly and
+the first transfer or TCK edge after release is taken. In scan mode every
+internal reset comes straight from its port.
+
+A handshake between two domains is cleared by either side's reset, each side
+releasing through its own synchronizer, so no access is repeated or invented
+after one domain's reset. While the core is in reset, ``pixel_ready`` and
+``height_valid`` are low and every AHB transfer gets an ERROR response. The
+kernel SRAMs lose nothing in a reset, but a tile whose kernel burst was cut
+short is lost with the rest of the engine's state.
+
+Memory BIST
+-----------
+
+The MBIST controller runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0``, 10,240 operations) on all 18 SRAMs at once through their
+BIST ports. It broadcasts each operation through pipeline registers to a BIST
+slice in each copy and to the kernel store. Each slice drives its banks' BIST
+pins and compares the read data in the registers at the bank pins with the
+expected value, so each copy returns four fail bits. A run starts from the TAP
+only while the engine is held and idle; a request at any other time is ignored.
+No SRAM is read or written in the cycle before or after its ``A_BIST_EN``
+changes, as the SRAM datasheet requires. While a run is active, dispatch stays
+stopped whatever the hold bit says, and kernel accesses get an ERROR response.
+A run takes about 10,300 core cycles, against 12,000, and leaves the kernels to
+be loaded again.
+
+Scan
+----
+
+Each copy has two chains. Chain ``c`` of every copy starts at ``scan_in[c]`` and
+ends in a lockup latch at that copy's ``scan_out[c]``. The top has two chains of
+its own, from ``scan_in[3:2]`` to ``scan_out[3:2]``, none longer than a copy's,
+with a lockup latch wherever a chain passes between core and fabric flops. The
+chains are stitched in placement order after global placement, and each level's
+chains agree within 1% in length. The TAP, the mismatch flags and both stages
+of every synchronizer stay off the chains. Clock gates are ``sg13g2_slgcp_1``
+cells behind a wrapper, with ``scan_mode`` on their test enable.
+
+The scan comparator registers the four copies' chain outputs every shift cycle
+and sets a sticky mismatch flag for a copy whose bit differs from the majority
+of the other three. ``scan_out[1:0]`` carries the selected copy's chains (copy 0
+unless ``SCAN_SELECT`` says otherwise). Comparison starts only once the TAP sets
+its enable bit, after the first pattern is loaded.
+
+The copies must answer alike in capture, so in scan mode the SRAMs are disabled
+and each bank read register captures its bank's write data in place of
+``A_DOUT``, and each copy's input registers keep their scanned value in place
+of loading from the ports. The top's own output registers towards the copies
+observe what it sends them.

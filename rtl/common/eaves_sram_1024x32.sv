@@ -1,0 +1,48 @@
+// 1024x32 single-port SRAM with bit mask and BIST port
+module eaves_sram_1024x32 (
+  input  logic        clk,
+  input  logic        memory_enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [9:0]  address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] bit_mask,
+  output logic [31:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write_enable,
+  input  logic        bist_read_enable,
+  input  logic [9:0]  bist_address,
+  input  logic [31:0] bist_write_data
+);
+
+  // A_DLY is tied high as the datasheet asks
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // The datasheet forbids an access in the cycle before and the cycle after
+  // A_BIST_EN changes, and no timing mode can see that rule.
+  property bist_switch_quiet;
+    @(posedge clk) (bist_enable != $past(bist_enable)) |-> !(memory_enable || bist_memory_enable) && !$past(memory_enable || bist_memory_enable);
+  endproperty
+
+  assert property (bist_switch_quiet);
+
+endmodule

@@ -1,0 +1,27 @@
+# eaves_recon, one reconstruction partition of eaves-dhr: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "capture", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "bench_tile_cycles"
+max = 34000
