@@ -142,7 +142,10 @@ The shift ``s`` of a pass comes from the outputs of the step that wrote its
 input: the load, the previous pass, the row split or the crop. That step raises
 two flags over all the 16-bit parts ``v`` that it writes: ``big`` if any ``v``
 has bit 15 unequal to bit 14, and ``mid`` if any has bit 15 unequal to bit 13.
-Then ``s = 2`` if ``big``, else ``1`` if ``mid``, else ``0``. The flags bound
+Then ``s = 2`` if ``big``, else ``1`` if ``mid``, else ``0``. The row split's
+flags cover every word that it writes, bin 0 included, and the crop's are taken
+after saturation over both fields. The flags of the DC split and of the last
+pass of each transform are not used. The flags bound
 every input part to ``|v| <= 8193 * 2^s``, so no output part exceeds 19,778
 and no pass can overflow. The common scale that the shifts take out does not
 change the phase, so it is not kept.
@@ -213,9 +216,13 @@ angles, 65536 to the turn, so -32768 stands for -pi. With ``x = re``,
   (``floor(65536 * atan(2^-i) / (2*pi) + 0.5)``).
 
 ``z`` wraps modulo 65536 and is the wrapped phase. ``x`` and ``y`` stay within
-18 bits. A copy sends its phase pairs in raster order of the field
-(``dv mod 32``, then ``du mod 32``), each pair with field 0's phase in bits
-15:0 and field 1's in bits 31:16.
+18 bits. A zero sample gets no special case, so its phase is the sum of the
+angles (0x4701 for 12 iterations). A copy sends its phase pairs in raster order
+of the field, pair ``n = 32 * (dv mod 32) + (du mod 32)``, each pair with field
+0's phase in bits 15:0 and field 1's in bits 31:16. Field sample ``(y, x)``
+belongs to tile pixel ``(2y, 2x)``. After the inverse transform the samples
+stand at bit-reversed positions in both dimensions, so the readout reverses
+both indices.
 
 Height
 ~~~~~~
@@ -228,7 +235,10 @@ and the ratio ``R`` of the synthetic to the first wavelength in unsigned Q3.12
 * ``n = (d*R - p0*4096 + 2^27) >>> 28``, the fringe order, which lies in -5 to 5,
 * ``height = (n*65536 + p0) >>> 4``, signed 16 bits.
 
-One height unit is 1/4096 of half the first wavelength.
+One height unit is 1/4096 of half the first wavelength. The first wavelength
+must be the shorter one, and ``R = round(4096 * l1 / (l1 - l0))`` for
+wavelengths ``l0 < l1`` must stay under 8 (for 660 nm and 780 nm,
+``R = 6.5``, RATIO 0x6800).
 
 Partition schedule
 ------------------

@@ -1,0 +1,254 @@
+// AHB-Lite slave with a toggle handshake into the core domain.
+// Every word transfer is held in fabric registers while a request toggle
+// crosses to the core, which issues one register access and answers with an
+// acknowledge toggle carrying the read data and the error flag back. Transfers
+// that cannot cross (wrong size, unaligned, core in reset) get ERROR at once.
+// Both sides of the handshake are cleared by either reset, so a reset of one
+// domain alone never makes the other side repeat or invent an access.
+module eaves_ahb_bridge (
+  input  logic        ahb_hclk,
+  input  logic        ahb_hresetn,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  input  logic        clk_core,
+  input  logic        core_reset_n,
+  input  logic        scan_mode,
+  output logic        register_request,
+  output logic        register_write,
+  output logic [15:0] register_address,
+  output logic [31:0] register_write_data,
+  input  logic        register_done,
+  input  logic        register_error,
+  input  logic [31:0] register_read_data
+);
+
+  typedef enum logic [2:0] {
+    FABRIC_READY,
+    FABRIC_ISSUE,
+    FABRIC_WAIT,
+    FABRIC_ERROR_FIRST,
+    FABRIC_ERROR_SECOND
+  } fabric_state_t;
+
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+
+  // Fabric domain
+
+  logic          core_reset_fabric_n;
+  logic          fabric_link_reset_n;
+  fabric_state_t fabric_state;
+  logic          request_toggle;
+  logic          acknowledge_sync;
+  logic          acknowledge_toggle;
+  logic          fabric_write;
+  logic [15:0]   fabric_address;
+  logic [31:0]   fabric_write_data;
+  logic          core_error;
+  logic [31:0]   core_read_data;
+  logic          transfer_valid;
+  logic          transfer_legal;
+  logic          accepting;
+  logic          pending;
+
+  eaves_reset_synchronizer u_core_reset_fabric (
+    .clk         (ahb_hclk),
+    .reset_in_n  (core_reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (core_reset_fabric_n)
+  );
+
+  assign fabric_link_reset_n = ahb_hresetn & core_reset_fabric_n;
+
+  eaves_synchronizer u_acknowledge_sync (
+    .clk      (ahb_hclk),
+    .reset_n  (fabric_link_reset_n),
+    .data_in  (acknowledge_toggle),
+    .data_out (acknowledge_sync)
+  );
+
+  assign pending = request_toggle ^ acknowledge_sync;
+
+  // address phase
+  assign accepting      = (fabric_state == FABRIC_READY) || (fabric_state == FABRIC_ERROR_SECOND);
+  assign transfer_valid = accepting && ahb_hready && ahb_hsel && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
+  assign transfer_legal = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00) && core_reset_fabric_n;
+
+  // slave state and response
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      fabric_state  <= FABRIC_READY;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      case (fabric_state)
+        FABRIC_READY,
+        FABRIC_ERROR_SECOND: begin
+          if (transfer_valid && transfer_legal) begin
+            fabric_state  <= FABRIC_ISSUE;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp     <= 1'b0;
+          end else if (transfer_valid) begin
+            fabric_state  <= FABRIC_ERROR_FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp     <= 1'b1;
+          end else begin
+            fabric_state  <= FABRIC_READY;
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp     <= 1'b0;
+          end
+        end
+
+        FABRIC_ISSUE: begin
+          fabric_state <= FABRIC_WAIT;
+        end
+
+        // A core reset clears the handshake, so it is checked before the
+        // acknowledge to avoid reporting a dropped access as done.
+        FABRIC_WAIT: begin
+          if (!core_reset_fabric_n || (!pending && core_error)) begin
+            fabric_state <= FABRIC_ERROR_FIRST;
+            ahb_hresp    <= 1'b1;
+          end else if (!pending) begin
+            fabric_state  <= FABRIC_READY;
+            ahb_hreadyout <= 1'b1;
+          end
+        end
+
+        FABRIC_ERROR_FIRST: begin
+          fabric_state  <= FABRIC_ERROR_SECOND;
+          ahb_hreadyout <= 1'b1;
+        end
+
+        default: begin
+          fabric_state  <= FABRIC_READY;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // transfer held for the core
+  always_ff @(posedge ahb_hclk) begin
+    if (transfer_valid && transfer_legal) begin
+      fabric_address <= ahb_haddr;
+      fabric_write   <= ahb_hwrite;
+    end
+    if (fabric_state == FABRIC_ISSUE) begin
+      fabric_write_data <= ahb_hwdata;
+    end
+  end
+
+  // request toggle, flipped once the write data is held
+  always_ff @(posedge ahb_hclk or negedge fabric_link_reset_n) begin
+    if (!fabric_link_reset_n) begin
+      request_toggle <= 1'b0;
+    end else if (fabric_state == FABRIC_ISSUE) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // read data, valid in the cycle that completes an OKAY read
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      ahb_hrdata <= '0;
+    end else if (fabric_state == FABRIC_WAIT && core_reset_fabric_n && !pending && !core_error && !fabric_write) begin
+      ahb_hrdata <= core_read_data;
+    end else begin
+      ahb_hrdata <= '0;
+    end
+  end
+
+  // Core domain
+
+  logic fabric_reset_core_n;
+  logic core_link_reset_n;
+  logic request_sync;
+  logic request_seen;
+  logic access_open;
+  logic acknowledge_owed;
+  logic new_request;
+
+  eaves_reset_synchronizer u_fabric_reset_core (
+    .clk         (clk_core),
+    .reset_in_n  (ahb_hresetn),
+    .scan_mode   (scan_mode),
+    .reset_out_n (fabric_reset_core_n)
+  );
+
+  assign core_link_reset_n = core_reset_n & fabric_reset_core_n;
+
+  eaves_synchronizer u_request_sync (
+    .clk      (clk_core),
+    .reset_n  (core_link_reset_n),
+    .data_in  (request_toggle),
+    .data_out (request_sync)
+  );
+
+  // An access that a fabric reset cut off still runs to its register_done,
+  // so a new request waits for it and its acknowledge is dropped.
+  assign new_request = (request_sync ^ request_seen) && !access_open;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      access_open <= 1'b0;
+    end else if (new_request) begin
+      access_open <= 1'b1;
+    end else if (register_done) begin
+      access_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_link_reset_n) begin
+    if (!core_link_reset_n) begin
+      request_seen       <= 1'b0;
+      register_request   <= 1'b0;
+      acknowledge_owed   <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      register_request <= new_request;
+      if (new_request) begin
+        request_seen     <= request_sync;
+        acknowledge_owed <= 1'b1;
+      end else if (register_done && access_open && acknowledge_owed) begin
+        acknowledge_owed   <= 1'b0;
+        acknowledge_toggle <= !acknowledge_toggle;
+      end
+    end
+  end
+
+  // access held for the register file
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      register_write <= 1'b0;
+    end else if (new_request) begin
+      register_write <= fabric_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (new_request) begin
+      register_address    <= fabric_address;
+      register_write_data <= fabric_write_data;
+    end
+  end
+
+  // response held for the fabric
+  always_ff @(posedge clk_core) begin
+    if (register_done && access_open && acknowledge_owed) begin
+      core_error     <= register_error;
+      core_read_data <= register_read_data;
+    end
+  end
+
+endmodule
