@@ -39,10 +39,6 @@ module eaves_sram_1024x32 (
 
   // The datasheet forbids an access in the cycle before and the cycle after
   // A_BIST_EN changes, and no timing mode can see that rule.
-  property bist_switch_quiet;
-    @(posedge clk) (bist_enable != $past(bist_enable)) |-> !(memory_enable || bist_memory_enable) && !$past(memory_enable || bist_memory_enable);
-  endproperty
-
-  assert property (bist_switch_quiet);
+  assert property (@(posedge clk) bist_enable == $past(bist_enable) || !(memory_enable || bist_memory_enable || $past(memory_enable || bist_memory_enable)));
 
 endmodule

@@ -212,11 +212,9 @@ module eaves_ahb_bridge (
   always_ff @(posedge clk_core or negedge core_link_reset_n) begin
     if (!core_link_reset_n) begin
       request_seen       <= 1'b0;
-      register_request   <= 1'b0;
       acknowledge_owed   <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else begin
-      register_request <= new_request;
       if (new_request) begin
         request_seen     <= request_sync;
         acknowledge_owed <= 1'b1;
@@ -224,6 +222,16 @@ module eaves_ahb_bridge (
         acknowledge_owed   <= 1'b0;
         acknowledge_toggle <= !acknowledge_toggle;
       end
+    end
+  end
+
+  // A fabric reset must not cut the request pulse once access_open is set,
+  // or the register file never answers and the bridge hangs.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      register_request <= 1'b0;
+    end else begin
+      register_request <= new_request;
     end
   end
 

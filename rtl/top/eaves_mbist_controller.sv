@@ -8,6 +8,7 @@ module eaves_mbist_controller (
   input  logic        clk_core,
   input  logic        core_reset_n,
   input  logic        jtag_trst_n,
+  input  logic        scan_mode,
   input  logic        mbist_start_toggle,
   input  logic        engine_quiet,
   input  logic [17:0] bist_fail_in,
@@ -32,12 +33,13 @@ module eaves_mbist_controller (
   } run_state_t;
 
   // Wait counts are one less than the number of cycles spent in each state.
-  // The drain covers four cycles of fail-bit latency and two cycles before
-  // bist_enable falls. The tail keeps mbist_active high while the broadcast
-  // pipeline carries the falling bist_enable to every SRAM, and the fail bits
-  // are taken at its end, which leaves margin for a longer return path.
+  // The drain covers six cycles of fail-bit latency from the far copies,
+  // behind the strip stage, and two cycles before bist_enable falls. The
+  // tail keeps mbist_active high while the broadcast pipeline carries the
+  // falling bist_enable to every SRAM, and the fail bits are taken at its
+  // end, which leaves margin for a longer return path.
   localparam logic [2:0] LEAD_CYCLES  = 3'd1;
-  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
   localparam logic [2:0] TAIL_CYCLES  = 3'd7;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -49,12 +51,10 @@ module eaves_mbist_controller (
   logic start_seen;
   logic start_request;
 
-  // This unit has no scan_mode input, so in scan mode too the TAP reset
-  // reaches the start handshake through this synchronizer.
   eaves_reset_synchronizer u_trst_core (
     .clk         (clk_core),
     .reset_in_n  (jtag_trst_n),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .reset_out_n (trst_core_n)
   );
 

@@ -1,0 +1,208 @@
+// Height from the phase pairs of the copies, in tile order.
+// Tile n is taken from copy n mod 4, 1,024 pairs each, with the ratio that
+// was in force when the tile opened. A queue keeps one ratio for every tile
+// between its opening and its last pair, because a copy can hold a second
+// tile while the first is still read out. Four skid-buffered stages form the
+// wrapped difference, its product with the ratio and the height.
+module eaves_combiner (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             tile_start,
+  input  logic [14:0]      ratio,
+  input  logic [3:0]       phase_valid,
+  output logic [3:0]       phase_ready,
+  input  logic [3:0][31:0] phase_data,
+  output logic             height_valid,
+  input  logic             height_ready,
+  output logic [15:0]      height_value,
+  output logic             height_last,
+  output logic             empty
+);
+
+  // ratio queue
+  // A copy holds at most two tiles, so eight entries cover the whole engine.
+  logic             start_seen;
+  logic [14:0]      ratio_seen;
+  logic [7:0][14:0] ratio_entry;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       tile_count;
+  logic             tile_done;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= tile_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ratio_seen <= ratio;
+    if (start_seen) begin
+      ratio_entry[write_pointer] <= ratio_seen;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      tile_count    <= 4'd0;
+      empty         <= 1'b1;
+    end else begin
+      if (start_seen) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (tile_done) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      if (start_seen && !tile_done) begin
+        tile_count <= tile_count + 4'd1;
+      end else if (tile_done && !start_seen) begin
+        tile_count <= tile_count - 4'd1;
+      end
+      empty <= (tile_count == 4'd0) && !start_seen && !tile_start;
+    end
+  end
+
+  // pair intake
+  logic [1:0]  copy_current;
+  logic [9:0]  pair_count;
+  logic        intake_valid;
+  logic        intake_ready;
+  logic        intake_last;
+  logic        pair_taken;
+  logic [47:0] intake_data;
+
+  assign intake_valid = phase_valid[copy_current];
+  assign intake_last  = (pair_count == 10'd1023);
+  assign pair_taken   = intake_valid && intake_ready;
+  assign tile_done    = pair_taken && intake_last;
+  assign phase_ready  = intake_ready ? (4'b0001 << copy_current) : 4'b0000;
+  assign intake_data  = {ratio_entry[read_pointer], intake_last, phase_data[copy_current]};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_current <= 2'd0;
+      pair_count   <= 10'd0;
+    end else if (pair_taken) begin
+      pair_count <= pair_count + 10'd1;
+      if (intake_last) begin
+        copy_current <= copy_current + 2'd1;
+      end
+    end
+  end
+
+  // pair register
+  logic        pair_valid;
+  logic        pair_ready;
+  logic [47:0] pair_data;
+
+  eaves_skid_buffer #(
+    .WIDTH (48)
+  ) u_pair_stage (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (intake_valid),
+    .in_ready  (intake_ready),
+    .in_data   (intake_data),
+    .out_valid (pair_valid),
+    .out_ready (pair_ready),
+    .out_data  (pair_data)
+  );
+
+  // wrapped difference
+  logic [14:0] pair_ratio;
+  logic        pair_last;
+  logic [15:0] pair_phase0;
+  logic [15:0] pair_phase1;
+  logic [15:0] pair_difference;
+
+  assign pair_ratio      = pair_data[47:33];
+  assign pair_last       = pair_data[32];
+  assign pair_phase1     = pair_data[31:16];
+  assign pair_phase0     = pair_data[15:0];
+  assign pair_difference = pair_phase0 - pair_phase1;
+
+  logic        difference_valid;
+  logic        difference_ready;
+  logic [47:0] difference_data;
+
+  eaves_skid_buffer #(
+    .WIDTH (48)
+  ) u_difference_stage (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (pair_valid),
+    .in_ready  (pair_ready),
+    .in_data   ({pair_ratio, pair_last, pair_phase0, pair_difference}),
+    .out_valid (difference_valid),
+    .out_ready (difference_ready),
+    .out_data  (difference_data)
+  );
+
+  // product with the ratio
+  logic [14:0]        difference_ratio;
+  logic               difference_last;
+  logic signed [15:0] difference_phase0;
+  logic signed [15:0] difference_value;
+  logic signed [31:0] difference_product;
+
+  assign difference_ratio   = difference_data[47:33];
+  assign difference_last    = difference_data[32];
+  assign difference_phase0  = difference_data[31:16];
+  assign difference_value   = difference_data[15:0];
+  assign difference_product = difference_value * $signed({1'b0, difference_ratio});
+
+  logic        product_valid;
+  logic        product_ready;
+  logic [48:0] product_data;
+
+  eaves_skid_buffer #(
+    .WIDTH (49)
+  ) u_product_stage (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (difference_valid),
+    .in_ready  (difference_ready),
+    .in_data   ({difference_last, difference_phase0, difference_product}),
+    .out_valid (product_valid),
+    .out_ready (product_ready),
+    .out_data  (product_data)
+  );
+
+  // fringe order and height
+  logic               product_last;
+  logic signed [15:0] product_phase0;
+  logic signed [31:0] product_value;
+  logic signed [33:0] order_sum;
+  logic [3:0]         fringe_order;
+  logic [15:0]        height;
+
+  assign product_last   = product_data[48];
+  assign product_phase0 = product_data[47:32];
+  assign product_value  = product_data[31:0];
+  assign order_sum      = 34'(product_value) - (34'(product_phase0) <<< 12) + 34'sd134217728;
+  // Only the low four bits of the fringe order reach a 16-bit height.
+  assign fringe_order   = order_sum[31:28];
+  assign height         = {fringe_order, 12'd0} + {{4{product_phase0[15]}}, product_phase0[15:4]};
+
+  eaves_skid_buffer #(
+    .WIDTH (17)
+  ) u_height_stage (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (product_valid),
+    .in_ready  (product_ready),
+    .in_data   ({product_last, height}),
+    .out_valid (height_valid),
+    .out_ready (height_ready),
+    .out_data  ({height_last, height_value})
+  );
+
+  // checks
+  assert property (@(posedge clk) !reset_n || !start_seen || (tile_count != 4'd8) || tile_done);
+  assert property (@(posedge clk) !reset_n || !pair_taken || (tile_count != 4'd0));
+
+endmodule
