@@ -179,9 +179,25 @@ module eaves_ahb_bridge (
   logic acknowledge_owed;
   logic new_request;
 
+  // The core sees the fabric reset from an ahb_hclk register, so that the
+  // crossing starts at a flop and not at the port with its input budget.
+  // Scan mode takes the port itself, as for every internal reset.
+  logic fabric_reset_held_n;
+  logic fabric_reset_source_n;
+
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      fabric_reset_held_n <= 1'b0;
+    end else begin
+      fabric_reset_held_n <= 1'b1;
+    end
+  end
+
+  assign fabric_reset_source_n = scan_mode ? ahb_hresetn : fabric_reset_held_n;
+
   eaves_reset_synchronizer u_fabric_reset_core (
     .clk         (clk_core),
-    .reset_in_n  (ahb_hresetn),
+    .reset_in_n  (fabric_reset_source_n),
     .scan_mode   (scan_mode),
     .reset_out_n (fabric_reset_core_n)
   );

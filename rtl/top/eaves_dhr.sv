@@ -123,10 +123,25 @@ module eaves_dhr (
   logic [9:0]  bist_address;
   logic        bist_data;
 
+  // The MBIST start handshake sees the TAP reset from a TCK register, so
+  // that its crossing into the core starts at a flop and not at the port.
+  logic tap_reset_held_n;
+  logic tap_reset_source_n;
+
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tap_reset_held_n <= 1'b0;
+    end else begin
+      tap_reset_held_n <= 1'b1;
+    end
+  end
+
+  assign tap_reset_source_n = scan_mode ? jtag_trst_n : tap_reset_held_n;
+
   eaves_mbist_controller u_mbist_controller (
     .clk_core           (clk_core),
     .core_reset_n       (core_reset_n),
-    .jtag_trst_n        (jtag_trst_n),
+    .jtag_trst_n        (tap_reset_source_n),
     .scan_mode          (scan_mode),
     .mbist_start_toggle (mbist_start_toggle),
     .engine_quiet       (engine_quiet),

@@ -1,7 +1,8 @@
 // Majority compare of the four copies' scan chains during shift.
-// The copies' chain outputs are registered every cycle, and the selected copy's
-// registers drive the top's first two scan outputs. A copy whose bit on either
-// chain differs from the majority of the other three sets its sticky flag.
+// The copies' chain outputs are registered every cycle, and the selected
+// copy's bits are registered once more to drive the top's first two scan
+// outputs. A copy whose bit on either chain differs from the majority of the
+// other three sets its sticky flag.
 // Every flop here must stay off the scan chains, because the sample registers
 // are the last stage of the copies' chains and the flags must hold through shift.
 module eaves_scan_comparator (
@@ -32,12 +33,15 @@ module eaves_scan_comparator (
     end
   end
 
-  always_comb begin
+  // The copy select comes from TCK, so the selected bits are registered
+  // again here, to keep that crossing inside the core domain and off the
+  // scan_out port budget.
+  always_ff @(posedge clk_core) begin
     case (scan_copy_select)
-      2'd0:    scan_out_selected = scan_sample[1:0];
-      2'd1:    scan_out_selected = scan_sample[3:2];
-      2'd2:    scan_out_selected = scan_sample[5:4];
-      default: scan_out_selected = scan_sample[7:6];
+      2'd0:    scan_out_selected <= scan_sample[1:0];
+      2'd1:    scan_out_selected <= scan_sample[3:2];
+      2'd2:    scan_out_selected <= scan_sample[5:4];
+      default: scan_out_selected <= scan_sample[7:6];
     endcase
   end
 

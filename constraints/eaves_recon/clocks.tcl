@@ -1,0 +1,24 @@
+# eaves_recon clock, uncertainty and on-chip variation for the mode in timing_mode
+
+# Period: the tester shifts at 25 MHz
+if {$timing_mode eq "shift"} {
+  set core_period 40.0
+} else {
+  set core_period 10.0
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# Uncertainty: 3% of the period for setup, 50 ps for hold
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
