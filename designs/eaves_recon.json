@@ -1,0 +1,45 @@
+{
+  "top": "eaves_recon",
+  "files": ["rtl/common/*.sv", "rtl/recon/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "eaves_dhr_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/eaves_dhr_tb_pkg.sv",
+      "tb/eaves_ahb_master.sv",
+      "tb/eaves_height_sink.sv",
+      "tb/eaves_jtag_driver.sv",
+      "tb/eaves_pixel_source.sv",
+      "tb/eaves_dhr_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_recon0",
+    "plusargs": [
+      "+test=workload",
+      "+test=sensor +seed=2",
+      "+test=source_hold +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=setup +seed=5",
+      "+test=mbist +seed=6",
+      "+test=tap +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_fabric +seed=9",
+      "+test=reset_all +seed=10",
+      "+test=corners +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eaves_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/eaves_recon/settings.tcl", "sdc": ["constraints/eaves_recon/func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

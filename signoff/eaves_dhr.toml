@@ -1,0 +1,130 @@
+# eaves_dhr, the top level, as it is built
+include = "signoff/eaves_dhr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/eaves_dhr/synth.v"
+odb = "build/eaves_dhr/final.odb"
+gds = "build/eaves_dhr/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/eaves_dhr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eaves_dhr/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eaves_dhr/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/eaves_dhr/mbist.sdc"]
+
+# Macros: the kernel SRAMs, and the four copies of the hardened partition
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "eaves_recon"
+lef = "build/eaves_recon/abstract/eaves_recon.lef"
+gds = "build/eaves_recon/final.gds"
+lib = { slow = "build/eaves_recon/abstract/eaves_recon_slow.lib", typical = "build/eaves_recon/abstract/eaves_recon_typ.lib", fast = "build/eaves_recon/abstract/eaves_recon_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through the two-stage synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift", "capture"]
+reason = "scan mode takes the core reset straight from its port to every register, and the tester holds it steady around each capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the synchronized core reset clears the fabric and TAP sides of their handshakes through their own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_bridge.fabric_reset_held_n"]
+to = ["u_ahb_bridge.u_fabric_reset_core.*"]
+modes = ["func", "mbist"]
+reason = "the fabric reset, held in an ahb_hclk register, clears the core side of the AHB handshake through the reset synchronizer u_fabric_reset_core"
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_ahb_bridge.u_fabric_reset_core.*", "u_ahb_bridge.u_request_sync.*", "u_ahb_bridge.request_seen", "u_ahb_bridge.register_request", "u_ahb_bridge.acknowledge_owed", "u_ahb_bridge.acknowledge_toggle"]
+modes = ["shift", "capture"]
+reason = "scan mode takes the fabric reset straight to the core side of the AHB handshake, and the tester holds it steady around each capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_reset_held_n"]
+to = ["u_mbist_controller.u_trst_core.*"]
+modes = ["func", "mbist"]
+reason = "the test reset, held in a TCK register, clears the core side of the MBIST start handshake through the reset synchronizer u_trst_core"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_mbist_controller.u_trst_core.*", "u_mbist_controller.u_start_sync.*", "u_mbist_controller.start_seen"]
+modes = ["shift", "capture"]
+reason = "scan mode takes the test reset straight to the core side of the MBIST start handshake, and the tester holds it steady around each capture"
+
+# AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request_toggle", "u_ahb_bridge.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the AHB handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.fabric_address*", "u_ahb_bridge.fabric_write*", "u_ahb_bridge.core_read_data*", "u_ahb_bridge.core_error"]
+reason = "transfer and response words held while the toggle that announces them passes its synchronizer"
+
+# Test port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_toggle", "u_tap.scan_clear_toggle"]
+reason = "MBIST start and mismatch clear requests, toggles into two-stage core synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_copy_select*", "u_tap.scan_compare_enable"]
+reason = "copy select and compare enable, written through the TAP only while the scan clock is stopped between patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_controller.mbist_active", "u_mbist_controller.mbist_done", "u_mbist_controller.mbist_fail*", "u_scan_comparator.scan_mismatch*"]
+reason = "MBIST and scan status, one two-stage TAP synchronizer a bit. The flags are sticky and are read once the run or the comparison has stopped."
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite signals that a single-word slave has no use for. Bit 1 of ahb_htrans alone tells a transfer from IDLE and BUSY."
+
+# Scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, the top's two chains and their lockup latches are added after global placement, and the RTL ties scan_out[3:2] low."
+
+# Power. These feed points are placeholders: one over the centre of each
+# partition, one over the strip and one over the arm, estimated from the
+# planned floorplan. They must be moved onto the TopMetal2 straps of each
+# rail once the grid exists, so the drop check fails until then.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 874.0, 525.0], ["TopMetal2", 2651.0, 525.0], ["TopMetal2", 874.0, 1364.0], ["TopMetal2", 2651.0, 1364.0], ["TopMetal2", 1765.0, 60.0], ["TopMetal2", 3840.0, 480.0]]
+sources.VSS = [["TopMetal2", 874.0, 525.0], ["TopMetal2", 2651.0, 525.0], ["TopMetal2", 874.0, 1364.0], ["TopMetal2", 2651.0, 1364.0], ["TopMetal2", 1765.0, 60.0], ["TopMetal2", 3840.0, 480.0]]

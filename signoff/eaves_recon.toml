@@ -1,0 +1,54 @@
+# eaves_recon, the reconstruction partition, as it is built
+include = "signoff/eaves_recon.limits.toml"
+design = "designs/eaves_recon.json"
+
+[files]
+synth = "build/eaves_recon/synth.v"
+odb = "build/eaves_recon/final.odb"
+gds = "build/eaves_recon/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/eaves_recon/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eaves_recon/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eaves_recon/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/eaves_recon/mbist.sdc"]
+
+# Port budgets: 6.0 ns of the 10 ns cycle outside and 4.0 ns inside, kept
+# as shares of the period in shift. A chain output leaves its lockup latch
+# half a cycle late, so the partition keeps 70% of the period for it.
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+# Banks
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, chains and lockup latches are added after global placement, and the RTL ties scan_out low."
+
+# Power: the activity of the top's workload run at this copy
+[power]
+workload = "test=workload"
