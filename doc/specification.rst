@@ -204,7 +204,9 @@ Phase
 ~~~~~
 
 The phase of every field sample comes from a CORDIC in vectoring mode with
-``CORDIC_ITERATIONS`` iterations (``I``, 10 to 14). Angles are 16-bit binary
+``CORDIC_ITERATIONS`` iterations (``I``, 10 to 14). The design uses 10, the
+count whose partition comes nearest the planned 17,000 cells, and the bench
+vectors are made for it. Angles are 16-bit binary
 angles, 65536 to the turn, so -32768 stands for -pi. With ``x = re``,
 ``y = im`` (18-bit signed) and ``z = 0``:
 
@@ -217,7 +219,7 @@ angles, 65536 to the turn, so -32768 stands for -pi. With ``x = re``,
 
 ``z`` wraps modulo 65536 and is the wrapped phase. ``x`` and ``y`` stay within
 18 bits. A zero sample gets no special case, so its phase is the sum of the
-angles (0x4701 for 12 iterations). A copy sends its phase pairs in raster order
+angles (0x46F2 for 10 iterations). A copy sends its phase pairs in raster order
 of the field, pair ``n = 32 * (dv mod 32) + (du mod 32)``, each pair with field
 0's phase in bits 15:0 and field 1's in bits 31:16. Field sample ``(y, x)``
 belongs to tile pixel ``(2y, 2x)``. After the inverse transform the samples
@@ -283,6 +285,24 @@ phase readout through both CORDICs                              1,040
 next tile's 4,096 load writes, one stolen cycle each            4,096
 total, against 34,000                                          32,008
 ============================================================== ===============
+
+The banks are used as follows during a tile. The load and the row transform
+work in the lower half at word ``64k + c`` (packed row ``k``, column ``c``). The
+row split writes its results transposed into the upper half, which is free at
+that time, at word ``0xA00 xor (64u + r)``, and column passes 0 to 4 run there
+in place. Column pass 5 writes back to word ``64u + i`` of the lower half, an
+address change that keeps every word in its bank. The crop then reads the
+spectrum from the lower half and writes both fields to the upper half.
+
+The two splits read one word a cycle, two cycles for each pair of bins,
+because the two words of a pair can lie in one bank. They share the adders of
+edge 6 with the multiply bypassed. The splits and the crop write through a
+two-entry queue in front of each bank, which takes up to two writes a cycle
+and writes its oldest entry whenever the bank is not being read. The
+seven-cycle limit covers every pipeline up to its write register. A crop write
+may then wait in its queue, at most seven cycles more by the bound that we
+prove over every legal carrier, and the inverse transform starts only once all
+queues are empty.
 
 The next tile loads into the lower half once the crop has read it, during the
 inverse transform and the readout. Each pixel is one masked write in a cycle

@@ -56,7 +56,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 
-CORDIC_ITERATIONS = 12
+CORDIC_ITERATIONS = 10
 CORDIC_ITERATIONS_RANGE = (10, 14)
 
 WORDS = 4096
