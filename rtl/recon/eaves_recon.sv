@@ -294,7 +294,17 @@ module eaves_recon #(
   logic [9:0]  address [4];
   logic [31:0] bit_mask [4];
 
-  assign memory_off   = scan_mode || bist_enable_q;
+  // A_BIST_EN follows the port register one edge later and has no reset, so
+  // a core reset in mid-run stops the operations first and switches the
+  // banks' port only in the next cycle, as the SRAM datasheet asks. The
+  // functional side stays off until both have fallen.
+  logic bank_bist_enable;
+
+  always_ff @(posedge clk_core) begin
+    bank_bist_enable <= bist_enable_q;
+  end
+
+  assign memory_off   = scan_mode || bist_enable_q || bank_bist_enable;
 
   // Longest wait of a queued write, for the checks only: a split write is
   // queued five cycles after its first read and must reach the bank by edge
@@ -357,7 +367,7 @@ module eaves_recon #(
     .write_data         (bank_write_data[0]),
     .bit_mask           (bit_mask[0]),
     .read_data          (bank_read_data[0]),
-    .bist_enable        (bist_enable_q),
+    .bist_enable        (bank_bist_enable),
     .bist_memory_enable (bist_memory_enable),
     .bist_write_enable  (bist_write_enable),
     .bist_read_enable   (bist_read_enable),
@@ -374,7 +384,7 @@ module eaves_recon #(
     .write_data         (bank_write_data[1]),
     .bit_mask           (bit_mask[1]),
     .read_data          (bank_read_data[1]),
-    .bist_enable        (bist_enable_q),
+    .bist_enable        (bank_bist_enable),
     .bist_memory_enable (bist_memory_enable),
     .bist_write_enable  (bist_write_enable),
     .bist_read_enable   (bist_read_enable),
@@ -391,7 +401,7 @@ module eaves_recon #(
     .write_data         (bank_write_data[2]),
     .bit_mask           (bit_mask[2]),
     .read_data          (bank_read_data[2]),
-    .bist_enable        (bist_enable_q),
+    .bist_enable        (bank_bist_enable),
     .bist_memory_enable (bist_memory_enable),
     .bist_write_enable  (bist_write_enable),
     .bist_read_enable   (bist_read_enable),
@@ -408,7 +418,7 @@ module eaves_recon #(
     .write_data         (bank_write_data[3]),
     .bit_mask           (bit_mask[3]),
     .read_data          (bank_read_data[3]),
-    .bist_enable        (bist_enable_q),
+    .bist_enable        (bank_bist_enable),
     .bist_memory_enable (bist_memory_enable),
     .bist_write_enable  (bist_write_enable),
     .bist_read_enable   (bist_read_enable),
