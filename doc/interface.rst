@@ -102,6 +102,9 @@ with ``tile_valid`` for one cycle. The copy takes every sample. There is no
 back-pressure inside a tile.
 
 The carriers are sampled with ``tile_first`` and kept for that tile.
+``tile_data`` is one bus shared by all copies, with ``tile_valid`` and
+``tile_first`` for each. A copy ignores samples outside a tile and a second
+``tile_first`` inside one.
 
 Kernel bus
 ~~~~~~~~~~
@@ -112,7 +115,9 @@ Kernel bus
 kernel 1, each in element order ``e`` from 0 to 1023. A word is for a copy in
 the cycle in which its ``kernel_valid`` is high, and the copy takes it then.
 Having sent both bursts, the store waits until it sees that copy's
-``kernel_request`` low before it serves the copy again.
+``kernel_request`` low before it serves the copy again. The rotation starts at
+copy 0 after reset, and bursts are one idle cycle apart. A copy ignores kernel
+words while its request is low.
 
 Phase stream
 ~~~~~~~~~~~~
@@ -139,16 +144,29 @@ Every register is 32 bits and sits in the core domain. Each transfer crosses
 into the core and back by a toggle handshake, so the slave inserts wait states
 (``ahb_hreadyout`` low) for about seven fabric cycles. An ERROR response takes
 the usual two cycles. Only word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]``
-= 0) are served. IDLE and BUSY transfers get a zero-wait OKAY.
+= 0) are served. IDLE and BUSY transfers get a zero-wait OKAY, and NONSEQ and
+SEQ transfers are served alike (``ahb_hburst`` and ``ahb_hprot`` are not
+used). ``ahb_hrdata`` is zero except in the last cycle of an OKAY read. A
+transfer crosses one fabric cycle after its address phase, once the write
+data is held, so at least five wait states are inserted.
+
+A fabric reset does not recall an access that has already crossed. That
+access completes in the core and its answer is dropped, so a write cut off by
+``ahb_hresetn`` leaves either the old or the new value, and the next transfer
+waits until the core has finished it. A transfer that starts while the core
+is in reset gets ERROR, and one in flight when the core reset falls ends with
+OKAY or ERROR but always ends.
 
 =============== ======== ======= ============================================= ==========
 address         name     access  fields                                        after reset
 =============== ======== ======= ============================================= ==========
 0x0000          CONTROL  rw      [0] hold: stop dispatch at the next tile      0x1
                                  boundary
-0x0004          STATUS   ro      [0] idle, [1] empty: no tile between          0x3
-                                 dispatch and its last phase pair, [2] BIST
-                                 run active
+0x0004          STATUS   ro      [0] idle: held (or in BIST), no tile          0x3
+                                 entering and every copy that got a tile
+                                 ready again, [1] empty: no tile between
+                                 its first pixel and its last phase pair,
+                                 [2] BIST run active
 0x0008          SETUP    rw, s   [0] window enable                             0x1
 0x000C          RATIO    rw, s   [14:0] ratio of synthetic to first            0x0
                                  wavelength, unsigned Q3.12
@@ -212,6 +230,12 @@ SCAN_SELECT    1011   3      [1:0] copy on ``scan_out[1:0]``, [2] comparison ena
 BYPASS         1111   1      captures 0
 ============== ====== ====== =================================================================
 
-Fail flag ``4k + b`` of MBIST_STATUS belongs to bank ``b`` of copy ``k``; flags 16
-and 17 belong to kernel SRAMs 0 and 1. ``done`` is cleared when a run starts and
-set when it ends.
+Fail flag ``4k + b`` of MBIST_STATUS belongs to bank ``b`` of copy ``k``, and
+flags 16 and 17 belong to kernel SRAMs 0 and 1. ``done`` is cleared when a run
+starts and set when it ends, together with the fail flags. Capture, shift and
+update act on the rising TCK edge that leaves their state, and TDO is low
+outside Shift-IR and Shift-DR. Test-Logic-Reset clears SCAN_SELECT but leaves
+the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
+core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
+``STATUS[2]`` within a few core cycles, since the request crosses from TCK
+through a two-stage synchronizer.

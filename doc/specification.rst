@@ -331,7 +331,8 @@ kernel store         two kernel SRAMs, one a wavelength; grants 1,024-word burst
                      rotation on one 32-bit bus with a valid for each copy; AHB
                      access only while held and idle
 combiner             takes phase pairs from the copies in tile order and forms the
-                     heights with the ratio that each tile was dispatched with
+                     heights with the ratio that each tile was dispatched with, kept
+                     in an eight-entry queue in tile order
 height packer        two heights a beat, ``height_last`` on a tile's last beat
 AHB front end        AHB-Lite slave in the fabric domain; a toggle handshake carries
                      each register or kernel access into the core domain
