@@ -351,17 +351,17 @@ Resets
 
 Each clock domain has its own active-low reset.
 
-============== ================== ======================================= ===========
-reset          domain             what it alone does                      minimum
-============== ================== ======================================= ===========
-``rst_core_n`` core, partitions   clears the engine: tiles in flight,     200 ns
-                                  setup registers, kernel bursts, BIST
-                                  run and comparator; sets hold
-``ahb_hresetn`` fabric            returns the AHB slave to idle, drops a  80 ns
-                                  transfer in progress
-``jtag_trst_n`` test              resets the TAP to Test-Logic-Reset      200 ns
-                                  (IDCODE, copy 0, comparison off)
-============== ================== ======================================= ===========
+=============== ================== ======================================= ===========
+reset           domain             what it alone does                      minimum
+=============== ================== ======================================= ===========
+``rst_core_n``  core, partitions   clears the engine: tiles in flight,     200 ns
+                                   setup registers, kernel bursts, BIST
+                                   run and comparator; sets hold
+``ahb_hresetn`` fabric             returns the AHB slave to idle, drops a  80 ns
+                                   transfer in progress
+``jtag_trst_n`` test               resets the TAP to Test-Logic-Reset      200 ns
+                                   (IDCODE, copy 0, comparison off)
+=============== ================== ======================================= ===========
 
 Each minimum covers four cycles of the slowest clock that the reset's
 handshakes reach: the core's handshakes reach the fabric and TCK, the fabric's

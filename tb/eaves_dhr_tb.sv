@@ -33,7 +33,6 @@ module eaves_dhr_tb;
   localparam logic [31:0] CARRIER_MASK = 32'h0000_1F3F;
 
   localparam int STATUS_IDLE = 1;
-  localparam int STATUS_EMPTY = 2;
   localparam int STATUS_BIST = 4;
 
   // Test port instructions
@@ -324,7 +323,7 @@ module eaves_dhr_tb;
   realtime hold_since = -1.0;
 
   // Queues one tile; inner_first marks one more pixel inside it with pixel_first
-  function automatic int queue_tile(int slot, int tile, logic check = 1'b1, int inner_first = -1);
+  function automatic void queue_tile(int slot, int tile, logic check = 1'b1, int inner_first = -1);
     int serial;
     serial = next_serial++;
     serial_slot[serial] = slot;
@@ -332,7 +331,6 @@ module eaves_dhr_tb;
     serial_check[serial] = check;
     for (int i = 0; i < 4096; i++)
       u_source.push(i == 0 || i == inner_first, case_pixels[slot][tile * 4096 + i], serial, i == 0, i == 4095);
-    return serial;
   endfunction
 
   function automatic void queue_stray_pixels(int count);
@@ -702,9 +700,8 @@ module eaves_dhr_tb;
 
   // Streams every tile of a case
   task automatic stream_case(input int slot, input int tiles);
-    int serial;
     for (int t = 0; t < tiles; t++)
-      serial = queue_tile(slot, t);
+      queue_tile(slot, t);
     wait_drained(tiles * 9000 + 60000, "streaming");
   endtask
 
@@ -741,7 +738,6 @@ module eaves_dhr_tb;
   endtask
 
   task automatic test_sensor();
-    int serial;
     load_case(0, "workload");
     power_on();
     set_up_engine(0, 1'b1, 8);
@@ -752,7 +748,7 @@ module eaves_dhr_tb;
     // Stray pixels from the end of an earlier frame come first and are dropped.
     queue_stray_pixels(150);
     for (int t = 0; t < 5 && t < case_tiles[0]; t++)
-      serial = queue_tile(0, t, 1'b1, (t == 1) ? 1000 : (t == 2) ? 4095 : -1);
+      queue_tile(0, t, 1'b1, (t == 1) ? 1000 : (t == 2) ? 4095 : -1);
     wait_drained(5 * 10000 + 60000, "sensor pace");
   endtask
 
@@ -765,7 +761,6 @@ module eaves_dhr_tb;
   endtask
 
   task automatic test_backpressure();
-    int serial;
     load_case(0, "workload");
     power_on();
     set_up_engine(0, 1'b1, 8);
@@ -775,7 +770,7 @@ module eaves_dhr_tb;
     u_sink.stall_per_million = 300;
     u_sink.stall_max = 4000;
     for (int t = 0; t < 5 && t < case_tiles[0]; t++)
-      serial = queue_tile(0, t);
+      queue_tile(0, t);
     wait_drained(5 * 9000 + 90000, "back-pressure");
   endtask
 
@@ -790,9 +785,6 @@ module eaves_dhr_tb;
   task automatic test_setup();
     logic [31:0] seen;
     logic [15:0] unmapped [8];
-    int          first_serial;
-    int          waiting_serial;
-    int          serial;
 
     load_case(0, "workload");
     load_case(1, "reconfigure");
@@ -853,7 +845,7 @@ module eaves_dhr_tb;
     // One workload tile, then refused set-up writes while it is in flight
     set_up_engine(0, 1'b1, 32);
     u_source.pace = PACE_PHASE;
-    first_serial = queue_tile(0, 0);
+    queue_tile(0, 0);
     wait_pixels(800, 20000, "first tile entering");
     ahb_write(SETUP, ~case_setup[0][0], ERROR, "SETUP while running");
     ahb_write(RATIO, 32'h0555, ERROR, "RATIO while running");
@@ -872,7 +864,7 @@ module eaves_dhr_tb;
       fail("the first tile had fully entered before hold was set");
     ahb_write(CONTROL, 32'h1, OKAY, "hold during a tile");
     hold_since = $realtime;
-    waiting_serial = queue_tile(1, 0);
+    queue_tile(1, 0);
     ahb_write(CARRIER1, 32'h0000_0303, ERROR, "CARRIER1 while held, not idle");
     ahb_write(KERNEL1 + 16'h00C, 32'h0, ERROR, "KERNEL1 while held, not idle");
     check_refused_read(KERNEL0, "KERNEL0 read while held, not idle", 1'b1);
@@ -894,7 +886,7 @@ module eaves_dhr_tb;
     hold_since = -1.0;
     ahb_write(CONTROL, 32'h0, OKAY, "clear hold");
     for (int t = 1; t < case_tiles[1]; t++)
-      serial = queue_tile(1, t);
+      queue_tile(1, t);
     wait_drained(case_tiles[1] * 9000 + 60000, "reconfigured tiles");
 
     ahb_write(CONTROL, 32'h1, OKAY, "hold at the end");
@@ -904,11 +896,9 @@ module eaves_dhr_tb;
   task automatic test_mbist();
     logic [31:0] seen;
     logic        active;
-    logic [63:0] data_out;
     realtime     started_at;
     realtime     stopped_at;
     int unsigned taken_before;
-    int          serial;
 
     load_case(0, "workload");
     power_on();
@@ -918,7 +908,7 @@ module eaves_dhr_tb;
     // Requests while busy are ignored
     set_up_engine(0, 1'b1, 8);
     u_source.pace = PACE_PHASE;
-    serial = queue_tile(0, 0);
+    queue_tile(0, 0);
     wait_pixels(500, 20000, "tile entering");
     bist_request(active);
     repeat (3) begin
@@ -962,7 +952,7 @@ module eaves_dhr_tb;
     // Hold cleared during the run: dispatch stays stopped
     taken_before = u_source.taken;
     ahb_write(CONTROL, 32'h0, OKAY, "clear hold during BIST");
-    serial = queue_tile(0, 1);
+    queue_tile(0, 1);
     repeat (1500) @(posedge clk_core);
     if (u_source.taken != taken_before)
       fail("a tile was taken while BIST ran with hold cleared");
@@ -1092,14 +1082,11 @@ module eaves_dhr_tb;
   // Core reset while pixels, heights and a register write are in flight
   task automatic test_reset_core();
     logic [31:0] seen;
-    logic [63:0] data_out;
     int          id;
     int          first_id;
     int          resp;
     logic [31:0] data;
-    int          serial;
     realtime     asserted_at;
-    realtime     released_at;
     int          refused_in_reset;
 
     load_case(0, "workload");
@@ -1108,7 +1095,7 @@ module eaves_dhr_tb;
     check_tap_register(SCAN_SELECT, 3, 64'h2, 64'h0, "SCAN_SELECT set");
     u_source.pace = PACE_PHASE;
     for (int t = 0; t < 5; t++)
-      serial = queue_tile(0, t);
+      queue_tile(0, t);
     wait_beats(150 + $urandom_range(200), 60000, "heights of the first tile");
     if (u_source.pending() == 0)
       fail("no pixels left in flight for the core reset");
@@ -1119,14 +1106,13 @@ module eaves_dhr_tb;
     #($urandom_range(1900) / 100.0);
     core_reset_assert();
     asserted_at = $realtime;
-    serial = queue_tile(0, 5);
+    queue_tile(0, 5);
 
     refused_in_reset = 0;
     fork
       begin
         #200.0;
         rst_core_n = 1'b1;
-        released_at = $realtime;
         first_id = u_ahb.post(RATIO, 1'b1, 32'h0ABC);
       end
       begin
@@ -1202,7 +1188,6 @@ module eaves_dhr_tb;
     int          id;
     int          first_id;
     int          resp;
-    int          serial;
     realtime     asserted_at;
     logic [15:0] target;
     logic [31:0] ratio_value;
@@ -1322,8 +1307,8 @@ module eaves_dhr_tb;
     // Both resets during traffic leave the core undisturbed
     set_up_engine(0, 1'b1, 8);
     u_source.pace = PACE_PHASE;
-    serial = queue_tile(0, 0);
-    serial = queue_tile(0, 1);
+    queue_tile(0, 0);
+    queue_tile(0, 1);
     wait_pixels(1000 + $urandom_range(2000), 20000, "first tile entering");
     id = u_ahb.post(STATUS, 1'b0, 32'h0);
     u_ahb.wait_taken(id);
@@ -1359,7 +1344,6 @@ module eaves_dhr_tb;
     int          first_id;
     int          resp;
     logic [31:0] data;
-    int          serial;
     realtime     asserted_at;
 
     load_case(0, "workload");
@@ -1367,7 +1351,7 @@ module eaves_dhr_tb;
     set_up_engine(0, 1'b1, 8);
     u_source.pace = PACE_PHASE;
     for (int t = 0; t < 5; t++)
-      serial = queue_tile(0, t);
+      queue_tile(0, t);
     wait_beats(100 + $urandom_range(300), 60000, "heights of the first tile");
 
     tap_instruction(SCAN_SELECT);
@@ -1386,7 +1370,7 @@ module eaves_dhr_tb;
         u_ahb.drop_in_flight();
       end
     join
-    serial = queue_tile(0, 5);
+    queue_tile(0, 5);
 
     u_ahb.wait_done(id, resp, data);
     if (resp != DROPPED)

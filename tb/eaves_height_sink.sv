@@ -29,7 +29,6 @@ module eaves_height_sink
   int          beats = 0;
   int          tiles_done = 0;
   int          tiles_flushed = 0;
-  int          current_beat = 0;
   int unsigned tile_done_cycle[int];
   logic        armed = 1'b0;
   logic        waiting = 1'b0;
@@ -82,7 +81,6 @@ module eaves_height_sink
           report($sformatf("beat %08h with no tile outstanding", height_data));
         end else begin
           entry = expected.pop_front();
-          current_beat = entry.beat;
           if (entry.check && height_data != entry.data)
             report($sformatf("tile %0d beat %0d: expected %08h, seen %08h",
                              entry.serial, entry.beat, entry.data, height_data));
