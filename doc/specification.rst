@@ -346,6 +346,76 @@ buses cross up to 4.5 mm, so every signal to and from those copies passes one
 register stage in the strip at mid-length. A valid/ready stream keeps a skid
 buffer at every register stage, so no beat is lost when ``ready`` falls.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Each copy's banks face its logic, the
+copies face the strip that carries the top's buses, and the kernel store and
+the combiner sit in the arm beside the notch, where the heights leave.
+
+Partition
+~~~~~~~~~
+
+``eaves_recon`` is 1,748.16 x 812.70 um. Its four banks (416.64 x 336.46 um,
+pins on the bottom edge) stand in R0 along the north edge, in name order from
+west to east, each with a 10.08 um halo, so that neighbouring halos meet and
+the row is 1,747.20 um wide. Below them a logic band of 122 rows (461.16 um)
+gives 0.806 mm2, which holds the planned 0.42 mm2 of cells at 52%, and no bank
+bus crosses a bank. All 135 ports lie on Metal4 in the middle third of the
+south edge (582.7 to 1,165.5 um, 3.84 um apart), from west to east scan, BIST,
+configuration, tile stream, clock and reset, kernel bus and phase stream.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+over each bank (1.8 um wide, a pair every 16.8 um) that join the banks'
+Metal4 supply pins, and TopMetal1 straps that are the partition's supply pins
+(4.92 um wide, a VDD and VSS pair every 98.40 um). Each strap covers two
+TopMetal1 tracks, so 26 of every 30 tracks stay free for the top's wiring over
+the partition.
+
+Top
+~~~
+
+``eaves_dhr`` is an L of 4,150.08 x 1,787.94 um with a notch of 600 x 820 um at
+the northeast corner, given to OpenROAD as a polygonal die area, so no row,
+strap or pin enters the notch. The four copies form a 2 x 2 cluster in R0 with
+``u_recon0`` and ``u_recon1`` in the south row. Their x origins are multiples
+of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
+3.78 um (rows), so the channels are 23.04 um wide between the columns and
+26.46 um between the rows. The next step on both grids would pass the 30 um
+limit. The channels carry wires only.
+
+The strip is 32 rows (120.96 um) along the south edge under the cluster. Its
+register stages for the far copies are guided to mid-length between the arm
+and each copy. The arm, east of the south row, holds the kernel SRAMs at its
+east edge, the lower one mirrored so that both face a 239 um logic band between
+them, and the height packer sits at the notch's inner corner.
+
+======================================= ======================== =========
+ports                                   edge                     layer
+======================================= ======================== =========
+pixels                                  west                     Metal3
+AHB                                     south                    Metal4
+``clk_core``, ``rst_core_n``            south, centre            Metal4
+test port and scan                      south                    Metal4
+``height_data``                         notch, south edge        Metal4
+``height_valid``, ``_last``, ``_ready`` notch, west edge         Metal3
+======================================= ======================== =========
+
+Signals route up to TopMetal1. TopMetal1 straps lie over the strip and the arm,
+with one pair in the vertical channel that joins the two rows, and TopMetal2
+straps (8 um wide, a pair every 100 um) cover the whole die except the notch.
+The copies join TopMetal2 through TopVia2 where it crosses their TopMetal1
+pins. The grid is fed from six taps a rail on TopMetal2, one over each copy,
+one over the strip and one over the arm.
+
+Utilization is standard-cell area over the row area, where rows are already cut
+back from every macro and partition by its halo. The first placement gives
+45.5% in the partition (52% once the clock tree and repair add their usual
+15%) and 33.8% at the top, whose cells came out at 0.23 mm2 against the planned
+0.34 mm2. The top's free area is set by the strip's tracks and the arm's
+SRAMs rather than by its cells, and the outline is fixed from these
+measurements at RTL freeze.
+
 Resets
 ------
 

@@ -120,11 +120,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops, the top's two chains and their lockup latches are added after global placement, and the RTL ties scan_out[3:2] low."
 
-# Power. These feed points are placeholders: one over the centre of each
-# partition, one over the strip and one over the arm, estimated from the
-# planned floorplan. They must be moved onto the TopMetal2 straps of each
-# rail once the grid exists, so the drop check fails until then.
+# Power. Six feed points a rail on the TopMetal2 straps, one over each
+# partition, one over the strip and one over the arm, as the floorplan
+# script places and reports them.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 874.0, 525.0], ["TopMetal2", 2651.0, 525.0], ["TopMetal2", 874.0, 1364.0], ["TopMetal2", 2651.0, 1364.0], ["TopMetal2", 1765.0, 60.0], ["TopMetal2", 3840.0, 480.0]]
-sources.VSS = [["TopMetal2", 874.0, 525.0], ["TopMetal2", 2651.0, 525.0], ["TopMetal2", 874.0, 1364.0], ["TopMetal2", 2651.0, 1364.0], ["TopMetal2", 1765.0, 60.0], ["TopMetal2", 3840.0, 480.0]]
+sources.VDD = [["TopMetal2", 893.76, 557.56], ["TopMetal2", 2664.96, 557.56], ["TopMetal2", 893.76, 1357.56], ["TopMetal2", 2664.96, 1357.56], ["TopMetal2", 1776.0, 57.56], ["TopMetal2", 3640.0, 457.56]]
+sources.VSS = [["TopMetal2", 893.76, 570.56], ["TopMetal2", 2664.96, 570.56], ["TopMetal2", 893.76, 1370.56], ["TopMetal2", 2664.96, 1370.56], ["TopMetal2", 1776.0, 70.56], ["TopMetal2", 3640.0, 470.56]]

@@ -1,0 +1,46 @@
+# eaves_recon: outline, grid, pins and targets (sizes derived in the
+# specification's floorplan section)
+
+# Synthesis
+set synth_blackboxes {}
+set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer}
+
+# Outline: four banks in one row along the north edge, each with a halo of
+# 21 sites, over a logic band of 122 rows. The core starts one site in from
+# the side edges and one row up from the south edge, so that the rails stay
+# inside the outline and the pins have room to land.
+set bank_halo 10.08
+set die_area {0 0 1748.16 812.70}
+set core_area {0.48 3.78 1747.68 812.70}
+set bank_orientation R0
+
+# Ports: middle third of the south edge on Metal4, west to east by interface
+set pin_layer Metal4
+set pin_edge south
+set pin_span {0.3333 0.6667}
+set pin_groups {scan_* bist_* config_* tile_* {clk_core rst_core_n} kernel_* phase_*}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set top_signal_layer Metal5
+
+# Power grid. TopMetal1 pairs are 4 tracks wide every 30 tracks, so that
+# 26 of every 30 TopMetal1 tracks stay free for the top's wiring.
+set rail_width 0.44
+set strap_width 4.92
+set strap_spacing 1.64
+set strap_pitch 98.40
+set bank_strap_width 1.80
+set bank_strap_spacing 6.60
+set bank_strap_pitch 16.80
+set bank_strap_offset 4.00
+
+# Placement
+set place_density 0.60
+
+# Targets held by scripts/check_floorplan
+set target_utilization 52.0
+set utilization_tolerance 3.0
+set scan_chains 2
+set scan_balance_pct 1.0

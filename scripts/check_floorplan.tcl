@@ -1,0 +1,405 @@
+# Holds a placed database to the floorplan and scan targets in its level's
+# flow settings (openroad -exit scripts/check_floorplan.tcl, with LEVEL and
+# BUILD set, and DB to name a database other than BUILD/place.odb)
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set flow [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "flow"}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/place.odb"}]
+source $flow/kit.tcl
+source $flow/$level/settings.tcl
+
+set results {}
+proc result {check verdict detail} {
+  global results
+  lappend results [list $check $verdict $detail]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+if {![file exists $database]} {
+  puts "check_floorplan: $database does not exist"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+# Outline
+set outline {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend outline [microns [$point getX]] [microns [$point getY]]
+}
+set expected [lmap value $die_area {expr {double($value)}}]
+if {[llength $expected] == 4} {
+  lassign $expected x1 y1 x2 y2
+  set expected [list $x1 $y1 $x2 $y1 $x2 $y2 $x1 $y2]
+}
+proc corner_set {coordinates} {
+  set corners {}
+  foreach {x y} $coordinates {
+    lappend corners [format "%.3f,%.3f" $x $y]
+  }
+  return [lsort -unique $corners]
+}
+set same [expr {[corner_set $outline] eq [corner_set $expected]}]
+set outline [corner_set $outline]
+result outline [expr {$same ? "pass" : "FAIL"}] "[llength $outline] corners, [microns [$die dx]] x [microns [$die dy]] um"
+
+# Utilization: cells over rows, where the rows are already cut back from
+# every macro and partition by its halo. Before the clock tree the tree,
+# hold and repair buffers are still to come, so the figure is projected
+# with the growth that the flow allows for them.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+set clock_port [$block findBTerm clk_core]
+set direct_sinks [llength [[$clock_port getNet] getITerms]]
+set tree_built [expr {$direct_sinks < 100}]
+set growth 1.15
+set projected [expr {$tree_built ? $utilization : $utilization * $growth}]
+set verdict [expr {abs($projected - $target_utilization) <= $utilization_tolerance ? "pass" : "FAIL"}]
+if {$tree_built} {
+  set detail [format "%.1f%% against %.1f +/- %.1f%%" $utilization $target_utilization $utilization_tolerance]
+} else {
+  set detail [format "%.1f%% before the clock tree, %.1f%% with %.0f%% growth, against %.1f +/- %.1f%%" \
+    $utilization $projected [expr {100 * ($growth - 1)}] $target_utilization $utilization_tolerance]
+}
+result utilization $verdict $detail
+
+# Macros: orientation, and the side their signal pins face
+proc facing {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return none
+  }
+  set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+  if {abs($dy) >= abs($dx)} {
+    return [expr {$dy < 0 ? "south" : "north"}]
+  }
+  return [expr {$dx < 0 ? "west" : "east"}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {$level eq "eaves_recon"} {
+  foreach inst $macros {
+    set name [$inst getName]
+    set ok [expr {[$inst getOrient] eq $bank_orientation && [facing $inst] eq "south"}]
+    result "orientation $name" [expr {$ok ? "pass" : "FAIL"}] "[$inst getOrient], pins face [facing $inst]"
+    set top_gap [expr {[$die yMax] - [[$inst getBBox] yMax]}]
+    result "north edge $name" [expr {$top_gap == 0 ? "pass" : "FAIL"}] "[microns $top_gap] um below the north edge"
+  }
+  set halos {}
+  foreach inst $macros {
+    lappend halos $inst [list $bank_halo $bank_halo]
+  }
+} else {
+  set halos {}
+  foreach {name spec} $kernel_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      result "orientation $name" FAIL "not in the database"
+      continue
+    }
+    lappend halos $inst [list $kernel_halo $kernel_halo]
+  }
+  # The two kernel SRAMs face each other across the band between them
+  set column {}
+  foreach {inst halo} $halos {
+    lappend column [list [[$inst getBBox] yMin] $inst]
+  }
+  set column [lsort -integer -index 0 $column]
+  foreach entry $column want {north south} {
+    set inst [lindex $entry 1]
+    set ok [expr {[facing $inst] eq $want}]
+    result "orientation [$inst getName]" [expr {$ok ? "pass" : "FAIL"}] "[$inst getOrient], pins face [facing $inst], want $want"
+  }
+  foreach {name origin} $partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      result "orientation $name" FAIL "not in the database"
+      continue
+    }
+    set ok [expr {[$inst getOrient] eq "R0"}]
+    result "orientation $name" [expr {$ok ? "pass" : "FAIL"}] [$inst getOrient]
+    lappend halos $inst $partition_halo
+  }
+}
+
+# Keep-outs: no standard cell and no row within a macro's halo
+foreach {inst halo} $halos {
+  lassign $halo halo_x halo_y
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - [ord::microns_to_dbu $halo_x]}]
+  set bottom [expr {[$box yMin] - [ord::microns_to_dbu $halo_y]}]
+  set right [expr {[$box xMax] + [ord::microns_to_dbu $halo_x]}]
+  set top [expr {[$box yMax] + [ord::microns_to_dbu $halo_y]}]
+  set intruders 0
+  foreach cell [$block getInsts] {
+    if {![[$cell getMaster] isCore]} {
+      continue
+    }
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $left && [$cell_box xMin] < $right &&
+        [$cell_box yMax] > $bottom && [$cell_box yMin] < $top} {
+      incr intruders
+    }
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] > $left && [$row_box xMin] < $right &&
+        [$row_box yMax] > $bottom && [$row_box yMin] < $top} {
+      incr rows
+    }
+  }
+  set ok [expr {$intruders == 0 && $rows == 0}]
+  result "keep-out [$inst getName]" [expr {$ok ? "pass" : "FAIL"}] \
+    "halo $halo_x x $halo_y um, $intruders cells and $rows rows inside"
+}
+
+# Pins: each signal port on its edge, within its span, on its layer
+proc port_box {bterm} {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc check_pin_row {ports layer edge edge_at from to} {
+  set misses {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [port_box $bterm]
+    if {$box eq ""} {
+      lappend misses "$port unplaced"
+      continue
+    }
+    set at [ord::microns_to_dbu $edge_at]
+    switch $edge {
+      south { set on_edge [expr {[$box yMin] == $at}]
+              set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+      north { set on_edge [expr {[$box yMax] == $at}]
+              set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+      west  { set on_edge [expr {[$box xMin] == $at}]
+              set along [expr {([$box yMin] + [$box yMax]) / 2}] }
+      east  { set on_edge [expr {[$box xMax] == $at}]
+              set along [expr {([$box yMin] + [$box yMax]) / 2}] }
+    }
+    set inside [expr {$along >= [ord::microns_to_dbu $from] && $along <= [ord::microns_to_dbu $to]}]
+    set right_layer [expr {[[$box getTechLayer] getName] eq $layer}]
+    if {!$on_edge || !$inside || !$right_layer} {
+      lappend misses "$port on [[$box getTechLayer] getName] at [microns [$box xMin]] [microns [$box yMin]]"
+    }
+  }
+  return $misses
+}
+
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+set checked {}
+if {$level eq "eaves_recon"} {
+  set width [microns [$die dx]]
+  set rows [list $signal_ports [list $pin_layer south 0 \
+    [expr {$width * [lindex $pin_span 0]}] [expr {$width * [lindex $pin_span 1]}]]]
+} else {
+  set rows {}
+  foreach {patterns row} $pin_rows {
+    set ports {}
+    foreach port $signal_ports {
+      foreach pattern $patterns {
+        if {[string match $pattern $port] && $port ni $ports} {
+          lappend ports $port
+        }
+      }
+    }
+    lappend rows $ports $row
+  }
+}
+foreach {ports row} $rows {
+  lassign $row layer edge edge_at from to
+  set misses [check_pin_row $ports $layer $edge $edge_at $from $to]
+  lappend checked {*}$ports
+  result "pins [lindex $ports 0] and [expr {[llength $ports] - 1}] more" \
+    [expr {[llength $misses] ? "FAIL" : "pass"}] \
+    [expr {[llength $misses] ? [join [lrange $misses 0 4] "; "] : "$edge edge, $layer, $from to $to um"}]
+}
+set loose {}
+foreach port $signal_ports {
+  if {$port ni $checked} {
+    lappend loose $port
+  }
+}
+result "pins in a row" [expr {[llength $loose] ? "FAIL" : "pass"}] \
+  [expr {[llength $loose] ? "not in any row: [lrange $loose 0 9]" : "[llength $signal_ports] signal ports"}]
+
+# Routing layers: ports, and any signal wire, at or below the level's top
+# signal layer, and the supply pins on the level's own supply layer
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  set box [port_box $bterm]
+  if {$box ne "" && [$bterm getSigType] ni {POWER GROUND} &&
+      [[$box getTechLayer] getRoutingLevel] > $top_level} {
+    lappend high [$bterm getName]
+  }
+}
+set wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr wires
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+set supply_layer [expr {$level eq "eaves_recon" ? "TopMetal1" : "TopMetal2"}]
+set supply_misses 0
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    incr supply_misses
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_layer} {
+        incr supply_misses
+      }
+    }
+  }
+}
+result "routing layers" [expr {[llength $high] ? "FAIL" : "pass"}] \
+  [expr {[llength $high] ? "above $top_signal_layer: [lrange $high 0 4]" : "signals up to $top_signal_layer ($wires nets routed)"}]
+result "supply pins" [expr {$supply_misses ? "FAIL" : "pass"}] "VDD and VSS on $supply_layer"
+
+# Scan chains: from each scan input port along scan data pins to a scan
+# output port. Before stitching every scan data input is open, and the
+# check says so rather than passing on chains that do not exist.
+set scan_flops 0
+set open_inputs 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in ne "NULL"} {
+    incr scan_flops
+    if {[$scan_in getNet] eq "NULL"} {
+      incr open_inputs
+    }
+  }
+}
+if {$scan_flops > 0 && $open_inputs == $scan_flops} {
+  result "scan chains" "not stitched" "pre-stitch database: $scan_flops scan flops, all scan data inputs open, chains and balance not judged"
+} else {
+  set lengths {}
+  set broken {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set reached ""
+    set seen {}
+    while {$net ne "NULL" && $reached eq "" && $net ni $seen} {
+      lappend seen $net
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* [[$inst getMaster] getName]])} {
+          if {$pin eq "SCD"} {
+            incr length
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              set next [$output getNet]
+              break
+            }
+          }
+          break
+        }
+      }
+      foreach out [$net getBTerms] {
+        if {[string match scan_out* [$out getName]]} {
+          set reached [$out getName]
+        }
+      }
+      if {$reached eq ""} {
+        set net $next
+      }
+    }
+    if {$reached eq ""} {
+      lappend broken [$bterm getName]
+    }
+    lappend lengths $length
+  }
+  set count [llength $lengths]
+  set ok_count [expr {$count == $scan_chains && [llength $broken] == 0}]
+  result "scan chain count" [expr {$ok_count ? "pass" : "FAIL"}] \
+    "$count chains, want $scan_chains[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+  if {$count > 0} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 0}]
+    result "scan chain balance" [expr {$spread <= $scan_balance_pct ? "pass" : "FAIL"}] \
+      [format "lengths %s, spread %.2f%% against %.1f%%" $lengths $spread $scan_balance_pct]
+  }
+}
+
+# Verdict
+set failed 0
+puts [format "%-40s %-13s %s" check verdict detail]
+foreach entry $results {
+  lassign $entry check verdict detail
+  puts [format "%-40s %-13s %s" $check $verdict $detail]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+}
+puts "check_floorplan $level: [expr {$failed ? "$failed checks failed" : "every check passed"}] on $database"
+exit [expr {$failed ? 1 : 0}]
