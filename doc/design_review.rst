@@ -60,4 +60,14 @@ D3   minor    A ratio written during hold reached tiles still   Each copy's tile
               old one.
 D4   minor    A ratio above 8 let the fringe order overflow     RATIO is unsigned Q3.12 (at most 7.9998), so     bench run ``corners`` with the largest
               the 16-bit height.                                the fringe order stays within -5 to 5.           ratio
+D5   serious  A fabric reset right after a request had crossed  The request pulse to the registers is cleared    bench run ``reset_fabric``
+              cut the pulse to the register file, which never   by the core reset alone.
+              answered, so every later AHB transfer hung.
+D6   serious  A core reset in a BIST run dropped every bank's   ``A_BIST_EN`` follows one edge later from a      bench run ``mbist`` with a core reset in
+              ``A_BIST_EN`` in the cycle of its last access.    register without reset, after the operations     mid-run, and the SRAM wrapper's assertion
+                                                                have stopped.
+D7   minor    The fabric and TAP resets entered the core's      Each reaches the core from a register of its     ``signoff --early`` at the top
+              synchronizers straight from their ports, so the   own domain. Scan mode still takes the port.
+              input budgets counted inside the 10 ns crossing
+              bound (-13.7 ns for ``jtag_trst_n``).
 ==== ======== ================================================= ================================================ ==========================================
