@@ -27,7 +27,7 @@
       "+test=source_hold +seed=3",
       "+test=backpressure +seed=4",
       "+test=setup +seed=5",
-      "+test=mbist +seed=6",
+      "+test=mbist +seed=6 +sram_fault=u_recon1.u_bank2 +sram_fault_address=341 +sram_fault_bit=13 +sram_fault_value=1 +sram_fault_run=2",
       "+test=tap +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_fabric +seed=9",

@@ -112,9 +112,12 @@ WORKLOAD = dict(
     window=True,
 )
 
+# With carrier column 9 at these rows, and kernel bursts without gaps, the crop
+# queues a second write in bank 0 behind a waiting one for elements with dv
+# from 0 to 15 (six times a tile). Most carriers never fill that slot there.
 RECONFIGURE = dict(
     wavelengths_um=(0.633, 0.780),
-    carriers=((20, 12), (44, 12)),
+    carriers=((14, 9), (38, 9)),
     distance_um=-80.0,
     pupil_radius=12,
     area=(128, 128),
@@ -166,10 +169,14 @@ def corners(cordic_iterations=model.CORDIC_ITERATIONS):
         (4095 * ((row + column) & 1)).reshape(-1),
         np.random.RandomState(5).randint(0, 4096, 4096),
         (4095 * ((row + column) % 8 == 1)).reshape(-1),
+        # dark but for one hot pixel: every sample stays under 8192, so row pass
+        # 0 shifts by 0, and the last row and column passes raise no flag, so
+        # their shift differs from the fixed 1 of the splits that follow
+        (1023 * ((row == 5) & (column == 9))).reshape(-1),
     ]
 
     # The DC bin is real and at most 16383 after the forward transform, so no
-    # kernel saturates it. The diagonal grating of the last tile puts the DC
+    # kernel saturates it. The diagonal grating of tile 4 puts the DC
     # magnitude at 45 degrees into bin (8, 8), 11582 - 11582j, and these elements
     # meet that bin and its mirror with the signs that overflow.
     kernel0 = corner_kernel(3, (0x7FFF, 0x7FFF))

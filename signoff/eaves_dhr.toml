@@ -27,6 +27,8 @@ sdc = ["constraints/eaves_dhr/mbist.sdc"]
 # Macros: the kernel SRAMs, and the four copies of the hardened partition
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+# own bench model, which can plant a stuck-at cell for the BIST run
+model = ["tb/eaves_sram_model.sv"]
 
 [[macro]]
 name = "eaves_recon"

@@ -5,6 +5,7 @@ design = "designs/eaves_recon.json"
 [files]
 synth = "build/eaves_recon/synth.v"
 odb = "build/eaves_recon/final.odb"
+def = "build/eaves_recon/final.def"
 gds = "build/eaves_recon/final.gds"
 
 # Timing modes
@@ -41,6 +42,8 @@ load_ff = 15.0
 # Banks
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+# own bench model, which can plant a stuck-at cell for the BIST run
+model = ["tb/eaves_sram_model.sv"]
 
 # Scan
 [[inserted]]
@@ -48,6 +51,11 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops, chains and lockup latches are added after global placement, and the RTL ties scan_out low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "Each scan chain ends in a lockup latch that is open while the clock is low, so the chain output holds across the clock skew to the top's comparator."
 
 # Power: the activity of the top's workload run at this copy
 [power]

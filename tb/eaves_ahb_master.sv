@@ -43,6 +43,7 @@ module eaves_ahb_master
   realtime     taken_time[int];
   int          errors = 0;
   int          taken_count = 0;
+  logic        hrdata_checking = 1'b0;
   event        completed;
 
   // Bus-facing state changes only by nonblocking assignment, so the slave
@@ -186,6 +187,13 @@ module eaves_ahb_master
       data_valid = 1'b0;
       address_valid = 1'b0;
     end else begin
+      // Read data is zero except in the cycle that completes an OKAY read
+      if (hrdata_checking && reset_n_now && rdata_now != 32'h0
+          && !(data_valid && ready_now && !resp_now && data_request.select && !data_request.write
+               && (data_request.trans == 2'b10 || data_request.trans == 2'b11)))
+        report($sformatf("hrdata %08h outside the last cycle of an OKAY read%s", rdata_now,
+                         data_valid ? $sformatf(" (data phase of %h)", data_request.address) : ""));
+
       if (reset_n_now) begin
         if (ready_now) begin
           if (data_valid)

@@ -6,12 +6,13 @@
 // +test=source_hold +seed=3: 50 MHz source that holds every pixel for two core cycles
 // +test=backpressure +seed=4: random height_ready with long stalls
 // +test=setup +seed=5: register map, refused accesses, hold and idle, reconfiguration between tiles
-// +test=mbist +seed=6: memory BIST through the test port, refused requests, kernels reloaded, core reset during a run
+// +test=mbist +seed=6 +sram_fault=...: memory BIST through the test port, refused requests, kernels reloaded, a run with a stuck-at cell in one bank, core reset during a run
 // +test=tap +seed=7: test port instructions, register lengths and captures
 // +test=reset_core +seed=8: core reset alone in mid-traffic and during a register write
 // +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer, test port reset mid-shift, both during traffic
 // +test=reset_all +seed=10: all three resets together in mid-traffic
 // +test=corners +seed=11: corners case
+// +test=stall_reset +seed=12: heights stalled until a copy waits on its own crop, then a core reset with the core clock stopped during a readout
 `timescale 1ns / 1ps
 
 module eaves_dhr_tb;
@@ -57,14 +58,17 @@ module eaves_dhr_tb;
   logic        clk_core = 1'b0;
   logic        ahb_hclk = 1'b0;
   logic        jtag_tck = 1'b0;
+  logic        core_clock_stopped = 1'b0;
   int unsigned cycle = 0;
 
+  // A stopped core clock stays low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 10.0;
     forever begin
       #(period_ns / 2.0);
-      clk_core = !clk_core;
+      if (clk_core || !core_clock_stopped)
+        clk_core = !clk_core;
     end
   end
 
@@ -383,6 +387,10 @@ module eaves_dhr_tb;
     last_core_reset_n = rst_core_n;
   end
 
+  // A reset with the core clock stopped is seen by no edge
+  always @(negedge rst_core_n)
+    last_core_reset_n = 1'b0;
+
   // Register access
   task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, input int expected,
                            input string what, input logic [2:0] size = 3'd2);
@@ -633,6 +641,7 @@ module eaves_dhr_tb;
     core_reset_assert();
     u_sink.armed = 1'b1;
     u_jtag.tdo_checking = 1'b1;
+    u_ahb.hrdata_checking = 1'b1;
     reset_checks_on = 1'b1;
 
     first_id = u_ahb.post(CONTROL, 1'b0, 32'h0);
@@ -899,8 +908,21 @@ module eaves_dhr_tb;
     realtime     started_at;
     realtime     stopped_at;
     int unsigned taken_before;
+    string       fault_path;
+    int          fault_copy;
+    int          fault_bank;
+    int          fault_run;
+    logic [63:0] fault_status;
 
     load_case(0, "workload");
+    fault_status = 64'h1;
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      if ($sscanf(fault_path, "u_recon%d.u_bank%d", fault_copy, fault_bank) == 2
+          && $value$plusargs("sram_fault_run=%d", fault_run) && fault_run == 2)
+        fault_status[4 * fault_copy + fault_bank + 1] = 1'b1;
+      else
+        fail($sformatf("+sram_fault=%s needs the form u_reconK.u_bankB and +sram_fault_run=2", fault_path));
+    end
     power_on();
     check_tap_register(MBIST_STATUS, 19, 64'h0, 64'h0, "MBIST_STATUS after reset");
     check_tap_register(MBIST_CONTROL, 1, 64'h0, 64'h0, "MBIST_CONTROL after reset");
@@ -979,6 +1001,18 @@ module eaves_dhr_tb;
     // Kernels reloaded, then the waiting tile
     set_up_engine(0, 1'b1, 8);
     wait_drained(60000, "tile after BIST");
+
+    // A run with one faulty bank. The bank model plants its stuck-at cell as
+    // its second BIST run starts, so every tile of this test has been checked
+    // on sound banks by then and none follows. The fail flag must be exactly
+    // that of the faulty bank.
+    ahb_write(CONTROL, 32'h1, OKAY, "hold");
+    hold_since = $realtime;
+    wait_status(32'h7, 32'h3, 40000, "idle and empty", seen);
+    bist_request(active);
+    wait_status(STATUS_BIST, STATUS_BIST, 300, "BIST run with a faulty bank", seen);
+    wait_status(STATUS_BIST, 32'h0, 20000, "end of the BIST run with a faulty bank", seen);
+    check_tap_register(MBIST_STATUS, 19, 64'h0, fault_status, "MBIST_STATUS after a run with a faulty bank");
 
     // Core reset during a run clears it
     ahb_write(CONTROL, 32'h1, OKAY, "hold");
@@ -1401,6 +1435,54 @@ module eaves_dhr_tb;
     wait_drained(100000, "tiles after all resets");
   endtask
 
+  // Copy 2 gets tile 6 while tile 2 waits for the stalled heights, so tile 6
+  // starts late and tile 10, offered behind tiles 7 to 9, loads during tile
+  // 6's inverse transform. The core reset then lands with the core clock
+  // stopped while copy 2 reads out tile 10, so only the two release edges of
+  // the reset synchronizer clock the engine in reset.
+  task automatic test_stall_reset();
+    logic [31:0] seen;
+
+    load_case(0, "workload");
+    power_on();
+    set_up_engine(0, 1'b1, 8);
+    u_source.pace = PACE_PHASE;
+    for (int t = 0; t < 11; t++)
+      queue_tile(0, t % case_tiles[0]);
+
+    // Heights stalled from tile 2 until tiles 3 to 9 are in
+    while (u_sink.tiles_done < 2)
+      @(posedge clk_core);
+    u_sink.mode = READY_STALLED;
+    wait_pixels(10 * 4096, 150000, "tiles 3 to 9 behind stalled heights");
+    repeat (4000) @(posedge clk_core);
+    $display("heights stalled at beat %0d, %0d pixels taken, released at cycle %0d", u_sink.beats,
+             u_source.taken, cycle);
+    u_sink.mode = READY_ALWAYS;
+
+    // Core reset in mid-readout of copy 2, with the core clock stopped
+    wait_beats(10 * 512 + 100 + $urandom_range(200), 120000, "heights of tile 10");
+    @(negedge clk_core);
+    core_clock_stopped = 1'b1;
+    #(period_ns);
+    core_reset_assert();
+    $display("core reset with the core clock stopped at %0.1f ns, beat %0d", $realtime, u_sink.beats);
+    #200.0;
+    rst_core_n = 1'b1;
+    #(period_ns);
+    core_clock_stopped = 1'b0;
+
+    // Set up again and send one tile to each copy
+    wait_core_answers();
+    check_reset_values("after a core reset with the core clock stopped");
+    set_up_engine(0, 1'b0, 8);
+    for (int t = 0; t < 4; t++)
+      queue_tile(0, t);
+    wait_drained(100000, "tiles after the core reset with the core clock stopped");
+    ahb_write(CONTROL, 32'h1, OKAY, "hold at the end");
+    wait_status(32'h7, 32'h3, 2000, "idle and empty at the end", seen);
+  endtask
+
   // Watchdog
   real watchdog_ns = 4.0e6;
 
@@ -1434,6 +1516,7 @@ module eaves_dhr_tb;
       "reset_fabric": test_reset_fabric();
       "reset_all": test_reset_all();
       "corners": test_corners();
+      "stall_reset": test_stall_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -13,6 +13,7 @@ package eaves_dhr_tb_pkg;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SCRAMBLE = 2;
+  localparam int READY_STALLED = 3;
 
   // Outcome of an AHB transfer
   localparam int RESP_OKAY = 0;

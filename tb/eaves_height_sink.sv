@@ -113,6 +113,8 @@ module eaves_height_sink
           height_ready <= $urandom_range(99) < ready_percent;
         end
       end
+      READY_STALLED:
+        height_ready <= 1'b0;
       default:
         height_ready <= 1'($urandom);
     endcase
