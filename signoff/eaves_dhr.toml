@@ -75,13 +75,6 @@ to = ["u_mbist_controller.u_trst_core.*"]
 modes = ["func", "mbist"]
 reason = "the test reset, held in a TCK register, clears the core side of the MBIST start handshake through the reset synchronizer u_trst_core"
 
-[[crossing]]
-scheme = "other"
-from = ["jtag_trst_n"]
-to = ["u_mbist_controller.u_trst_core.*", "u_mbist_controller.u_start_sync.*", "u_mbist_controller.start_seen"]
-modes = ["shift", "capture"]
-reason = "scan mode takes the test reset straight to the core side of the MBIST start handshake, and the tester holds it steady around each capture"
-
 # AHB handshake
 [[crossing]]
 scheme = "synchroniser"

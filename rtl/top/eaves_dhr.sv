@@ -125,6 +125,8 @@ module eaves_dhr (
 
   // The MBIST start handshake sees the TAP reset from a TCK register, so
   // that its crossing into the core starts at a flop and not at the port.
+  // Scan mode takes the core's reset port instead, because the TCK input
+  // budget of jtag_trst_n would count inside the crossing bound there.
   logic tap_reset_held_n;
   logic tap_reset_source_n;
 
@@ -136,7 +138,7 @@ module eaves_dhr (
     end
   end
 
-  assign tap_reset_source_n = scan_mode ? jtag_trst_n : tap_reset_held_n;
+  assign tap_reset_source_n = scan_mode ? rst_core_n : tap_reset_held_n;
 
   eaves_mbist_controller u_mbist_controller (
     .clk_core           (clk_core),

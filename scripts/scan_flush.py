@@ -1,0 +1,554 @@
+#!/usr/bin/env python3
+"""Scan flush of the stitched chains, in Icarus with the kit's cell models."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from reset_x_check import ROOT, delayed_cells, kit_paths, run  # noqa: E402
+
+PARTITION_BENCH = ROOT / "scripts" / "scan_flush_tb.sv"
+TOP_BENCH = ROOT / "scripts" / "scan_flush_top_tb.sv"
+
+
+class CheckFailed(Exception):
+    pass
+
+
+# Netlist reading
+
+TOKEN = re.compile(r"""
+    (?P<space>\s+) | (?P<comment>//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|`[^\n]*) |
+    (?P<escaped>\\\S+) |
+    (?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+) |
+    (?P<name>[A-Za-z_][A-Za-z0-9_$]*) |
+    (?P<symbol>[()\[\]{}.,;:=#])
+""", re.X | re.S)
+
+
+def tokens(text):
+    position = 0
+    result = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise CheckFailed(f"netlist: cannot read near {text[position:position + 60]!r}")
+        position = match.end()
+        kind = match.lastgroup
+        if kind in ("space", "comment"):
+            continue
+        value = match.group()
+        if kind == "escaped":
+            value = value[1:]
+            kind = "name"
+        result.append((kind, value))
+    return result
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.assigns = []
+
+
+def constant_bits(text):
+    match = re.match(r"(\d*)'[sS]?([bBoOdDhH])([0-9a-fA-FxXzZ_]+)", text)
+    if not match:
+        return [f"1'b{'1' if int(text) else '0'}"]
+    width = int(match.group(1) or 32)
+    base = {"b": 2, "o": 8, "d": 10, "h": 16}[match.group(2).lower()]
+    digits = match.group(3).replace("_", "").lower()
+    if base == 2:
+        bits = digits.rjust(width, "0")[-width:]
+    elif "x" in digits or "z" in digits:
+        bits = "x" * width
+    else:
+        bits = format(int(digits, base), f"0{width}b")[-width:]
+    return [f"1'b{bit}" for bit in bits]
+
+
+class Parser:
+    def __init__(self, text):
+        self.items = tokens(text)
+        self.index = 0
+
+    def peek(self, offset=0):
+        position = self.index + offset
+        return self.items[position] if position < len(self.items) else ("end", "")
+
+    def take(self, expected=None):
+        item = self.peek()
+        if expected is not None and item[1] != expected:
+            raise CheckFailed(f"netlist: expected {expected!r}, found {item[1]!r}")
+        self.index += 1
+        return item[1]
+
+    def skip_to(self, symbol):
+        while self.peek()[1] != symbol:
+            if self.peek()[0] == "end":
+                raise CheckFailed("netlist: unexpected end")
+            self.index += 1
+        self.index += 1
+
+    def range(self):
+        self.take("[")
+        high = int(self.take())
+        self.take(":")
+        low = int(self.take())
+        self.take("]")
+        return high, low
+
+    def expression(self, module):
+        kind, value = self.peek()
+        if value == "{":
+            self.take("{")
+            bits = []
+            while True:
+                bits += self.expression(module)
+                if self.take() == "}":
+                    return bits
+        if kind == "number":
+            self.take()
+            return constant_bits(value)
+        name = self.take()
+        if self.peek()[1] == "[":
+            self.take("[")
+            high = int(self.take())
+            low = high
+            if self.peek()[1] == ":":
+                self.take(":")
+                low = int(self.take())
+            self.take("]")
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        if name in module.widths and module.widths[name] is not None:
+            high, low = module.widths[name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        return [name]
+
+    def modules(self):
+        found = {}
+        while self.peek()[0] != "end":
+            if self.take() != "module":
+                continue
+            module = Module(self.take())
+            self.skip_to(";")
+            while self.peek()[1] != "endmodule":
+                self.statement(module)
+            self.take("endmodule")
+            found[module.name] = module
+        return found
+
+    def statement(self, module):
+        keyword = self.peek()[1]
+        if keyword in ("input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri"):
+            self.take()
+            width = None
+            while self.peek()[1] in ("wire", "reg", "signed"):
+                self.take()
+            if self.peek()[1] == "[":
+                width = self.range()
+            while True:
+                name = self.take()
+                module.widths[name] = width
+                if keyword in ("input", "output", "inout"):
+                    module.ports[name] = keyword
+                if self.take() == ";":
+                    break
+        elif keyword == "assign":
+            self.take()
+            left = self.expression(module)
+            self.take("=")
+            right = self.expression(module)
+            self.take(";")
+            if len(left) != len(right):
+                right = (["1'b0"] * len(left) + right)[-len(left):]
+            module.assigns += list(zip(left, right))
+        else:
+            cell = self.take()
+            if self.peek()[1] == "#":
+                self.take("#")
+                self.take("(")
+                depth = 1
+                while depth:
+                    symbol = self.take()
+                    depth += {"(": 1, ")": -1}.get(symbol, 0)
+            name = self.take()
+            self.take("(")
+            pins = {}
+            while self.peek()[1] != ")":
+                if self.peek()[1] == ",":
+                    self.take()
+                    continue
+                self.take(".")
+                pin = self.take()
+                self.take("(")
+                bits = [] if self.peek()[1] == ")" else self.expression(module)
+                self.take(")")
+                pins[pin] = bits
+            self.take(")")
+            self.take(";")
+            module.instances.append((cell, name, pins))
+
+
+def read_module(path, name):
+    modules = Parser(Path(path).read_text()).modules()
+    if name not in modules:
+        raise CheckFailed(f"{path}: no module {name}")
+    return modules[name]
+
+
+# Chain tracing
+
+def scan_flop(cell):
+    return re.match(r"sg13g2_sdf", cell) is not None
+
+
+def lockup_latch(cell):
+    return re.match(r"sg13g2_dl[hl]", cell) is not None
+
+
+def trace_chains(module, first_chain, chain_count):
+    """Follow each chain from its scan_in bit along scan data pins, through
+    buffers, delay cells, inverters and assigns, to a scan_out bit."""
+    sinks = defaultdict(list)
+    for cell, name, pins in module.instances:
+        for pin, bits in pins.items():
+            for bit in bits:
+                sinks[bit].append((cell, name, pin, pins))
+    aliases = defaultdict(list)
+    for left, right in module.assigns:
+        aliases[right].append(left)
+
+    def next_element(net):
+        found = []
+        frontier = [(net, False)]
+        seen = set()
+        while frontier:
+            net, inverted = frontier.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            if re.fullmatch(r"scan_out\[\d+\]", net):
+                found.append(("port", net, None, inverted))
+            for alias in aliases[net]:
+                frontier.append((alias, inverted))
+            for cell, name, pin, pins in sinks[net]:
+                if pin == "SCD" and scan_flop(cell):
+                    found.append(("flop", name, pins, inverted))
+                elif pin == "D" and lockup_latch(cell):
+                    found.append(("latch", name, pins, inverted))
+                elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", cell) and pins.get("X"):
+                    frontier.append((pins["X"][0], inverted))
+                elif pin == "A" and re.match(r"sg13g2_inv", cell) and pins.get("Y"):
+                    frontier.append((pins["Y"][0], not inverted))
+        return found
+
+    chains = []
+    on_chain = set()
+    for chain in range(first_chain, first_chain + chain_count):
+        net = f"scan_in[{chain}]"
+        flops, latches, parity = [], [], False
+        end = None
+        while end is None:
+            found = next_element(net)
+            if not found:
+                raise CheckFailed(f"chain {chain}: open after {len(flops)} flops at net {net}")
+            if len(found) > 1:
+                names = ", ".join(item[1] for item in found[:4])
+                raise CheckFailed(f"chain {chain}: forks after {len(flops)} flops at net {net} ({names})")
+            kind, name, pins, inverted = found[0]
+            parity ^= inverted
+            if kind == "port":
+                end = name
+            elif name in on_chain:
+                raise CheckFailed(f"chain {chain}: {name} is reached twice")
+            else:
+                on_chain.add(name)
+                output = "Q" if pins.get("Q") else "Q_N"
+                if not pins.get(output):
+                    raise CheckFailed(f"chain {chain}: {name} drives nothing")
+                parity ^= output == "Q_N"
+                net = pins[output][0]
+                (flops if kind == "flop" else latches).append((name, net))
+        chains.append({"chain": chain, "end": end, "flops": flops, "latches": latches, "inverted": parity})
+
+    off_chain = [name for cell, name, pins in module.instances if scan_flop(cell) and name not in on_chain]
+    return chains, off_chain
+
+
+def describe(chains, label):
+    for chain in chains:
+        print(f"scan_flush: {label} chain {chain['chain']}: {len(chain['flops'])} flops, "
+              f"{len(chain['latches'])} lockup latches, ends at {chain['end']}"
+              f"{', inverted' if chain['inverted'] else ''}")
+
+
+def reference(module, net):
+    """A net as Verilog names it from outside the module."""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+    if match and module.widths.get(match.group(1)) is not None:
+        return net
+    return f"\\{net} "
+
+
+def fault_include(work, lines):
+    path = work / "scan_flush_fault.svh"
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+# Partition flush
+
+def simulate(jobs, timeout):
+    """Run several vvp jobs at once; each is (command, log)."""
+    processes = []
+    for command, log in jobs:
+        out = open(log, "w")
+        processes.append((subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT), out, log))
+    problems = []
+    for process, out, log in processes:
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            code = None
+        out.close()
+        if code is None:
+            problems.append(f"simulation timed out after {timeout} s, see {log}")
+        elif code != 0:
+            problems.append(f"simulation exited with {code}, see {log}")
+    if problems:
+        raise CheckFailed("; ".join(problems))
+
+
+def read_log(log, prefix):
+    lines = []
+    done = False
+    for line in Path(log).read_text().splitlines():
+        if line.startswith(f"{prefix} DONE"):
+            done = True
+        elif line.startswith(f"{prefix} FAIL") or re.match(r"(ERROR|VVP error|internal error)", line):
+            raise CheckFailed(f"{log}: {line}")
+        elif line.startswith(prefix):
+            lines.append(line.split())
+    if not done:
+        raise CheckFailed(f"the bench did not finish, see {log}")
+    return lines
+
+
+def check_flush(records, chains, label):
+    """Each chain's output must be its input delayed by exactly its length."""
+    problems = []
+    for chain in chains:
+        index = chain["chain"]
+        length = len(chain["flops"])
+        stream_in = [record[0][index] for record in records]
+        stream_out = [record[1][index] for record in records]
+        expected = ["1" if bit == "0" else "0" for bit in stream_in] if chain["inverted"] else stream_in
+        bad = [cycle for cycle in range(length, len(records)) if stream_out[cycle] != expected[cycle - length]]
+        measured = None
+        for delay in range(len(records) // 2):
+            if all(stream_out[cycle] == expected[cycle - delay] for cycle in range(delay, len(records))):
+                measured = delay
+                break
+        print(f"scan_flush: {label} chain {index}: traced {length}, "
+              f"measured {measured if measured is not None else 'none'}, {len(bad)} bad cycles, "
+              f"{'pass' if not bad else 'FAIL'}")
+        if bad:
+            problems.append(f"{label} chain {index} differs from its input delayed by {length} from cycle {bad[0]}")
+    return problems
+
+
+def check_capture(runs, chains, label):
+    """Copies with different port inputs must unload the same known bits."""
+    problems = []
+    patterns = sorted({key[0] for key in runs[0]})
+    for pattern in patterns:
+        before = len(problems)
+        for chain in chains:
+            index = chain["chain"]
+            unknown = differ = 0
+            for cycle in range(len(chain["flops"])):
+                bits = [run.get((pattern, cycle), "??")[index] for run in runs]
+                unknown += any(bit not in "01" for bit in bits)
+                differ += len(set(bits)) > 1
+            if unknown or differ:
+                problems.append(f"{label} pattern {pattern} chain {index}: {differ} bits differ between "
+                                f"copies, {unknown} unknown")
+        print(f"scan_flush: {label} capture pattern {pattern}, {len(runs)} copies: "
+              f"{'pass' if len(problems) == before else 'FAIL'}")
+    return problems
+
+
+def partition_run(args, kit, work):
+    netlist = ROOT / args.partition_netlist
+    if not netlist.is_file():
+        raise CheckFailed(f"partition netlist missing: {args.partition_netlist}")
+    module = read_module(netlist, "eaves_recon")
+    chains, off_chain = trace_chains(module, 0, 2)
+    describe(chains, "eaves_recon")
+    if off_chain:
+        raise CheckFailed(f"{len(off_chain)} scan flops of eaves_recon are on no chain, such as {off_chain[0]}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    if min(lengths) == 0:
+        raise CheckFailed("a chain holds no flop")
+
+    # The planted fault holds one flop output in the middle of chain 0, in
+    # the flush run and in the last capture run.
+    name, net = chains[0]["flops"][lengths[0] // 2]
+    fault_include(work, [f'initial if ($test$plusargs("fault")) force dut.{reference(module, net)}= 1\'b0;'])
+    if args.plant_fault:
+        print(f"scan_flush: planted fault, net {net} held at 0")
+
+    image = work / "scan_flush.vvp"
+    design = [netlist, delayed_cells(work, kit, args.q_delay_ns), kit["primitives"], kit["sram"], kit["sram_core"]]
+    run(["iverilog", "-g2012", "-gsupported-assertions", "-I", str(work), "-s", "eaves_scan_flush_tb",
+         "-o", str(image), str(PARTITION_BENCH)] + [str(path) for path in design],
+        work / "compile.log", args.timeout)
+
+    common = ["vvp", "-n", str(image), f"+longest={max(lengths)}", f"+patterns={args.patterns}",
+              f"+scan_seed={args.seed}"]
+    fault = ["+fault"] if args.plant_fault else []
+    jobs = [(common + ["+phase=flush"] + fault, work / "flush.log")]
+    for copy in range(args.copies):
+        extra = fault if copy == args.copies - 1 else []
+        jobs.append((common + ["+phase=capture", f"+port_seed={copy + 11}"] + extra, work / f"capture{copy}.log"))
+    simulate(jobs, args.timeout)
+
+    flush = [fields[3:] for fields in read_log(work / "flush.log", "SCANFLUSH") if fields[1] == "F"]
+    captures = []
+    for copy in range(args.copies):
+        lines = read_log(work / f"capture{copy}.log", "SCANFLUSH")
+        captures.append({(int(fields[2]), int(fields[3])): fields[4] for fields in lines if fields[1] == "U"})
+    if not flush or not all(captures):
+        raise CheckFailed("a bench printed no results")
+    problems = check_flush(flush, chains, "eaves_recon")
+    problems += check_capture(captures, chains, "eaves_recon")
+    if (max(lengths) - min(lengths)) * 100.0 > max(lengths) * args.balance_pct:
+        problems.append(f"chain lengths {lengths} differ by more than {args.balance_pct}%")
+    return problems
+
+
+# Top: copies' chains through the comparator and the top's own chains
+
+def top_run(args, kit, work):
+    top_path = ROOT / args.top_netlist
+    partition_path = ROOT / args.partition_netlist
+    for path, label in ((top_path, args.top_netlist), (partition_path, args.partition_netlist)):
+        if not path.is_file():
+            raise CheckFailed(f"netlist missing: {label}")
+    partition = read_module(partition_path, "eaves_recon")
+    copy_chains, off_chain = trace_chains(partition, 0, 2)
+    describe(copy_chains, "eaves_recon")
+    if off_chain:
+        raise CheckFailed(f"{len(off_chain)} scan flops of eaves_recon are on no chain, such as {off_chain[0]}")
+
+    # The top's own chains are checked where they exist. Until they do, the
+    # copies' comparison still runs, and the check fails on the top chains.
+    top = read_module(top_path, "eaves_dhr")
+    problems = []
+    try:
+        top_chains, top_off = trace_chains(top, 2, 2)
+        describe(top_chains, "eaves_dhr")
+        if top_off:
+            problems.append(f"{len(top_off)} scan flops of eaves_dhr are on no chain, such as {top_off[0]}")
+        copy_longest = max(len(chain["flops"]) for chain in copy_chains)
+        if max(len(chain["flops"]) for chain in top_chains) > copy_longest:
+            problems.append("a top chain is longer than the copies' chains")
+    except CheckFailed as error:
+        top_chains = []
+        problems.append(f"eaves_dhr chains: {error}")
+        print(f"scan_flush: eaves_dhr chains not checked: {error}")
+
+    longest = max(len(chain["flops"]) for chain in copy_chains + top_chains)
+    name, net = copy_chains[0]["flops"][len(copy_chains[0]["flops"]) // 2]
+    fault_include(work, ["task force_chain(input int copy);", "  case (copy)"] +
+                  [f"    {copy}: force dut.u_recon{copy}.{reference(partition, net)}= 1'b0;" for copy in range(4)] +
+                  ["  endcase", "endtask"])
+    if args.plant_fault:
+        print(f"scan_flush: planted fault, copy {args.forced_copy} forced in the clean run too")
+
+    image = work / "scan_flush_top.vvp"
+    design = [top_path, partition_path, delayed_cells(work, kit, args.q_delay_ns), kit["primitives"],
+              kit["sram"], kit["sram_core"]]
+    run(["iverilog", "-g2012", "-gsupported-assertions", "-I", str(work), "-s", "eaves_scan_flush_top_tb",
+         "-o", str(image), str(TOP_BENCH)] + [str(path) for path in design],
+        work / "compile.log", args.timeout)
+    common = ["vvp", "-n", str(image), f"+longest={longest}", f"+forced_copy={args.forced_copy}",
+              f"+scan_seed={args.seed}"]
+    clean = common + ["+run=clean"] + (["+force_first"] if args.plant_fault else [])
+    simulate([(clean, work / "clean.log"), (common + ["+run=forced"], work / "forced.log")], args.timeout)
+
+    # scan_out[1:0] is copy 0's chain behind the comparator's two registers
+    records = []
+    for log in ("clean.log", "forced.log"):
+        text = (work / log).read_text()
+        for line in text.splitlines():
+            fields = line.split()
+            if line.startswith("SCANTOP F "):
+                records.append(fields[3:])
+            elif line.startswith("SCANTOP") and not line.startswith("SCANTOP DONE"):
+                print(line)
+            if line.startswith("SCANTOP FAIL") or re.match(r"(ERROR|VVP error|internal error)", line):
+                problems.append(f"{log}: {line}")
+        if "SCANTOP DONE" not in text:
+            problems.append(f"the bench did not finish, see {work / log}")
+    if not records:
+        problems.append("the clean run printed no flush records")
+        return problems
+    through_comparator = [dict(chain, flops=chain["flops"] + [("comparator", "")] * 2) for chain in copy_chains]
+    problems += check_flush(records, through_comparator, "eaves_dhr scan_out[1:0], copy 0")
+    if top_chains:
+        shifted = [[record[0][2:], record[1][2:]] for record in records]
+        renumbered = [dict(chain, chain=chain["chain"] - 2) for chain in top_chains]
+        problems += check_flush(shifted, renumbered, "eaves_dhr own")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan flush of the stitched chains")
+    parser.add_argument("level", choices=["partition", "top"])
+    parser.add_argument("--partition-netlist", default="build/eaves_recon/final.v")
+    parser.add_argument("--top-netlist", default="build/eaves_dhr/final.v")
+    parser.add_argument("--plant-fault", action="store_true",
+                        help="hold one chain flop of a copy, to see the check fail")
+    parser.add_argument("--forced-copy", type=int, default=2, choices=range(4),
+                        help="copy whose chain is forced in the top's second pattern")
+    parser.add_argument("--patterns", type=int, default=2)
+    parser.add_argument("--copies", type=int, default=3, help="capture runs with different port inputs")
+    parser.add_argument("--balance-pct", type=float, default=1.0)
+    parser.add_argument("--q-delay-ns", type=float, default=0.1)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", default=None)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    work = ROOT / (args.work or f"build/checks/scan_{args.level}")
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        for tool in ("iverilog", "vvp"):
+            if shutil.which(tool) is None:
+                raise CheckFailed(f"{tool} not found")
+        kit = kit_paths()
+        problems = partition_run(args, kit, work) if args.level == "partition" else top_run(args, kit, work)
+    except CheckFailed as error:
+        problems = [str(error)]
+    for problem in problems:
+        print(f"scan_flush: FAIL {problem}")
+    if problems:
+        sys.exit(1)
+    print(f"scan_flush: PASS {args.level}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,226 @@
+// Scan at the top in Icarus: the top's chains and copy 0's chains through
+// the comparator are flushed, then one pattern is captured and unloaded
+// with comparison on, and the mismatch flags are read through the TAP.
+`timescale 1ns / 1ps
+
+module eaves_scan_flush_top_tb;
+
+  // In shift mode clk_core and ahb_hclk come from one 25 MHz source, which
+  // the bench stops while it works the TAP.
+  logic shift_clock = 1'b0;
+  logic clock_on = 1'b1;
+  logic jtag_tck = 1'b0;
+
+  always #20 shift_clock = !shift_clock;
+  always #25 jtag_tck = !jtag_tck;
+
+  wire clk_core = shift_clock & clock_on;
+  wire ahb_hclk = clk_core;
+
+  logic        rst_core_n = 1'b0;
+  logic        ahb_hresetn = 1'b0;
+  logic        jtag_trst_n = 1'b0;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  logic        jtag_tdo;
+  logic        scan_mode = 1'b1;
+  logic        scan_enable = 1'b0;
+  logic [3:0]  scan_in = 4'd0;
+  logic [3:0]  scan_out;
+  logic        pixel_ready;
+  logic        height_valid;
+  logic        height_last;
+  logic [31:0] height_data;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  eaves_dhr dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .pixel_phase   (1'b0),
+    .pixel_valid   (1'b0),
+    .pixel_first   (1'b0),
+    .pixel_data    (12'd0),
+    .pixel_ready   (pixel_ready),
+    .height_valid  (height_valid),
+    .height_last   (height_last),
+    .height_data   (height_data),
+    .height_ready  (1'b1),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (1'b0),
+    .ahb_haddr     (16'd0),
+    .ahb_htrans    (2'b00),
+    .ahb_hwrite    (1'b0),
+    .ahb_hsize     (3'd2),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'd0),
+    .ahb_hwdata    (32'd0),
+    .ahb_hready    (1'b1),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .jtag_tck      (jtag_tck),
+    .jtag_trst_n   (jtag_trst_n),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .scan_mode     (scan_mode),
+    .scan_enable   (scan_enable),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // force_chain(copy), written by scripts/scan_flush.py
+  `include "scan_flush_fault.svh"
+
+  // options
+  string  run = "clean";
+  int     longest = 0;
+  int     forced_copy = 2;
+  integer scan_state = 1;
+
+  // TAP: TMS and TDI change after the falling edge
+  task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge jtag_tck);
+    #1;
+    jtag_tms = mode;
+    jtag_tdi = data_in;
+    @(posedge jtag_tck);
+    data_out = jtag_tdo;
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int index = 0; index < 4; index++) tap_step(index == 3, code[index], unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] captured);
+    logic unused;
+    logic data_out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    // Icarus crashes when a task's output goes straight to a bit of another output
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, value[index], data_out);
+      captured[index] = data_out;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // stop the shift clock low, and start it at the next rising source edge
+  task automatic stop_clock();
+    @(negedge shift_clock);
+    clock_on = 1'b0;
+  endtask
+
+  task automatic start_clock();
+    @(negedge shift_clock);
+    clock_on = 1'b1;
+  endtask
+
+  // Flush stream as in the partition bench; chains 1 and 3 take the complement
+  function automatic logic flush_bit(int chain, int cycle);
+    int span;
+    logic value;
+    span = longest + 8;
+    if (cycle < span) value = (cycle % 4) >= 2;
+    else if (cycle < 2 * span) value = 1'b1;
+    else value = 1'b0;
+    return chain % 2 == 1 ? !value : value;
+  endfunction
+
+  task automatic shift(input int cycles, input logic record);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_in = $random(scan_state);
+      @(posedge clk_core);
+      if (record && (^scan_out) === 1'bx) begin
+        $display("SCANTOP FAIL %s: scan_out %b unknown during unload", run, scan_out);
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  logic [31:0] flags;
+  logic [31:0] unused_word;
+  logic        tap_bit;
+
+  initial begin
+    if (!$value$plusargs("run=%s", run)) run = "clean";
+    if (!$value$plusargs("forced_copy=%d", forced_copy)) forced_copy = 2;
+    if (!$value$plusargs("scan_seed=%d", scan_state)) scan_state = 1;
+    if (!$value$plusargs("longest=%d", longest) || longest <= 0) begin
+      $display("SCANTOP FAIL no +longest given");
+      $finish;
+    end
+
+    // resets from their ports, TRST released with TCK low
+    #200;
+    rst_core_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    @(negedge jtag_tck);
+    #5;
+    jtag_trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, tap_bit);
+    if (run == "forced" || $test$plusargs("force_first")) begin
+      force_chain(forced_copy);
+      $display("SCANTOP %s: chain of copy %0d forced", run, forced_copy);
+    end
+    @(negedge clk_core);
+
+    // first load: the flush stream in the clean run, random in the forced one
+    scan_enable = 1'b1;
+    if (run == "clean") begin
+      for (int cycle = 0; cycle < 3 * (longest + 8); cycle++) begin
+        scan_in = {flush_bit(3, cycle), flush_bit(2, cycle), flush_bit(1, cycle), flush_bit(0, cycle)};
+        @(posedge clk_core);
+        $display("SCANTOP F %0d %b%b%b%b %b%b%b%b", cycle, scan_in[0], scan_in[1], scan_in[2], scan_in[3],
+                 scan_out[0], scan_out[1], scan_out[2], scan_out[3]);
+        @(negedge clk_core);
+      end
+    end else begin
+      shift(longest + 4, 1'b0);
+    end
+
+    // comparison on, copy 0 on scan_out
+    stop_clock();
+    tap_instruction(4'b1011);
+    tap_data(3, 32'b100, unused_word);
+    start_clock();
+
+    // capture and unload
+    @(negedge clk_core);
+    scan_enable = 1'b0;
+    @(negedge clk_core);
+    scan_enable = 1'b1;
+    shift(longest + 4, 1'b1);
+    scan_enable = 1'b0;
+
+    // flags, after the TAP's synchronizers have settled
+    stop_clock();
+    repeat (4) @(posedge jtag_tck);
+    tap_instruction(4'b1010);
+    tap_data(4, 32'd0, flags);
+    $display("SCANTOP %s: SCAN_STATUS %b", run, flags[3:0]);
+    if (run == "clean" && flags[3:0] !== 4'b0000) begin
+      $display("SCANTOP FAIL clean: copies flagged %b, expected none", flags[3:0]);
+    end
+    if (run == "forced" && flags[3:0] !== 4'(1 << forced_copy)) begin
+      $display("SCANTOP FAIL forced: copies flagged %b, expected copy %0d alone", flags[3:0], forced_copy);
+    end
+
+    $display("SCANTOP DONE");
+    $finish;
+  end
+
+endmodule
