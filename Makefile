@@ -1,6 +1,7 @@
 # eaves-dhr build
 #
 #   make eaves_recon-place     partition through synthesis, floorplan and placement
+#   make eaves_recon-finish    partition on through scan, tree and routing to its GDS
 #   make eaves_recon-abstract  partition LEF and timing views for the top
 #   make eaves_dhr-place       top through placement, on the partition's views
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
@@ -30,6 +31,8 @@ rtl_eaves_dhr := $(sort $(wildcard rtl/common/*.sv rtl/recon/*.sv rtl/top/*.sv))
 # folder counts as an input, since the mode files source the shared ones.
 sdc_eaves_recon := constraints/eaves_recon/func.sdc
 sdc_eaves_dhr := constraints/eaves_dhr/func.sdc
+# From scan on, the partition is timed with its test pins free
+sdc_late_eaves_recon := constraints/eaves_recon/flow.sdc
 sdc_files = $(sort $(wildcard $(dir $(sdc_$(1)))*.sdc $(dir $(sdc_$(1)))*.tcl) \
   $(sdc_$(1)) $(wildcard /opt/signoff/sdc.tcl))
 
@@ -43,10 +46,11 @@ kit_files := $(kit_ref)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(wildcard $(kit_ref)/sg13g2_sram/lib/$(sram)_*.lib)
 
 flow_common := $(FLOW)/kit.tcl $(FLOW)/stage.tcl
+flow_late := $(flow_common) $(FLOW)/closure.tcl
 
 # The partition's views that the top reads
 views := $(BUILD)/eaves_recon/abstract
-export ABSTRACT_SOURCE := place
+export ABSTRACT_SOURCE ?= final
 
 # Content stamps: a stage's .inputs file holds the hashes of its inputs and
 # is rewritten only when they change, so make sees a new date only then.
@@ -63,10 +67,11 @@ endef
 timed = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$(1) %e s %M kB" -o $(2))
 
 # Run one OpenROAD stage of a level, with its log, run time and peak memory
+# (a fourth argument names other constraints than the level's own)
 define openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): $(2)"
-	@LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(sdc_$(1)) PARTITION_VIEWS=$(if $(filter eaves_dhr,$(1)),$(views)) \
+	@LEVEL=$(1) BUILD=$(BUILD)/$(1) SDC=$(or $(4),$(sdc_$(1))) PARTITION_VIEWS=$(if $(filter eaves_dhr,$(1)),$(views)) \
 	  $(call timed,$(2),$(BUILD)/$(1)/logs/$(2).time) \
 	  openroad -no_splash -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
@@ -143,12 +148,58 @@ endef
 .PHONY: eaves_recon-abstract
 eaves_recon-abstract: $(views)/views.done
 
+# Partition from placement to GDS: scan chains, clock tree, routing, and
+# the final database, GDS and picture
+late_inputs = $(flow_late) $(FLOW)/eaves_recon/settings.tcl $(call sdc_files,eaves_recon) \
+  $(sdc_late_eaves_recon) $(kit_files)
+recon := $(BUILD)/eaves_recon
+
+$(recon)/scan.inputs: FORCE
+	$(call stamp,$(FLOW)/scan.tcl $(late_inputs))
+
+$(recon)/cts.inputs: FORCE
+	$(call stamp,$(FLOW)/cts.tcl $(late_inputs))
+
+$(recon)/route.inputs: FORCE
+	$(call stamp,$(FLOW)/route.tcl $(late_inputs))
+
+$(recon)/finish.inputs: FORCE
+	$(call stamp,$(FLOW)/finish.tcl $(FLOW)/stream_gds.py scripts/layout_picture.py $(late_inputs) \
+	  $(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_ref)/sg13g2_sram/gds/$(sram).gds)
+
+$(recon)/scan.odb: $(recon)/scan.inputs $(recon)/place.odb
+	$(call openroad,eaves_recon,scan,$(FLOW)/scan.tcl,$(sdc_late_eaves_recon))
+
+$(recon)/cts.odb: $(recon)/cts.inputs $(recon)/scan.odb
+	$(call openroad,eaves_recon,cts,$(FLOW)/cts.tcl,$(sdc_late_eaves_recon))
+
+$(recon)/route.odb: $(recon)/route.inputs $(recon)/cts.odb
+	$(call openroad,eaves_recon,route,$(FLOW)/route.tcl,$(sdc_late_eaves_recon))
+
+$(recon)/final.odb: $(recon)/finish.inputs $(recon)/route.odb
+	$(call openroad,eaves_recon,finish,$(FLOW)/finish.tcl,$(sdc_late_eaves_recon))
+	@echo "eaves_recon: gds"
+	@$(call timed,gds,$(recon)/logs/gds.time) $(PYTHON_EXE) $(FLOW)/stream_gds.py \
+	  $(recon)/final.def $(recon)/final.gds > $(recon)/logs/gds.log 2>&1 \
+	  || { rm -f $(recon)/final.odb; tail -20 $(recon)/logs/gds.log; exit 1; }
+	@tail -3 $(recon)/logs/gds.log
+	@klayout -zz -r scripts/layout_picture.py -rd layout=$(recon)/final.def \
+	  -rd png=$(recon)/eaves_recon.png > $(recon)/logs/picture.log 2>&1 \
+	  || { rm -f $(recon)/final.odb; tail -20 $(recon)/logs/picture.log; exit 1; }
+
+.PHONY: eaves_recon-scan eaves_recon-cts eaves_recon-route eaves_recon-finish
+eaves_recon-scan: $(recon)/scan.odb
+eaves_recon-cts: $(recon)/cts.odb
+eaves_recon-route: $(recon)/route.odb
+eaves_recon-finish: $(recon)/final.odb $(views)/views.done
+
 # Continuous integration: sign-off's quick groups, the partition through
 # placement with its floorplan checks, and the early constraint checks
 .PHONY: ci
 ci:
 	python3 model/check_model.py
 	python3 scripts/crop_buffer_bound.py
+	$(MAKE) check-reset-rtl
 	signoff run signoff/eaves_dhr.toml --only lock,design,bench,mutants
 	signoff run signoff/eaves_recon.toml --only lock,design,bench,mutants
 	$(MAKE) eaves_recon-place
@@ -160,3 +211,80 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/eaves_recon $(BUILD)/eaves_dhr
+
+# ---------------------------------------------------------------------------
+# Checks that the signoff command does not make
+#
+#   make check-reset    four-state reset simulation, RTL and netlists
+#   make check-scan     scan flush of the partition's chains, and the copies'
+#                       comparison at the top
+#   make check-flat     flat timing of the top with its four copies
+#   make check-targets  hold buffers, scan wiring, clock tree and IR drop
+
+CHECKS := $(BUILD)/checks
+
+.PHONY: check-reset check-reset-rtl check-reset-netlist
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	python3 scripts/reset_x_check.py --work $(CHECKS)/reset_rtl
+
+# The netlist runs read what the flow has written and never start a stage,
+# so a missing netlist fails the check.
+RESET_TOP_NETLIST ?= $(BUILD)/eaves_dhr/synth.v
+RESET_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/synth.v
+
+check-reset-netlist:
+	python3 scripts/reset_x_check.py --netlist --work $(CHECKS)/reset_netlist \
+	  --top-netlist $(RESET_TOP_NETLIST) --partition-netlist $(RESET_PARTITION_NETLIST)
+
+# Scan flush of the partition's chains, and the copies' comparison through
+# the TAP at the top, on the hand-off netlists
+SCAN_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/eaves_dhr/final.v
+
+.PHONY: check-scan check-scan-partition check-scan-top
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	python3 scripts/scan_flush.py partition --work $(CHECKS)/scan_partition \
+	  --partition-netlist $(SCAN_PARTITION_NETLIST)
+
+check-scan-top:
+	python3 scripts/scan_flush.py top --work $(CHECKS)/scan_top \
+	  --top-netlist $(SCAN_TOP_NETLIST) --partition-netlist $(SCAN_PARTITION_NETLIST)
+
+# Flat timing: one sta session for each mode and corner, on the netlists
+# and parasitics of the sign-off runs unless these name others
+FLAT_MODES := func shift capture mbist
+FLAT_CORNERS := slow fast
+export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_IDEAL_CLOCKS
+
+.PHONY: check-flat check-flat-placed
+check-flat:
+	@mkdir -p $(CHECKS)/flat
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo $$mode $$corner; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c 'log=$(CHECKS)/flat/$$0_$$1.log; \
+	    FLAT_MODE=$$0 FLAT_CORNER=$$1 FLAT_REPORTS=$(CHECKS)/flat sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    status=$$?; grep -h "^FLAT [A-Z]" $$log || { echo "FLAT FAIL $$0 $$1: no verdict, see $$log"; exit 1; }; exit $$status'
+
+# Before the sign-off runs: placed netlists, parasitics estimated from
+# placement, and ideal clocks
+check-flat-placed:
+	@mkdir -p $(CHECKS)/flat_placed
+	@for level in $(LEVELS); do \
+	  printf '%s\n' 'source $$::env(FLOW)/stage.tcl' 'read_db $$build/place.odb' read_timing_views read_constraints \
+	    set_wire_estimates "estimate_parasitics -placement -spef_file $(CHECKS)/flat_placed/$$level.spef" exit \
+	  | LEVEL=$$level BUILD=$(BUILD)/$$level SDC=constraints/$$level/func.sdc \
+	    PARTITION_VIEWS=$$([ $$level = eaves_dhr ] && echo $(views)) openroad -no_splash > $(CHECKS)/flat_placed/$$level.log 2>&1 \
+	  || { tail -20 $(CHECKS)/flat_placed/$$level.log; exit 1; }; done
+	$(MAKE) check-flat CHECKS=$(CHECKS)/flat_placed/run FLAT_IDEAL_CLOCKS=1 \
+	  FLAT_TOP_NETLIST=$(BUILD)/eaves_dhr/place.v FLAT_PARTITION_NETLIST=$(BUILD)/eaves_recon/place.v \
+	  FLAT_TOP_SPEF=$(CHECKS)/flat_placed/eaves_dhr_CORNER.spef FLAT_PARTITION_SPEF=$(CHECKS)/flat_placed/eaves_recon_CORNER.spef
+
+# Hold buffers, scan-only wiring, clock insertion and skew, and IR drop at
+# the larger load; needs both routed levels, their sign-off runs and
+# check-flat
+.PHONY: check-targets
+check-targets:
+	python3 scripts/check_targets.py --work $(CHECKS)/targets --flat $(CHECKS)/flat

@@ -1,3 +1,10 @@
 run,date,commit,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 recon-place-1,2026-12-22,59b0321,eaves_recon,place,0.508,0.000,-0.266,,,366628.6,first placement of the real partition (working tree over this commit); ideal clocks; scan flops in and unstitched; not routed
 top-place-1,2026-12-22,59b0321,eaves_dhr,place,0.549,0.000,-0.348,,,231443.0,first placement of the real top (working tree over this commit) on the placed partition's views; utilization 33.8% misses the 54% plan
+recon-scan-1,2026-12-22,864de7c,eaves_recon,scan,-0.848,-73.439,-0.227,,,370707.3,working tree over this commit; two chains of 1329 and 1330 flops with lockup latches; flow constraints leave scan_mode and scan_enable free; worst path scan_enable into the scan enables; ideal clocks
+recon-cts-1,2026-12-22,864de7c,eaves_recon,cts,0.054,0.000,0.050,,,389439.2,working tree over this commit; tree with leaves of at most 8 and branches within 0.1 ns; banks hung on leaf nets; 176 hold buffers (0.7% of area); placement estimates
+recon-route-1,2026-12-22,864de7c,eaves_recon,final,0.317,0.000,-0.046,0,0,389656.9,working tree over this commit; extracted; fast hold miss at u_bank3 A_DIN (sign-off -0.008); 19 bank BIST pins over their slew limit in sign-off
+recon-route-2,2026-12-22,864de7c,eaves_recon,final,0.337,0.000,0.013,0,0,391612.8,working tree over this commit; extracted; own clock buffer at each bank; repair_design after the tree and on global routes; hold margin 0.1 ns; 285 hold buffers (1.2% of area)
+recon-route-3,2026-12-22,864de7c,eaves_recon,final,0.325,0.000,0.013,0,0,392835.7,working tree over this commit; extracted; repair keeps 35% of slew limits in hand; sign-off +0.464/+0.035 ns with 2 bank BIST pins over their slew limit
+recon-route-4,2026-12-22,864de7c,eaves_recon,final,0.290,0.000,-0.022,0,0,398558.4,working tree over this commit; extracted; wires cut at 400 um on the global routes (409 buffers); sign-off +0.453/+0.010 ns and only gatesim failing
+recon-route-5,2026-12-22,864de7c,eaves_recon,final,0.268,0.000,0.014,0,0,398868.6,working tree over this commit; extracted; hold margin 0.1 ns on the global routes too; hold buffers 5225 um2 (1.3% of area); the hand-off database

@@ -291,8 +291,11 @@ foreach net [$block getNets] {
     continue
   }
   incr wires
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $segments && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       lappend high [$net getName]
       break
     }
@@ -317,6 +320,45 @@ foreach name {VDD VSS} {
 result "routing layers" [expr {[llength $high] ? "FAIL" : "pass"}] \
   [expr {[llength $high] ? "above $top_signal_layer: [lrange $high 0 4]" : "signals up to $top_signal_layer ($wires nets routed)"}]
 result "supply pins" [expr {$supply_misses ? "FAIL" : "pass"}] "VDD and VSS on $supply_layer"
+
+# The next element of a chain after a net: a scan data pin, a latch's data
+# pin or a scan output port, searched for through the buffers and delay
+# cells that repair put on the way
+proc next_on_chain {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} {
+        return [list port [$out getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* [$master getName]]
+          && ![string match sg13g2_dlygate* [$master getName]])} {
+        return [list pin $iterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return {}
+}
 
 # Scan chains: from each scan input port along scan data pins to a scan
 # output port. Before stitching every scan data input is open, and the
@@ -344,33 +386,28 @@ if {$scan_flops > 0 && $open_inputs == $scan_flops} {
     set net [$bterm getNet]
     set length 0
     set reached ""
-    set seen {}
-    while {$net ne "NULL" && $reached eq "" && $net ni $seen} {
-      lappend seen $net
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* [[$inst getMaster] getName]])} {
-          if {$pin eq "SCD"} {
-            incr length
+    set steps 0
+    while {$reached eq "" && $steps <= $scan_flops} {
+      incr steps
+      lassign [next_on_chain $net] kind found
+      if {$kind eq "port"} {
+        set reached $found
+      } elseif {$kind eq "pin"} {
+        if {[[$found getMTerm] getName] eq "SCD"} {
+          incr length
+        }
+        set net "NULL"
+        foreach output [[$found getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set net [$output getNet]
+            break
           }
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              set next [$output getNet]
-              break
-            }
-          }
+        }
+        if {$net eq "NULL"} {
           break
         }
-      }
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} {
-          set reached [$out getName]
-        }
-      }
-      if {$reached eq ""} {
-        set net $next
+      } else {
+        break
       }
     }
     if {$reached eq ""} {

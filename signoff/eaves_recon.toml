@@ -57,6 +57,11 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "Each scan chain ends in a lockup latch that is open while the clock is low, so the chain output holds across the clock skew to the top's comparator."
 
+[[allow]]
+what = "constant_output"
+names = ["phase_data[0]", "phase_data[16]"]
+reason = "With 10 CORDIC iterations the quadrant offset and every angle step add or take an even sum, so bit 0 of each phase is always 0."
+
 # Power: the activity of the top's workload run at this copy
 [power]
 workload = "test=workload"

@@ -5,6 +5,9 @@ source $::env(FLOW)/stage.tcl
 set source $::env(ABSTRACT_SOURCE)
 set views $build/abstract
 read_db $build/$source.odb
+if {$source in {cts route final}} {
+  set ::clock_tree_built 1
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -97,8 +100,13 @@ if {![info exists ::env(CORNER)]} {
   read_liberty $cell_libs($corner)
   read_liberty $sram_libs($corner)
   read_sdc $views/views.sdc
-  set_wire_estimates
-  estimate_parasitics -placement
+  set spef $build/${source}_$corner.spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    set_wire_estimates
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$corner -cell_name $level \
     $views/${level}_$corner.lib
   utl::info FLW 21 "$corner timing view of $level written from $source"

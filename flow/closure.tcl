@@ -1,0 +1,53 @@
+# Procedures shared by the stages after placement: scan, tree, routing and
+# finishing
+
+# Slow and fast only: the tree and the repairs need no typical corner
+proc read_repair_views {} {
+  global cell_libs sram_libs
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_libs($corner)
+    read_liberty -corner $corner $sram_libs($corner)
+  }
+}
+
+# Layer estimates for global-route parasitics: the LEF's resistance on every
+# signal layer and the same 0.17 fF/um as the placement estimate
+proc set_route_estimates {} {
+  set_wire_estimates
+  foreach name {Metal2 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set resistance [expr {[$layer getResistance] / [ord::dbu_to_microns [$layer getWidth]] / 1000.0}]
+    set_layer_rc -layer $name -resistance $resistance -capacitance 1.7e-4
+  }
+}
+
+# Buffers that hold repair adds are named hold*, delay cells included
+proc hold_buffer_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+# Worst slacks at each corner into the stage's metrics, beside the report
+proc report_corner_slacks {stage} {
+  global build
+  set metrics [open $build/reports/$stage.metrics a]
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts $metrics "setup_${corner}_ns [format %.3f $setup]"
+    puts $metrics "hold_${corner}_ns [format %.3f $hold]"
+    utl::info FLW 40 [format "%s corner: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+  }
+  set hold_area [hold_buffer_area]
+  puts $metrics "hold_buffer_area_um2 [format %.1f $hold_area]"
+  close $metrics
+  utl::info FLW 41 [format "hold buffers %.0f um2, %.1f%% of the cell area" \
+    $hold_area [expr {100.0 * $hold_area / [cell_area]}]]
+}

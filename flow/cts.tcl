@@ -1,0 +1,178 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source $::env(FLOW)/stage.tcl
+source $::env(FLOW)/closure.tcl
+
+read_db $build/scan.odb
+read_repair_views
+read_constraints
+set_wire_estimates
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+
+# Sinks of a clock net: every pin that it reaches through tree buffers
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Banks off the tree. The builder would put them on a macro tree of their
+# own, clocked well ahead of the flops; they join the register tree after.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $pin]
+      lappend bank_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Tree. The kit's Liberty allows a fanout of 8, clock nets included, so no
+# cluster of sinks is larger. The builder finds no layout for its dummy
+# loads in this kit and stops, so it balances without them.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# Each bank gets a buffer of its own beside its clock pins, driven from the
+# parent of the nearest leaf buffer of the free branch, so the bank is
+# clocked like that leaf's flops. A bank hung on a leaf net with room for
+# two more sinks ended up to 620 um from the leaf's driver, and the routed
+# wire cost 0.05 ns of hold at the bank's inputs.
+set root_net [[$block findBTerm clk_core] getNet]
+set leaf_buffers {}
+foreach sink [tree_sinks $root_net] {
+  set driver [[$sink getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaf_buffers [$driver getInst] 1
+  }
+}
+set fanout_limit 8
+set index 0
+foreach {a_clock bist_clock} $bank_clocks {
+  set bank [$a_clock getInst]
+  lassign [$a_clock getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [dict keys $leaf_buffers] {
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 >= $fanout_limit} {
+      continue
+    }
+    lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stage_failed "no leaf buffer near [$bank getName] has a parent with room"
+  }
+  set bank_y [[$bank getBBox] yMin]
+  set buffer [odb::dbInst_create $block [$best getMaster] bank_clock_buffer$index]
+  $buffer setLocation $x [expr {$bank_y - [ord::microns_to_dbu [expr {$bank_halo + 2 * $row_height}]]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block bank_clock$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $a_clock connect $net
+  $bist_clock connect $net
+  utl::info FLW 50 [format "%s clocked by bank_clock_buffer%d, beside %s %.0f um away" \
+    [$bank getName] $index [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+legalize
+
+# Port budgets follow the tree from here on
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Branch latencies at each corner, the free branch and each clock gate's,
+# from the same mean of early and late arrival that the port budgets use
+proc report_branches {stage} {
+  global build
+  set block [ord::get_db_block]
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    dict set latencies [string map {\\ ""} [sta::get_full_name $pin]] $corners
+  }
+  set branches [list free [[$block findBTerm clk_core] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match *slgcp* [[$inst getMaster] getName]]} {
+      lappend branches [string map {\\ ""} [$inst getName]] [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set report [open $build/reports/${stage}_branches.txt w]
+  puts $report [format "%-22s %6s   %-26s   %-26s" branch sinks "slow min/mean/max ns" "fast min/mean/max ns"]
+  foreach {name net} $branches {
+    set line [format "%-22s" $name]
+    set times {}
+    foreach sink [tree_sinks $net] {
+      set pin [string map {\\ ""} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {[dict exists $latencies $pin]} {
+        dict for {corner time} [dict get $latencies $pin] {
+          dict lappend times $corner [expr {$time * 1e9}]
+        }
+      }
+    }
+    append line [format " %6d" [llength [dict get $times slow]]]
+    foreach corner {slow fast} {
+      set values [lsort -real [dict get $times $corner]]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      append line [format "   %8.3f %8.3f %8.3f" [lindex $values 0] $mean [lindex $values end]]
+    }
+    puts $report $line
+  }
+  close $report
+  set file [open $build/reports/${stage}_branches.txt]
+  puts [read $file]
+  close $file
+}
+report_branches cts_tree
+
+# The BIST address and control run to all four banks, whose pins allow
+# 0.595 ns of transition at the slow corner. Routed and extracted, these
+# nets carry up to 0.29 fF/um against the estimate's 0.17, and 16 pins came
+# out at up to 0.654 ns after a repair with 20% in hand. Repair therefore
+# keeps 35% of every slew limit in hand, which binds only at the banks.
+repair_design -slew_margin 35 -cap_margin 20
+
+# Setup first, then hold with a small margin. Hold buffers are held to 10%
+# of the instances, which keeps their area well under 10% of the cells.
+# The margin of 0.05 ns came out at -0.046 ns at a bank's data pin once the
+# routed partition was extracted, so it is 0.1 ns.
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+legalize
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+check_supplies
+report_utilization cts
+report_timing_views cts
+report_corner_slacks cts
+report_branches cts
+save_stage cts

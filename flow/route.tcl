@@ -1,0 +1,95 @@
+# Global routing, antenna repair, fill and detailed routing
+source $::env(FLOW)/stage.tcl
+source $::env(FLOW)/closure.tcl
+
+read_db $build/cts.odb
+read_repair_views
+set ::clock_tree_built 1
+read_constraints
+set_route_estimates
+set_dont_use $kit_dont_use
+
+# Global routing. Metal2 carries most pin access and slows the detailed
+# router most when crowded, so it keeps the largest reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+proc route_globally {} {
+  global build
+  if {[catch {global_route -congestion_iterations 100 -verbose \
+      -congestion_report_file $build/reports/route_congestion.rpt} message]} {
+    stage_failed "global routing overflows: $message"
+  }
+}
+route_globally
+estimate_parasitics -global_routing
+report_timing_views groute
+report_corner_slacks groute
+
+# Repair on global-route parasitics. The incremental router stops here on
+# an edge counter that runs below zero (GRT-0228), and a full global route
+# takes seconds, so the repaired netlist is routed again from scratch.
+# Wires are cut at 400 um: a BIST address net of 840 um to two banks passed
+# the slew margin here and came out at 0.618 ns against the banks' 0.595.
+repair_design -slew_margin 35 -cap_margin 10 -max_wire_length 400
+# Hold keeps 0.1 ns in hand as in the tree stage: the banks' data pins lost
+# 0.04 to 0.08 ns of hold at the fast corner from here to extraction.
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0.1} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+}
+detailed_placement
+route_globally
+estimate_parasitics -global_routing
+report_timing_views groute_repaired
+report_corner_slacks groute_repaired
+
+# Antennas, by diodes on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+write_guides $build/route.guide
+write_db $build/groute.odb
+
+# Fill before detailed routing, so the router sees the final rows. The
+# kit's decap cells break M1.b beside some neighbours, so plain fill only.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# Detailed routing, up to the top signal layer that the guides keep to
+detailed_route \
+  -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -drc_report_iter_step 10 -verbose 1
+
+# Antennas that detailed routing made: diodes where fill gives way, and
+# the touched nets routed again
+for {set round 1} {$round <= 2} {incr round} {
+  if {[check_antennas -report_file $build/reports/route_antennas.txt] == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+}
+
+# Router markers left, from its last report
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set file [open $build/reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+utl::info FLW 60 "$markers router markers, [check_antennas] antenna violations"
+
+estimate_parasitics -placement
+check_supplies
+report_utilization route
+report_timing_views route
+report_corner_slacks route
+set metrics [open $build/reports/route.metrics a]
+puts $metrics "overflow 0"
+puts $metrics "drc $markers"
+close $metrics
+save_stage route

@@ -1,0 +1,221 @@
+# Scan chains stitched in placement order, each ending in a lockup latch
+source $::env(FLOW)/stage.tcl
+source $::env(FLOW)/closure.tcl
+
+read_db $build/place.odb
+read_repair_views
+read_constraints
+set_wire_estimates
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+
+# Flops kept off the chains: every stage of every synchronizer (the
+# modules that synthesis listed) and the settings' own cells
+set excluded {}
+set file [open $build/scan_exclude.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line ne ""} {
+    lappend excluded {*}[instances_under [lindex $line 0]]
+  }
+}
+close $file
+if {[info exists scan_exclude_cells]} {
+  foreach pattern $scan_exclude_cells {
+    lappend excluded {*}[instances_matching $pattern]
+  }
+}
+
+# Scan flops with their centres, in microns
+set flops {}
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL" || $inst in $excluded} {
+    continue
+  }
+  if {[$scan_data getNet] ne "NULL"} {
+    stage_failed "[$inst getName] is already stitched"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst \
+    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chains} {
+  stage_failed "$flop_count scan flops for $scan_chains chains"
+}
+
+# Placement order: the flops are cut into equal shares from west to east,
+# one a chain, and each share is walked in vertical strips, up one strip
+# and down the next. The strips run from the outer edge towards the middle,
+# so each chain ends near the scan pins.
+set strip_width 30.0
+set by_x [lsort -real -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set share [lrange $by_x $first $last]
+  set west_half [expr {2 * $chain + 1 < $scan_chains}]
+  set strips {}
+  foreach flop $share {
+    set strip [expr {int(floor([lindex $flop 1] / $strip_width))}]
+    dict lappend strips $strip $flop
+  }
+  set keys [lsort -integer [dict keys $strips]]
+  if {!$west_half} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set upward 1
+  foreach key $keys {
+    set strip [lsort -real -index 2 [dict get $strips $key]]
+    if {!$upward} {
+      set strip [lreverse $strip]
+    }
+    foreach flop $strip {
+      lappend order [lindex $flop 0]
+    }
+    set upward [expr {!$upward}]
+  }
+  lappend chains $order
+}
+
+# Instances and nets of our own, placed near a point in microns
+proc add_cell {name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc pin_location {port} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {[$box yMax] + 4000}]]]
+}
+
+# Stitching. The scan input gets a port buffer, every flop takes its scan
+# data from the one before, and the last flop feeds a lockup latch on its
+# own clock. The latch is open while the clock is low, so its output moves
+# half a cycle after the last flop and holds across the skew to whatever
+# samples the chain at the next level. A buffer drives the scan output.
+set order_file [open $build/scan_chains.txt w]
+puts $order_file "# chain position instance"
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    stage_failed "chain $chain has no scan_in or scan_out port"
+  }
+
+  # Whatever the RTL tied to the scan output goes
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+
+  lassign [pin_location "scan_in\[$chain\]"] x y
+  set in_buffer [add_cell scan_in_buffer$chain $port_buffer $x $y]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set previous [output_net $in_buffer X]
+
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+    puts $order_file "$chain $position [string map {\\ ""} [$inst getName]]"
+    incr position
+  }
+  lappend lengths $position
+
+  set last [lindex $order end]
+  lassign [$last getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set latch [add_cell scan_lockup$chain sg13g2_dllrq_1 $x $y]
+  [$latch findITerm D] connect $previous
+  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+  set tie [add_cell scan_lockup_tie$chain [lindex $tie_high 0] $x $y]
+  [$latch findITerm RESET_B] connect [output_net $tie [lindex $tie_high 1]]
+
+  lassign [pin_location "scan_out\[$chain\]"] x y
+  set out_buffer [add_cell scan_out_buffer$chain $port_buffer $x $y]
+  [$out_buffer findITerm A] connect [output_net $latch Q]
+  [$out_buffer findITerm X] connect $out_net
+}
+close $order_file
+
+# Chains must agree within the settings' balance
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+set report [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  puts $report "chain $chain  [lindex $lengths $chain] flops, scan_in\[$chain\] to scan_out\[$chain\] through scan_lockup$chain"
+}
+puts $report [format "spread %.2f%% against %.1f%%" $spread $scan_balance_pct]
+close $report
+utl::info FLW 30 [format "%d chains of %s flops, spread %.2f%%" $scan_chains [join $lengths " and "] $spread]
+if {$spread > $scan_balance_pct} {
+  stage_failed "the chains differ by more than $scan_balance_pct%"
+}
+
+# Every scan enable on scan_enable, and no scan input left open
+set enable_net [[$block findBTerm scan_enable] getNet]
+foreach iterm [lindex [scan_pins] 1] {
+  if {[$iterm getNet] ne $enable_net} {
+    stage_failed "[[$iterm getInst] getName]/SCE is not on scan_enable"
+  }
+}
+foreach iterm [lindex [scan_pins] 0] {
+  if {[$iterm getNet] eq "NULL" && [$iterm getInst] ni $excluded} {
+    stage_failed "[[$iterm getInst] getName]/SCD is still open"
+  }
+}
+
+# Port buffers for the test pins, which placement left alone while they
+# were held by case analysis
+foreach port {scan_mode scan_enable} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [pin_location $port] x y
+  set buffer [add_cell ${port}_buffer $port_buffer $x $y]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+}
+
+# The new nets and the two test nets, now free in the flow's constraints,
+# get their buffers before legalization
+estimate_parasitics -placement
+repair_design
+legalize
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints
+
+global_connect
+check_supplies
+report_utilization scan
+report_timing_views scan
+save_stage scan
