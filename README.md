@@ -54,8 +54,8 @@ and the crop buffer bound, runs `signoff --only lock,design,bench,mutants` on
 both levels, takes the partition through synthesis, floorplan and placement,
 holds it to the floorplan targets with `scripts/check_floorplan.tcl`, and runs
 `signoff --early` on the placed partition and on the top's netlist. It took
-7 minutes on 15 cores with an empty build folder for the partition's stages
-already built, and takes a few minutes more from a clean checkout.
+7 minutes on 15 cores with the partition's stages already built, and takes a
+few minutes more from a clean checkout.
 
 ## Tools
 
