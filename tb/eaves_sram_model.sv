@@ -36,6 +36,8 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   //   +sram_fault=u_recon1.u_bank2   every dot-separated piece must occur in the instance path
   //   +sram_fault_address=N +sram_fault_bit=N +sram_fault_value=0|1
   //   +sram_fault_run=N              planted as the Nth BIST run of this instance starts
+  // Only a run that follows 1,000 cycles with A_BIST_EN low is counted, which
+  // leaves out whatever a random start state does before the bench's reset.
   // A flattened netlist spells the path differently, so the pieces are matched
   // one by one rather than as a whole path.
   string       instance_path = $sformatf("%m");
@@ -47,6 +49,7 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   int          fault_run = 1;
   int          bist_runs = 0;
   logic        bist_enable_before = 1'b0;
+  int          bist_quiet_cycles = 0;
 
   function automatic logic contains(string text, string piece);
     if (piece.len() == 0)
@@ -89,7 +92,7 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   // Array and output; A_DOUT keeps its value except after a read or a write-through
   always @(posedge clock) begin
     logic [31:0] next_word;
-    if (A_BIST_EN && !bist_enable_before) begin
+    if (A_BIST_EN && !bist_enable_before && bist_quiet_cycles >= 1000) begin
       bist_runs = bist_runs + 1;
       if (fault_here && bist_runs == fault_run) begin
         fault_planted = 1'b1;
@@ -97,6 +100,7 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
       end
     end
     bist_enable_before = A_BIST_EN;
+    bist_quiet_cycles = A_BIST_EN ? 0 : bist_quiet_cycles + 1;
 
     if (enable && write) begin
       next_word = stored(address, (memory[address] & ~mask) | (data & mask));

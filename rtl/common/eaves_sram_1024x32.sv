@@ -37,8 +37,4 @@ module eaves_sram_1024x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // The datasheet forbids an access in the cycle before and the cycle after
-  // A_BIST_EN changes, and no timing mode can see that rule.
-  assert property (@(posedge clk) bist_enable == $past(bist_enable) || !(memory_enable || bist_memory_enable || $past(memory_enable || bist_memory_enable)));
-
 endmodule

@@ -510,30 +510,50 @@ module eaves_recon #(
   // Scan chains are stitched by the flow
   assign scan_out = 2'b00;
 
-  // Checks
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[1:0], rst_core_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     // one access per bank and cycle
     property single_access;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_core_n || !checks_armed)
         $onehot0({load_write[bank], bank_read[bank], queue_write[bank] && !bank_read[bank]});
     endproperty
 
     // a butterfly pass writes at edge 7, straight past an empty queue
     property pass_write_direct;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_core_n || !checks_armed)
         (new_valid[bank] != 2'b00) && !(mode_crop || mode_row_split || mode_dc_split) |-> !bank_read[bank] && queue_empty[bank];
     endproperty
 
     // no load write while a split or crop write is held back
     property load_after_queue;
-      @(posedge clk_core) disable iff (!rst_core_n)
+      @(posedge clk_core) disable iff (!rst_core_n || !checks_armed)
         load_write[bank] |-> queue_empty[bank];
+    endproperty
+
+    // The datasheet forbids an access in the cycle before and the cycle
+    // after A_BIST_EN changes, and no timing mode can see that rule.
+    property bist_switch_quiet;
+      @(posedge clk_core) disable iff (!checks_armed)
+        bank_bist_enable == $past(bank_bist_enable)
+          || !(memory_enable[bank] || bist_memory_enable || $past(memory_enable[bank] || bist_memory_enable));
     endproperty
 
     assert property (single_access);
     assert property (pass_write_direct);
     assert property (load_after_queue);
+    assert property (bist_switch_quiet);
   end
+`endif
 
 endmodule

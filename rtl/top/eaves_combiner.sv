@@ -201,8 +201,20 @@ module eaves_combiner (
     .out_data  ({height_last, height_value})
   );
 
-  // checks
-  assert property (@(posedge clk) !reset_n || !start_seen || (tile_count != 4'd8) || tile_done);
-  assert property (@(posedge clk) !reset_n || !pair_taken || (tile_count != 4'd0));
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) !reset_n || !checks_armed || !start_seen || (tile_count != 4'd8) || tile_done);
+  assert property (@(posedge clk) !reset_n || !checks_armed || !pair_taken || (tile_count != 4'd0));
+`endif
 
 endmodule

@@ -535,7 +535,19 @@ module eaves_dhr (
 
   assign copy_scan_out = {copy_scan_out_port[3], copy_scan_out_port[2], copy_scan_out_port[1], copy_scan_out_port[0]};
 
-  // checks
-  assert property (@(posedge clk_core) !core_reset_n || $onehot0(copy_kernel_valid));
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[1:0], core_reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk_core) !core_reset_n || !checks_armed || $onehot0(copy_kernel_valid));
+`endif
 
 endmodule

@@ -226,8 +226,20 @@ module eaves_distributor (
     end
   end
 
-  // checks
-  assert property (@(posedge clk) !reset_n || (pixel_ready == $past(pixel_ready)) || $past(pixel_phase));
-  assert property (@(posedge clk) !reset_n || !opening || copy_free[copy_next]);
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) !reset_n || !checks_armed || (pixel_ready == $past(pixel_ready)) || $past(pixel_phase));
+  assert property (@(posedge clk) !reset_n || !checks_armed || !opening || copy_free[copy_next]);
+`endif
 
 endmodule

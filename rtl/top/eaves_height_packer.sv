@@ -49,7 +49,19 @@ module eaves_height_packer (
     .out_data  ({height_last, height_data})
   );
 
-  // checks
-  assert property (@(posedge clk) !reset_n || !(in_valid && in_last) || lower_valid);
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) !reset_n || !checks_armed || !(in_valid && in_last) || lower_valid);
+`endif
 
 endmodule

@@ -329,8 +329,28 @@ module eaves_kernel_store (
     end
   end
 
-  // checks
-  assert property (@(posedge clk) !reset_n || $onehot0(kernel_valid));
-  assert property (@(posedge clk) !reset_n || !(port_burst && port_access));
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) !reset_n || !checks_armed || $onehot0(kernel_valid));
+  assert property (@(posedge clk) !reset_n || !checks_armed || !(port_burst && port_access));
+
+  // The datasheet forbids an access in the cycle before and the cycle after
+  // A_BIST_EN changes, and no timing mode can see that rule.
+  for (genvar kernel = 0; kernel < 2; kernel++) begin : g_check
+    assert property (@(posedge clk) !checks_armed || sram_bist_enable == $past(sram_bist_enable)
+                     || !(memory_enable[kernel] || sram_bist_memory_enable
+                          || $past(memory_enable[kernel] || sram_bist_memory_enable)));
+  end
+`endif
 
 endmodule
