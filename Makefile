@@ -4,7 +4,10 @@
 #   make eaves_recon-finish    partition on through scan, tree and routing to its GDS
 #   make eaves_recon-abstract  partition LEF and timing views for the top
 #   make eaves_dhr-place       top through placement, on the partition's views
+#   make eaves_dhr-finish      top on through scan, tree and routing to its GDS
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
+#   make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+#   make signoff               everything from the sources, the sign-off runs and own checks
 #   make ci                    what continuous integration runs
 #
 # A stage runs again when the content of one of its inputs changes (scripts,
@@ -148,50 +151,99 @@ endef
 .PHONY: eaves_recon-abstract
 eaves_recon-abstract: $(views)/views.done
 
-# Partition from placement to GDS: scan chains, clock tree, routing, and
-# the final database, GDS and picture
-late_inputs = $(flow_late) $(FLOW)/eaves_recon/settings.tcl $(call sdc_files,eaves_recon) \
-  $(sdc_late_eaves_recon) $(kit_files)
-recon := $(BUILD)/eaves_recon
+# From placement to GDS: scan chains, clock tree, routing, and the final
+# database, GDS and picture. The top's GDS takes the partition's in place
+# of its abstract.
+sdc_late_eaves_dhr := constraints/eaves_dhr/flow.sdc
+late_inputs = $(flow_late) $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) \
+  $(sdc_late_$(1)) $(kit_files)
+gds_macros_eaves_dhr = --macro $(views)/eaves_recon.lef $(BUILD)/eaves_recon/final.gds
+picture_lefs_eaves_dhr = -rd lefs=$(views)/eaves_recon.lef
 
-$(recon)/scan.inputs: FORCE
-	$(call stamp,$(FLOW)/scan.tcl $(late_inputs))
+define late_rules
+$(BUILD)/$(1)/scan.inputs: FORCE
+	$$(call stamp,$(FLOW)/scan.tcl $$(call late_inputs,$(1)))
 
-$(recon)/cts.inputs: FORCE
-	$(call stamp,$(FLOW)/cts.tcl $(late_inputs))
+$(BUILD)/$(1)/cts.inputs: FORCE
+	$$(call stamp,$(FLOW)/cts.tcl $$(call late_inputs,$(1)))
 
-$(recon)/route.inputs: FORCE
-	$(call stamp,$(FLOW)/route.tcl $(late_inputs))
+$(BUILD)/$(1)/route.inputs: FORCE
+	$$(call stamp,$(FLOW)/route.tcl $$(call late_inputs,$(1)))
 
-$(recon)/finish.inputs: FORCE
-	$(call stamp,$(FLOW)/finish.tcl $(FLOW)/stream_gds.py scripts/layout_picture.py $(late_inputs) \
-	  $(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_ref)/sg13g2_sram/gds/$(sram).gds)
+$(BUILD)/$(1)/finish.inputs: FORCE
+	$$(call stamp,$(FLOW)/finish.tcl $(FLOW)/stream_gds.py scripts/layout_picture.py $$(call late_inputs,$(1)) \
+	  $(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_ref)/sg13g2_sram/gds/$(sram).gds \
+	  $(if $(filter eaves_dhr,$(1)),$(BUILD)/eaves_recon/final.gds))
 
-$(recon)/scan.odb: $(recon)/scan.inputs $(recon)/place.odb
-	$(call openroad,eaves_recon,scan,$(FLOW)/scan.tcl,$(sdc_late_eaves_recon))
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.inputs $(BUILD)/$(1)/place.odb
+	$$(call openroad,$(1),scan,$(FLOW)/scan.tcl,$(sdc_late_$(1)))
 
-$(recon)/cts.odb: $(recon)/cts.inputs $(recon)/scan.odb
-	$(call openroad,eaves_recon,cts,$(FLOW)/cts.tcl,$(sdc_late_eaves_recon))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs $(BUILD)/$(1)/scan.odb
+	$$(call openroad,$(1),cts,$(FLOW)/cts.tcl,$(sdc_late_$(1)))
 
-$(recon)/route.odb: $(recon)/route.inputs $(recon)/cts.odb
-	$(call openroad,eaves_recon,route,$(FLOW)/route.tcl,$(sdc_late_eaves_recon))
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs $(BUILD)/$(1)/cts.odb
+	$$(call openroad,$(1),route,$(FLOW)/route.tcl,$(sdc_late_$(1)))
 
-$(recon)/final.odb: $(recon)/finish.inputs $(recon)/route.odb
-	$(call openroad,eaves_recon,finish,$(FLOW)/finish.tcl,$(sdc_late_eaves_recon))
-	@echo "eaves_recon: gds"
-	@$(call timed,gds,$(recon)/logs/gds.time) $(PYTHON_EXE) $(FLOW)/stream_gds.py \
-	  $(recon)/final.def $(recon)/final.gds > $(recon)/logs/gds.log 2>&1 \
-	  || { rm -f $(recon)/final.odb; tail -20 $(recon)/logs/gds.log; exit 1; }
-	@tail -3 $(recon)/logs/gds.log
-	@klayout -zz -r scripts/layout_picture.py -rd layout=$(recon)/final.def \
-	  -rd png=$(recon)/eaves_recon.png > $(recon)/logs/picture.log 2>&1 \
-	  || { rm -f $(recon)/final.odb; tail -20 $(recon)/logs/picture.log; exit 1; }
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/route.odb
+	$$(call openroad,$(1),finish,$(FLOW)/finish.tcl,$(sdc_late_$(1)))
+	@echo "$(1): gds"
+	@$$(call timed,gds,$(BUILD)/$(1)/logs/gds.time) $$(PYTHON_EXE) $(FLOW)/stream_gds.py \
+	  $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(gds_macros_$(1)) > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/logs/gds.log
+	@klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/$(1)/final.def \
+	  -rd png=$(BUILD)/$(1)/$(1).png $(picture_lefs_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
-.PHONY: eaves_recon-scan eaves_recon-cts eaves_recon-route eaves_recon-finish
-eaves_recon-scan: $(recon)/scan.odb
-eaves_recon-cts: $(recon)/cts.odb
-eaves_recon-route: $(recon)/route.odb
-eaves_recon-finish: $(recon)/final.odb $(views)/views.done
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-finish
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-finish: $(BUILD)/$(1)/final.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+eaves_recon-finish: $(views)/views.done
+
+# Hand-off views of both levels in build/handoff: GDS, abstract LEF,
+# Liberty for each corner, netlist, parasitics for each corner and the
+# constraints of every mode
+handoff := $(BUILD)/handoff
+top_views := $(BUILD)/eaves_dhr/views
+
+$(top_views)/views.done: $(BUILD)/eaves_dhr/final.odb $(FLOW)/eaves_dhr/views.tcl
+	@mkdir -p $(top_views)
+	$(call openroad,eaves_dhr,views,$(FLOW)/eaves_dhr/views.tcl)
+	@for corner in slow fast typ; do echo "eaves_dhr: views $$corner"; \
+	  CORNER=$$corner LEVEL=eaves_dhr BUILD=$(BUILD)/eaves_dhr SDC=$(sdc_eaves_dhr) PARTITION_VIEWS=$(views) \
+	  openroad -no_splash -exit $(FLOW)/eaves_dhr/views.tcl > $(BUILD)/eaves_dhr/logs/views_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD)/eaves_dhr/logs/views_$$corner.log; exit 1; }; done
+	@touch $@
+
+.PHONY: handoff
+handoff: $(views)/views.done $(top_views)/views.done
+	@for level in $(LEVELS); do \
+	  mkdir -p $(handoff)/$$level/sdc; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(handoff)/$$level/; \
+	  for corner in slow fast typ; do cp $(BUILD)/$$level/final_$$corner.spef $(handoff)/$$level/; done; \
+	  cp constraints/$$level/*.sdc constraints/$$level/*.tcl $(handoff)/$$level/sdc/; \
+	done
+	cp $(views)/eaves_recon.lef $(views)/eaves_recon_*.lib $(handoff)/eaves_recon/
+	cp $(top_views)/eaves_dhr.lef $(top_views)/eaves_dhr_*.lib $(handoff)/eaves_dhr/
+	@ls -l $(handoff)/*
+
+# Sign-off: both levels from their sources to GDS, the command on each, and
+# the checks that it does not make. Every step runs even when one before it
+# fails, and the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) eaves_recon-finish eaves_dhr-finish handoff || status=1; \
+	signoff run signoff/eaves_recon.toml || status=1; \
+	signoff run signoff/eaves_dhr.toml || status=1; \
+	for check in check-reset check-scan check-flat check-targets; do \
+	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
+	exit $$status
 
 # Continuous integration: sign-off's quick groups, the partition through
 # placement with its floorplan checks, and the early constraint checks

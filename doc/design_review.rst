@@ -28,9 +28,9 @@ R5   serious  In capture the copies loaded different bank       In scan mode the
               outputs and inputs, so the comparator flagged     registers capture write data, input registers    one pattern, clean and with one copy's
               good dies.                                        hold their scanned value, and comparison is      chain forced
                                                                 enabled by a TAP bit after the first load.
-R6   serious  A BIST run started while a copy was busy changed  BIST starts only while held, idle and empty,     assertion in the SRAM wrapper on every
-              ``A_BIST_EN`` between accesses, against the SRAM  and no macro is accessed in the cycle before or  macro, bench run ``mbist`` with a request
-              datasheet.                                        after ``A_BIST_EN`` changes.                     while busy
+R6   serious  A BIST run started while a copy was busy changed  BIST starts only while held, idle and empty,     assertion beside every macro (partition
+              ``A_BIST_EN`` between accesses, against the SRAM  and no macro is accessed in the cycle before or  and kernel store), bench run ``mbist``
+              datasheet.                                        after ``A_BIST_EN`` changes.                     with a request while busy
 R7   serious  After an odd number of AHB accesses a core reset  Both sides of each handshake are cleared by      bench reset runs, each reset alone in each
               alone cleared the core's toggles but not the      either reset, each releasing through its own     cycle of a transfer between clocks
               fabric's, and the core repeated the last access.  synchronizer. AHB answers ERROR while the core
@@ -64,8 +64,8 @@ D5   serious  A fabric reset right after a request had crossed  The request puls
               cut the pulse to the register file, which never   by the core reset alone.
               answered, so every later AHB transfer hung.
 D6   serious  A core reset in a BIST run dropped every bank's   ``A_BIST_EN`` follows one edge later from a      bench run ``mbist`` with a core reset in
-              ``A_BIST_EN`` in the cycle of its last access.    register without reset, after the operations     mid-run, and the SRAM wrapper's assertion
-                                                                have stopped.
+              ``A_BIST_EN`` in the cycle of its last access.    register without reset, after the operations     mid-run, and the assertion beside every
+                                                                have stopped.                                    macro
 D7   minor    The fabric and TAP resets entered the core's      Each reaches the core from a register of its     ``signoff --early`` at the top
               synchronizers straight from their ports, so the   own domain. Scan mode still takes the port.
               input budgets counted inside the 10 ns crossing

@@ -1,13 +1,17 @@
 # Procedures shared by the stages after placement: scan, tree, routing and
 # finishing
 
-# Slow and fast only: the tree and the repairs need no typical corner
+# Slow and fast only: the tree and the repairs need no typical corner.
+# A top reads its partitions' views as well.
 proc read_repair_views {} {
-  global cell_libs sram_libs
+  global cell_libs sram_libs partition_views
   define_corners slow fast
   foreach corner {slow fast} {
     read_liberty -corner $corner $cell_libs($corner)
     read_liberty -corner $corner $sram_libs($corner)
+    foreach lib [glob -nocomplain $partition_views/*_$corner.lib] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -32,11 +32,13 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Banks off the tree. The builder would put them on a macro tree of their
+# SRAMs off the tree. The builder would put them on a macro tree of their
 # own, clocked well ahead of the flops; they join the register tree after.
+# A partition stays on the tree, whose builder balances it by the insertion
+# delay in its timing view.
 set bank_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq $sram_cell} {
     foreach pin {A_CLK A_BIST_CLK} {
       set iterm [$inst findITerm $pin]
       lappend bank_clocks $iterm
@@ -87,9 +89,14 @@ foreach {a_clock bist_clock} $bank_clocks {
   if {$best eq ""} {
     stage_failed "no leaf buffer near [$bank getName] has a parent with room"
   }
-  set bank_y [[$bank getBBox] yMin]
+  # beside the pin edge, which faces down unless the SRAM is mirrored
+  set bank_box [$bank getBBox]
   set buffer [odb::dbInst_create $block [$best getMaster] bank_clock_buffer$index]
-  $buffer setLocation $x [expr {$bank_y - [ord::microns_to_dbu [expr {$bank_halo + 2 * $row_height}]]}]
+  if {$y > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
+    $buffer setLocation $x [expr {[$bank_box yMax] + [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
+  } else {
+    $buffer setLocation $x [expr {[$bank_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + 2 * $row_height}]]}]
+  }
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block bank_clock$index]
   $net setSigType CLOCK

@@ -9,6 +9,52 @@ read_constraints
 set_route_estimates
 set_dont_use $kit_dont_use
 
+# Diodes at the partitions' edges. The partition's abstract carries no
+# antenna figures, so the router cannot see the gates behind its inputs or
+# guard the top's gates on its outputs. Each net that crosses a partition's
+# edge gets a diode beside the pin (north-row pins face the channel, which
+# has no rows, so theirs stand in the strip at the same x) and beside every
+# top gate that it reaches.
+proc add_diode {name net x y} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+set block [ord::get_db_block]
+set diodes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $sram_cell} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {min($y, [ord::microns_to_dbu $partition_pin_row])}]
+    add_diode diode_partition$diodes $net $x $y
+    incr diodes
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode diode_partition$diodes $net $x $y
+          incr diodes
+        }
+      }
+    }
+  }
+}
+if {$diodes} {
+  utl::info FLW 61 "$diodes diodes at the partitions' edges"
+  global_connect
+  legalize
+}
+
 # Global routing. Metal2 carries most pin access and slows the detailed
 # router most when crowded, so it keeps the largest reserve.
 set_global_routing_layer_adjustment Metal2 0.65

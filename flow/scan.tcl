@@ -10,7 +10,7 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 # Flops kept off the chains: every stage of every synchronizer (the
-# modules that synthesis listed) and the settings' own cells
+# modules that synthesis listed), the settings' own cells and clocks
 set excluded {}
 set file [open $build/scan_exclude.txt]
 foreach line [split [string trim [read $file]] \n] {
@@ -24,9 +24,18 @@ if {[info exists scan_exclude_cells]} {
     lappend excluded {*}[instances_matching $pattern]
   }
 }
+if {[info exists scan_exclude_clocks]} {
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$inst findITerm SCD] ne "NULL" && [clock_root $clock] in $scan_exclude_clocks} {
+      lappend excluded $inst
+    }
+  }
+}
 
-# Scan flops with their centres, in microns
-set flops {}
+# Scan flops with their centres in microns, by clock domain
+set domains {}
+set flop_count 0
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL" || $inst in $excluded} {
@@ -36,34 +45,28 @@ foreach inst [$block getInsts] {
     stage_failed "[$inst getName] is already stitched"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst \
+  dict lappend domains [clock_root [$inst findITerm CLK]] [list $inst \
     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  incr flop_count
 }
-set flop_count [llength $flops]
+if {[llength $scan_ports] != $scan_chains} {
+  stage_failed "the settings give $scan_chains chains but scan ports $scan_ports"
+}
 if {$flop_count < $scan_chains} {
   stage_failed "$flop_count scan flops for $scan_chains chains"
 }
 
-# Placement order: the flops are cut into equal shares from west to east,
-# one a chain, and each share is walked in vertical strips, up one strip
-# and down the next. The strips run from the outer edge towards the middle,
-# so each chain ends near the scan pins.
-set strip_width 30.0
-set by_x [lsort -real -index 1 $flops]
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set share [lrange $by_x $first $last]
-  set west_half [expr {2 * $chain + 1 < $scan_chains}]
+# A share of flops walked in vertical strips, up one strip and down the
+# next, from the west or from the east
+proc strip_order {share from_west} {
+  set strip_width 30.0
   set strips {}
   foreach flop $share {
-    set strip [expr {int(floor([lindex $flop 1] / $strip_width))}]
-    dict lappend strips $strip $flop
+    dict lappend strips [expr {int(floor([lindex $flop 1] / $strip_width))}] $flop
   }
   set keys [lsort -integer [dict keys $strips]]
-  if {!$west_half} {
+  if {!$from_west} {
     set keys [lreverse $keys]
   }
   set order {}
@@ -78,7 +81,37 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set upward [expr {!$upward}]
   }
+  return $order
+}
+
+# Placement order. The chains share the flops equally. The largest domain
+# (clk_core) is cut into shares from west to east, one a chain, and every
+# other domain's flops close the last chain, behind a lockup latch. The
+# strips of a share run from the outer edge towards the middle, so each
+# chain ends near the scan pins.
+set main_domain ""
+foreach {domain flops} $domains {
+  if {$main_domain eq "" || [llength $flops] > [llength [dict get $domains $main_domain]]} {
+    set main_domain $domain
+  }
+}
+set by_x [lsort -real -index 1 [dict get $domains $main_domain]]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  if {$chain == $scan_chains - 1} {
+    set last [expr {[llength $by_x] - 1}]
+  }
+  set order [strip_order [lrange $by_x $first $last] [expr {2 * $chain + 1 < $scan_chains}]]
+  set first [expr {$last + 1}]
   lappend chains $order
+}
+foreach {domain flops} $domains {
+  if {$domain ne $main_domain} {
+    lset chains end [concat [lindex $chains end] [strip_order $flops 1]]
+    utl::info FLW 31 "[llength $flops] flops of $domain close chain [lindex $scan_ports end]"
+  }
 }
 
 # Instances and nets of our own, placed near a point in microns
@@ -115,8 +148,7 @@ proc pin_location {port} {
 set order_file [open $build/scan_chains.txt w]
 puts $order_file "# chain position instance"
 set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $chains $chain]
+foreach chain $scan_ports order $chains {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
@@ -136,10 +168,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$in_buffer findITerm A] connect [$in_port getNet]
   set previous [output_net $in_buffer X]
 
+  # A hop between clock domains passes a lockup latch on the clock of
+  # the flop before it
   set position 0
+  set previous_inst ""
   foreach inst $order {
+    if {$previous_inst ne "" && [clock_root [$inst findITerm CLK]] ne [clock_root [$previous_inst findITerm CLK]]} {
+      lassign [$previous_inst getLocation] x y
+      set latch [add_cell scan_crossing_lockup${chain}_$position sg13g2_dllrq_1 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      set tie [add_cell scan_crossing_lockup_tie${chain}_$position [lindex $tie_high 0] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      [$latch findITerm RESET_B] connect [output_net $tie [lindex $tie_high 1]]
+      set previous [output_net $latch Q]
+      puts $order_file "# chain $chain: scan_crossing_lockup${chain}_$position ahead of position $position"
+    }
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
+    set previous_inst $inst
     puts $order_file "$chain $position [string map {\\ ""} [$inst getName]]"
     incr position
   }
@@ -167,8 +213,8 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
 set report [open $build/reports/scan_chains.txt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  puts $report "chain $chain  [lindex $lengths $chain] flops, scan_in\[$chain\] to scan_out\[$chain\] through scan_lockup$chain"
+foreach chain $scan_ports length $lengths {
+  puts $report "chain $chain  $length flops, scan_in\[$chain\] to scan_out\[$chain\] through scan_lockup$chain"
 }
 puts $report [format "spread %.2f%% against %.1f%%" $spread $scan_balance_pct]
 close $report

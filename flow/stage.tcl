@@ -123,10 +123,35 @@ proc instances_matching {pattern} {
   return $found
 }
 
+# The port at the root of a clock pin's net, through clock gates and
+# buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  stage_failed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock port at its root"
+}
+
 # Flops become scan flops, except those of the excluded modules (listed by
-# synthesis) and cells, which dont_touch holds while scan_replace runs
+# synthesis), cells and clock domains, which dont_touch holds while scan_replace runs
 proc replace_scan_flops {} {
-  global build scan_exclude_cells
+  global build scan_exclude_cells scan_exclude_clocks
   set candidates {}
   set file [open $build/scan_exclude.txt]
   foreach line [split [string trim [read $file]] \n] {
@@ -138,6 +163,14 @@ proc replace_scan_flops {} {
   if {[info exists scan_exclude_cells]} {
     foreach pattern $scan_exclude_cells {
       lappend candidates {*}[instances_matching $pattern]
+    }
+  }
+  if {[info exists scan_exclude_clocks]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set clock [$inst findITerm CLK]
+      if {[[$inst getMaster] isSequential] && $clock ne "NULL" && [clock_root $clock] in $scan_exclude_clocks} {
+        lappend candidates $inst
+      }
     }
   }
   set excluded {}

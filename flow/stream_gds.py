@@ -1,6 +1,9 @@
 """Stream a routed DEF to GDS with the kit's cell and SRAM layouts.
 
-Usage: python3 stream_gds.py DESIGN.def OUTPUT.gds
+Usage: python3 stream_gds.py DESIGN.def OUTPUT.gds [--macro BLOCK.lef BLOCK.gds]...
+
+A hardened block named with --macro is read from its LEF and replaced by
+the layout in its GDS.
 """
 
 import os
@@ -11,7 +14,8 @@ import klayout.db as db
 
 SRAM = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 # The SRAM's GDS holds placeholder cells with no shapes
-EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+# (a block's copy of them gets a numbered name)
+EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?")
 
 
 def routing_vias(def_path, tech_lef):
@@ -29,7 +33,7 @@ def routing_vias(def_path, tech_lef):
     return counts
 
 
-def main(def_path, gds_path):
+def main(def_path, gds_path, macros):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
     ref = os.path.join(kit, "libs.ref")
     tech = db.Technology()
@@ -43,7 +47,7 @@ def main(def_path, gds_path):
         os.path.join(ref, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(ref, "sg13g2_sram", "lef", SRAM + ".lef"),
-    ]
+    ] + [os.path.abspath(lef) for lef, _ in macros]
     config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -58,6 +62,17 @@ def main(def_path, gds_path):
     for gds in (os.path.join(ref, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
                 os.path.join(ref, "sg13g2_sram", "gds", SRAM + ".gds")):
         layout.read(gds)
+
+    # A block's layout goes into its cell as a tree of its own, since its
+    # vias may share names with the top's and differ
+    for _, gds in macros:
+        block = db.Layout()
+        block.read(gds)
+        source = block.top_cell()
+        target = layout.cell(source.name)
+        if target is None:
+            sys.exit(f"error: the design places no block {source.name} from {gds}")
+        target.copy_tree(source)
 
     result = db.Layout()
     result.dbu = layout.dbu
@@ -95,4 +110,11 @@ def main(def_path, gds_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    arguments = sys.argv[3:]
+    blocks = []
+    while arguments[:1] == ["--macro"] and len(arguments) >= 3:
+        blocks.append((arguments[1], arguments[2]))
+        arguments = arguments[3:]
+    if len(sys.argv) < 3 or arguments:
+        sys.exit(__doc__)
+    main(sys.argv[1], sys.argv[2], blocks)

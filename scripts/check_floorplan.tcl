@@ -379,8 +379,10 @@ if {$scan_flops > 0 && $open_inputs == $scan_flops} {
 } else {
   set lengths {}
   set broken {}
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  foreach chain $scan_ports {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      lappend broken "scan_in\[$chain\]"
       continue
     }
     set net [$bterm getNet]
@@ -425,6 +427,29 @@ if {$scan_flops > 0 && $open_inputs == $scan_flops} {
     set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 0}]
     result "scan chain balance" [expr {$spread <= $scan_balance_pct ? "pass" : "FAIL"}] \
       [format "lengths %s, spread %.2f%% against %.1f%%" $lengths $spread $scan_balance_pct]
+  }
+
+  # A top chain may be no longer than the partition's shortest, from the
+  # partition's stitching record
+  if {$level ne "eaves_recon" && $count > 0} {
+    set record [file join [file dirname $build] eaves_recon scan_chains.txt]
+    set partition_lengths {}
+    if {[file readable $record]} {
+      set file [open $record]
+      foreach line [split [read $file] \n] {
+        if {[regexp {^(\d+) (\d+) } $line -> chain position]} {
+          dict set partition_lengths $chain [expr {$position + 1}]
+        }
+      }
+      close $file
+    }
+    if {[dict size $partition_lengths] == 0} {
+      result "top chains against partition" "FAIL" "no partition chain record in $record"
+    } else {
+      set partition_shortest [tcl::mathfunc::min {*}[dict values $partition_lengths]]
+      result "top chains against partition" [expr {$longest <= $partition_shortest ? "pass" : "FAIL"}] \
+        "longest top chain $longest, shortest partition chain $partition_shortest"
+    }
   }
 }
 

@@ -115,10 +115,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops, the top's two chains and their lockup latches are added after global placement, and the RTL ties scan_out[3:2] low."
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*", "scan_crossing_lockup*"]
+reason = "Each of the top's chains ends in a lockup latch that is open while the clock is low, so the chain output holds across the clock skew to the tester, and the chain that passes from core to fabric flops does so through another."
+
 # Power. Six feed points a rail on the TopMetal2 straps, one over each
 # partition, one over the strip and one over the arm, as the floorplan
 # script places and reports them.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 893.76, 557.56], ["TopMetal2", 2664.96, 557.56], ["TopMetal2", 893.76, 1357.56], ["TopMetal2", 2664.96, 1357.56], ["TopMetal2", 1776.0, 57.56], ["TopMetal2", 3640.0, 457.56]]
-sources.VSS = [["TopMetal2", 893.76, 570.56], ["TopMetal2", 2664.96, 570.56], ["TopMetal2", 893.76, 1370.56], ["TopMetal2", 2664.96, 1370.56], ["TopMetal2", 1776.0, 70.56], ["TopMetal2", 3640.0, 470.56]]
+sources.VDD = [["TopMetal2", 893.76, 557.56], ["TopMetal2", 2664.96, 557.56], ["TopMetal2", 893.76, 1357.56], ["TopMetal2", 2664.96, 1357.56], ["TopMetal2", 1776.0, 57.56], ["TopMetal2", 3780.0, 457.56]]
+sources.VSS = [["TopMetal2", 893.76, 570.56], ["TopMetal2", 2664.96, 570.56], ["TopMetal2", 893.76, 1370.56], ["TopMetal2", 2664.96, 1370.56], ["TopMetal2", 1776.0, 70.56], ["TopMetal2", 3780.0, 470.56]]

@@ -5,57 +5,62 @@
 set synth_blackboxes {eaves_recon}
 set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer eaves_tap}
 set scan_exclude_cells {u_scan_comparator.scan_mismatch*}
+# TCK is never scanned
+set scan_exclude_clocks {jtag_tck}
 
 # Outline: an L, with the northeast notch left to the DRAM controller.
 # Corners run counter-clockwise from the origin. The core keeps 16 sites
 # and 2 rows from the outline, and the notch by the same margins.
-set die_area {0 0  4150.08 0  4150.08 967.68  3550.08 967.68  3550.08 1787.94  0 1787.94}
-set core_area {7.68 7.56  4142.40 7.56  4142.40 960.12  3542.40 960.12  3542.40 1784.16  7.68 1784.16}
-set notch {3550.08 967.68 4150.08 1787.94}
+set die_area {0 0  4020.08 0  4020.08 945.00  3550.08 945.00  3550.08 1765.26  0 1765.26}
+set core_area {7.68 7.56  4012.40 7.56  4012.40 937.44  3542.40 937.44  3542.40 1761.48  7.68 1761.48}
+set notch {3550.08 945.00 4020.08 1765.26}
 
 # Partitions: a 2 x 2 cluster in R0. Origins are multiples of 19.68 um in x
 # (sites and TopMetal1 tracks alike) and of 3.78 um in y (rows), which makes
 # the channels 23.04 um wide and 26.46 um high.
 set partitions {
-  u_recon0 {19.68 132.30}
-  u_recon1 {1790.88 132.30}
-  u_recon2 {19.68 971.46}
-  u_recon3 {1790.88 971.46}
+  u_recon0 {19.68 109.62}
+  u_recon1 {1790.88 109.62}
+  u_recon2 {19.68 948.78}
+  u_recon3 {1790.88 948.78}
 }
 set partition_halo {3.84 3.78}
 
 # Kernel SRAMs: a column at the arm's east edge, the lower one mirrored so
 # that both face the logic band between them
 set kernel_macros {
-  u_kernel_store.u_kernel0.u_macro {3715.68 17.64 MX}
-  u_kernel_store.u_kernel1.u_macro {3715.68 613.58 R0}
+  u_kernel_store.u_kernel0.u_macro {3585.68 17.64 MX}
+  u_kernel_store.u_kernel1.u_macro {3585.68 590.90 R0}
 }
 set kernel_halo 10.08
+set macro_halo $kernel_halo
 
 # Placement guides: each far copy's strip stage at mid-length between the
 # arm and that copy's pins (the path to copy 2 turns north over copy 0, so
 # its midpoint lies further west), and the height registers at the notch's
 # corner
 set guides {
-  g_far[0].u_strip_stage {2000.64 7.56 2450.88 128.52}
-  g_far[2].u_strip_stage {1550.40 7.56 2000.64 128.52}
-  u_height_packer {3542.40 880.74 3700.32 960.12}
+  g_far[0].u_strip_stage {2000.64 7.56 2450.88 105.84}
+  g_far[2].u_strip_stage {1550.40 7.56 2000.64 105.84}
+  u_height_packer {3542.40 861.84 3700.32 937.44}
 }
 
 # Ports, each row along one straight edge: layer, edge, where the edge
 # lies, and the span along it
 set pin_rows {
-  {pixel_*} {Metal3 west 0 10.00 120.00}
+  {pixel_*} {Metal3 west 0 10.00 100.00}
   {ahb_*} {Metal4 south 0 1400.00 2050.00}
   {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00}
   {jtag_* scan_*} {Metal4 south 0 2100.00 2300.00}
-  {height_data*} {Metal4 north 967.68 3555.00 3705.00}
-  {height_valid height_last height_ready} {Metal3 east 3550.08 975.00 995.00}
+  {height_data*} {Metal4 north 945.00 3555.00 3705.00}
+  {height_valid height_last height_ready} {Metal3 east 3550.08 952.00 972.00}
 }
 
-# Routing
+# Routing. Diodes for the partition pins go no higher than this row (um),
+# the top of the strip.
+set partition_pin_row 100.0
 set signal_layers Metal2-TopMetal1
-set clock_layers Metal3-Metal5
+set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
@@ -75,12 +80,12 @@ set top_strap_pitch 100.00
 # Supply taps on TopMetal2, six a rail: one over each partition and two
 # over the top's own logic (the strip and the arm)
 set taps {
-  u_recon0 {893.76 538.65}
-  u_recon1 {2664.96 538.65}
-  u_recon2 {893.76 1377.81}
-  u_recon3 {2664.96 1377.81}
-  strip {1776.00 60.00}
-  arm {3640.00 480.00}
+  u_recon0 {893.76 557.55}
+  u_recon1 {2664.96 557.55}
+  u_recon2 {893.76 1396.71}
+  u_recon3 {2664.96 1396.71}
+  strip {1776.00 76.00}
+  arm {3780.00 500.00}
 }
 
 # Placement
@@ -91,4 +96,5 @@ set legal_reach {1000 1000}
 set target_utilization 54.0
 set utilization_tolerance 3.0
 set scan_chains 2
+set scan_ports {2 3}
 set scan_balance_pct 1.0

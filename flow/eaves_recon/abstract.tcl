@@ -52,7 +52,49 @@ if {![info exists ::env(CORNER)]} {
       }
       lappend rects [list $x [$die yMin] [$die xMax] $band]
     }
-    lappend rects [list [$die xMin] $band [$die xMax] [$die yMax]]
+    if {$layer_name ne "Metal5"} {
+      lappend rects [list [$die xMin] $band [$die xMax] [$die yMax]]
+    } else {
+      # Metal5 stays open in the feedthrough band, except for the grid's
+      # via pads there
+      lassign [lmap value $feedthrough_band {ord::microns_to_dbu $value}] band_bottom band_top
+      lappend rects [list [$die xMin] $band [$die xMax] $band_bottom]
+      lappend rects [list [$die xMin] $band_top [$die xMax] [$die yMax]]
+      set pads 0
+      foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+          foreach box [$swire getWires] {
+            set shapes {}
+            if {[$box isVia]} {
+              set via [$box getBlockVia]
+              if {$via eq "NULL"} {
+                set via [$box getTechVia]
+              }
+              lassign [$box getViaXY] x y
+              foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] eq $layer} {
+                  lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                    [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+                }
+              }
+            } elseif {[$box getTechLayer] eq $layer} {
+              lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach shape $shapes {
+              lassign $shape left bottom right top
+              if {$top > $band_bottom && $bottom < $band_top} {
+                lappend rects [list $left [expr {max($bottom, $band_bottom)}] $right [expr {min($top, $band_top)}]]
+                incr pads
+              }
+            }
+          }
+        }
+      }
+      utl::info FLW 24 "$pads grid shapes on Metal5 in the feedthrough band"
+      if {$pads == 0} {
+        stage_failed "no grid shape found on Metal5 in the feedthrough band"
+      }
+    }
     append obstructions "    LAYER $layer_name ;\n"
     foreach rect $rects {
       set microns {}

@@ -81,5 +81,12 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 pdngen
 check_supplies 1
 
+# Feedthrough band, held from the partition's own wires by a routing
+# obstruction on Metal5 across the whole width
+lassign $feedthrough_band band_bottom band_top
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+  [ord::microns_to_dbu $die_left] [ord::microns_to_dbu $band_bottom] \
+  [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $band_top]
+
 report_utilization floorplan
 save_stage floorplan

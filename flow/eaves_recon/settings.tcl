@@ -10,6 +10,7 @@ set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer}
 # the side edges and one row up from the south edge, so that the rails stay
 # inside the outline and the pins have room to land.
 set bank_halo 10.08
+set macro_halo $bank_halo
 set die_area {0 0 1748.16 812.70}
 set core_area {0.48 3.78 1747.68 812.70}
 set bank_orientation R0
@@ -19,6 +20,11 @@ set pin_layer Metal4
 set pin_edge south
 set pin_span {0.3333 0.6667}
 set pin_groups {scan_* bist_* config_* tile_* {clk_core rst_core_n} kernel_* phase_*}
+
+# Feedthrough band: Metal5 between these heights (um above the south edge,
+# along the pin edge of the logic band) is the top's, so that its wires
+# can cross the south row of partitions from east to west
+set feedthrough_band {3.78 183.78}
 
 # Routing
 set signal_layers Metal2-Metal5
@@ -43,4 +49,5 @@ set place_density 0.60
 set target_utilization 52.0
 set utilization_tolerance 3.0
 set scan_chains 2
+set scan_ports {0 1}
 set scan_balance_pct 1.0
