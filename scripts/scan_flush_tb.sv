@@ -72,6 +72,7 @@ module eaves_scan_flush_tb;
     .bist_fail              (bist_fail),
     .scan_mode              (1'b1),
     .scan_enable            (scan_enable),
+    .scan_capture_ports     (1'b0),
     .scan_in                (scan_in),
     .scan_out               (scan_out)
   );

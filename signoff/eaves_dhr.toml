@@ -94,8 +94,8 @@ reason = "MBIST start and mismatch clear requests, toggles into two-stage core s
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.scan_copy_select*", "u_tap.scan_compare_enable"]
-reason = "copy select and compare enable, written through the TAP only while the scan clock is stopped between patterns"
+from = ["u_tap.scan_copy_select*", "u_tap.scan_compare_enable", "u_tap.scan_capture_ports"]
+reason = "copy select, compare enable and port capture, written through the TAP only while the scan clock is stopped between patterns"
 
 [[crossing]]
 scheme = "synchroniser"

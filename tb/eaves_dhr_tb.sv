@@ -1049,10 +1049,10 @@ module eaves_dhr_tb;
     tap_data(IDCODE, 40, pattern, data_out);
     if (data_out[39:0] != {pattern[7:0], IDCODE_VALUE})
       fail($sformatf("IDCODE shifted out %010h", data_out[39:0]));
-    tap_data(SCAN_SELECT, 3, 64'h5, data_out);
+    tap_data(SCAN_SELECT, 4, 64'hD, data_out);
     u_jtag.reset_by_tms();
     check_idcode_from_reset("IDCODE after Test-Logic-Reset by TMS");
-    check_tap_register(SCAN_SELECT, 3, 64'h0, 64'h0, "SCAN_SELECT after Test-Logic-Reset");
+    check_tap_register(SCAN_SELECT, 4, 64'h0, 64'h0, "SCAN_SELECT after Test-Logic-Reset");
 
     // BYPASS and every unlisted code
     pattern = {$urandom, $urandom};
@@ -1069,13 +1069,14 @@ module eaves_dhr_tb;
     end
 
     // SCAN_SELECT write and read back, with a length check
-    check_tap_register(SCAN_SELECT, 3, 64'h5, 64'h0, "SCAN_SELECT after reset");
-    check_tap_register(SCAN_SELECT, 3, 64'h3, 64'h5, "SCAN_SELECT read back");
-    tap_data(SCAN_SELECT, 11, 64'h3_0A, data_out);
-    if (data_out[10:0] != {8'h0A, 3'h3})
-      fail($sformatf("SCAN_SELECT shifted out %03h, expected a 3-bit register holding 3", data_out[10:0]));
-    check_tap_register(SCAN_SELECT, 3, 64'h0, 64'h3, "SCAN_SELECT after the length check");
-    check_tap_register(SCAN_SELECT, 3, 64'h0, 64'h0, "SCAN_SELECT cleared");
+    check_tap_register(SCAN_SELECT, 4, 64'hD, 64'h0, "SCAN_SELECT after reset");
+    check_tap_register(SCAN_SELECT, 4, 64'h3, 64'hD, "SCAN_SELECT read back");
+    tap_data(SCAN_SELECT, 12, 64'h6_A5, data_out);
+    if (data_out[11:0] != {8'hA5, 4'h3})
+      fail($sformatf("SCAN_SELECT shifted out %03h, expected a 4-bit register holding 3", data_out[11:0]));
+    check_tap_register(SCAN_SELECT, 4, 64'h8, 64'h6, "SCAN_SELECT after the length check");
+    check_tap_register(SCAN_SELECT, 4, 64'h0, 64'h8, "SCAN_SELECT with the port capture alone");
+    check_tap_register(SCAN_SELECT, 4, 64'h0, 64'h0, "SCAN_SELECT cleared");
 
     // SCAN_STATUS capture and clear
     check_tap_register(SCAN_STATUS, 4, 64'hF, 64'h0, "SCAN_STATUS without scan traffic");
@@ -1126,7 +1127,7 @@ module eaves_dhr_tb;
     load_case(0, "workload");
     power_on();
     set_up_engine(0, 1'b1, 8);
-    check_tap_register(SCAN_SELECT, 3, 64'h2, 64'h0, "SCAN_SELECT set");
+    check_tap_register(SCAN_SELECT, 4, 64'h2, 64'h0, "SCAN_SELECT set");
     u_source.pace = PACE_PHASE;
     for (int t = 0; t < 5; t++)
       queue_tile(0, t);
@@ -1166,7 +1167,7 @@ module eaves_dhr_tb;
     check_register(RATIO, (resp == OKAY) ? 32'h0ABC : 32'h0, "RATIO written in the first cycle after the core reset");
     check_register(CARRIER0, 32'h0, "CARRIER0 after the core reset");
     check_register(CARRIER1, 32'h0, "CARRIER1 after the core reset");
-    check_tap_register(SCAN_SELECT, 3, 64'h0, 64'h2, "SCAN_SELECT across a core reset");
+    check_tap_register(SCAN_SELECT, 4, 64'h0, 64'h2, "SCAN_SELECT across a core reset");
 
     // Set up again; kernels survive the reset
     set_up_engine(0, 1'b0, 32);

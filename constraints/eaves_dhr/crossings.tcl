@@ -53,10 +53,11 @@ set_false_path -hold -from [get_cells tap_reset_held_n*] -to [get_clocks clk_cor
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_tap.mbist_start_toggle* u_tap.scan_clear_toggle*}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells {u_tap.mbist_start_toggle* u_tap.scan_clear_toggle*}] -to [get_clocks clk_core]
 
-# The copy select and compare enable are written through the TAP only while
-# the scan clock is stopped between patterns, so they are static in the core.
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_tap.scan_copy_select* u_tap.scan_compare_enable*}] -to [get_clocks clk_core]
-set_false_path -hold -from [get_cells {u_tap.scan_copy_select* u_tap.scan_compare_enable*}] -to [get_clocks clk_core]
+# The copy select, compare enable and port capture are written through the
+# TAP only while the scan clock is stopped between patterns, so they are
+# static in the core and in the copies.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_tap.scan_copy_select* u_tap.scan_compare_enable* u_tap.scan_capture_ports*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_tap.scan_copy_select* u_tap.scan_compare_enable* u_tap.scan_capture_ports*}] -to [get_clocks clk_core]
 
 # MBIST and scan status into the TAP's synchronizers, one for each bit.
 # The fail flags and the mismatch flags are sticky and are read once the

@@ -13,7 +13,10 @@ set core [at_mean_arrival clk_core]
 # the period and the partition 40%.
 set outside [expr {0.6 * $core_period}]
 
-set boundary_inputs [get_ports {rst_core_n tile_valid tile_first tile_data* kernel_valid kernel_data* phase_ready config_* bist_enable bist_read bist_write bist_address* bist_data scan_in*}]
+# scan_capture_ports is set through the TAP before a pattern set and held,
+# but it takes the full budget like the data inputs, so that no mode needs
+# an exception for it.
+set boundary_inputs [get_ports {rst_core_n tile_valid tile_first tile_data* kernel_valid kernel_data* phase_ready config_* bist_enable bist_read bist_write bist_address* bist_data scan_in* scan_capture_ports}]
 set boundary_outputs [get_ports {tile_ready kernel_request phase_valid phase_data* bist_fail*}]
 set_input_delay {*}$core -max $outside $boundary_inputs
 set_input_delay {*}$core -min 0.0 $boundary_inputs

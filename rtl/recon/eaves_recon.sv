@@ -33,11 +33,17 @@ module eaves_recon #(
   output logic [3:0]  bist_fail,
   input  logic        scan_mode,
   input  logic        scan_enable,
+  input  logic        scan_capture_ports,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out
 );
 
-  // Input registers; in scan mode they keep their scanned value
+  // Input registers. In scan mode they keep their scanned value, so that
+  // the copies capture alike, and scan_capture_ports makes them load their
+  // ports instead, to test the wires from the top.
+  logic        load_ports;
+
+  assign load_ports = !scan_mode || scan_capture_ports;
 
   logic        tile_valid_q;
   logic        tile_first_q;
@@ -62,7 +68,7 @@ module eaves_recon #(
       bist_enable_q  <= 1'b0;
       bist_read_q    <= 1'b0;
       bist_write_q   <= 1'b0;
-    end else if (!scan_mode) begin
+    end else if (load_ports) begin
       tile_valid_q   <= tile_valid;
       tile_first_q   <= tile_first;
       kernel_valid_q <= kernel_valid;
@@ -73,7 +79,7 @@ module eaves_recon #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!scan_mode) begin
+    if (load_ports) begin
       tile_data_q       <= tile_data;
       kernel_data_q     <= kernel_data;
       carrier0_row_q    <= config_carrier0_row;
@@ -493,7 +499,8 @@ module eaves_recon #(
     .busy         ()
   );
 
-  // the output stage stays still in scan mode, whatever the top drives
+  // the output stage stays still in scan mode, whatever the top drives,
+  // unless the ports are captured
   eaves_skid_buffer #(
     .WIDTH (32)
   ) u_phase_output (
@@ -503,7 +510,7 @@ module eaves_recon #(
     .in_ready  (skid_ready),
     .in_data   ({phase1, phase0}),
     .out_valid (phase_valid),
-    .out_ready (phase_ready && !scan_mode),
+    .out_ready (phase_ready && load_ports),
     .out_data  (phase_data)
   );
 

@@ -91,6 +91,7 @@ module eaves_dhr (
   logic        mbist_start_toggle;
   logic [1:0]  scan_copy_select;
   logic        scan_compare_enable;
+  logic        scan_capture_ports;
   logic        scan_clear_toggle;
   logic        mbist_active;
   logic        mbist_done;
@@ -107,6 +108,7 @@ module eaves_dhr (
     .mbist_start_toggle  (mbist_start_toggle),
     .scan_copy_select    (scan_copy_select),
     .scan_compare_enable (scan_compare_enable),
+    .scan_capture_ports  (scan_capture_ports),
     .scan_clear_toggle   (scan_clear_toggle),
     .mbist_active        (mbist_active),
     .mbist_done          (mbist_done),
@@ -442,6 +444,7 @@ module eaves_dhr (
     .bist_fail              (copy_bist_fail_port[0]),
     .scan_mode              (scan_mode),
     .scan_enable            (scan_enable),
+    .scan_capture_ports     (scan_capture_ports),
     .scan_in                (scan_in[1:0]),
     .scan_out               (copy_scan_out_port[0])
   );
@@ -471,6 +474,7 @@ module eaves_dhr (
     .bist_fail              (copy_bist_fail_port[1]),
     .scan_mode              (scan_mode),
     .scan_enable            (scan_enable),
+    .scan_capture_ports     (scan_capture_ports),
     .scan_in                (scan_in[1:0]),
     .scan_out               (copy_scan_out_port[1])
   );
@@ -500,6 +504,7 @@ module eaves_dhr (
     .bist_fail              (copy_bist_fail_port[2]),
     .scan_mode              (scan_mode),
     .scan_enable            (scan_enable),
+    .scan_capture_ports     (scan_capture_ports),
     .scan_in                (scan_in[1:0]),
     .scan_out               (copy_scan_out_port[2])
   );
@@ -529,6 +534,7 @@ module eaves_dhr (
     .bist_fail              (copy_bist_fail_port[3]),
     .scan_mode              (scan_mode),
     .scan_enable            (scan_enable),
+    .scan_capture_ports     (scan_capture_ports),
     .scan_in                (scan_in[1:0]),
     .scan_out               (copy_scan_out_port[3])
   );

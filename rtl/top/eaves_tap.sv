@@ -14,6 +14,7 @@ module eaves_tap (
   output logic        mbist_start_toggle,
   output logic [1:0]  scan_copy_select,
   output logic        scan_compare_enable,
+  output logic        scan_capture_ports,
   output logic        scan_clear_toggle,
 
   input  logic        mbist_active,
@@ -171,7 +172,7 @@ module eaves_tap (
     end else if (select_scan_status) begin
       data_capture[3:0] = scan_mismatch_sync;
     end else if (select_scan_select) begin
-      data_capture[2:0] = {scan_compare_enable, scan_copy_select};
+      data_capture[3:0] = {scan_capture_ports, scan_compare_enable, scan_copy_select};
     end
   end
 
@@ -180,10 +181,8 @@ module eaves_tap (
     data_shift_next = {jtag_tdi, data_shift[31:1]};
     if (select_mbist_status) begin
       data_shift_next[18] = jtag_tdi;
-    end else if (select_scan_status) begin
+    end else if (select_scan_status || select_scan_select) begin
       data_shift_next[3] = jtag_tdi;
-    end else if (select_scan_select) begin
-      data_shift_next[2] = jtag_tdi;
     end else if (!select_idcode) begin
       data_shift_next[0] = jtag_tdi;
     end
@@ -204,12 +203,15 @@ module eaves_tap (
     if (!jtag_trst_n) begin
       scan_copy_select    <= 2'd0;
       scan_compare_enable <= 1'b0;
+      scan_capture_ports  <= 1'b0;
     end else if (tap_state == TEST_LOGIC_RESET) begin
       scan_copy_select    <= 2'd0;
       scan_compare_enable <= 1'b0;
+      scan_capture_ports  <= 1'b0;
     end else if (tap_state == UPDATE_DR && select_scan_select) begin
       scan_copy_select    <= data_shift[1:0];
       scan_compare_enable <= data_shift[2];
+      scan_capture_ports  <= data_shift[3];
     end
   end
 
