@@ -2,10 +2,12 @@
 """Scan flush of the stitched chains, in Icarus with the kit's cell models."""
 
 import argparse
+import random
 import re
 import shutil
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -308,25 +310,31 @@ def fault_include(work, lines):
 
 # Partition flush
 
-def simulate(jobs, timeout):
-    """Run several vvp jobs at once; each is (command, log)."""
-    processes = []
-    for command, log in jobs:
-        out = open(log, "w")
-        processes.append((subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT), out, log))
+def simulate(jobs, timeout, limit=4):
+    """Run vvp jobs, at most limit at once; each is (command, log)."""
+    waiting = list(jobs)
+    running = []
     problems = []
-    for process, out, log in processes:
-        try:
-            code = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            code = None
-        out.close()
-        if code is None:
-            problems.append(f"simulation timed out after {timeout} s, see {log}")
-        elif code != 0:
-            problems.append(f"simulation exited with {code}, see {log}")
+    while waiting or running:
+        while waiting and len(running) < limit:
+            command, log = waiting.pop(0)
+            out = open(log, "w")
+            process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
+            running.append((process, out, log, time.monotonic()))
+        time.sleep(1)
+        for entry in list(running):
+            process, out, log, started = entry
+            code = process.poll()
+            if code is None and time.monotonic() - started < timeout:
+                continue
+            if code is None:
+                process.kill()
+                process.wait()
+                problems.append(f"simulation timed out after {timeout} s, see {log}")
+            elif code != 0:
+                problems.append(f"simulation exited with {code}, see {log}")
+            out.close()
+            running.remove(entry)
     if problems:
         raise CheckFailed("; ".join(problems))
 
@@ -441,6 +449,185 @@ def partition_run(args, kit, work):
 
 # Top: copies' chains through the comparator and the top's own chains
 
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
+
+
+def kit_drivers(module):
+    """The kit cell output or assign that drives each net of a module."""
+    found = {}
+    for cell, name, pins in module.instances:
+        if cell.startswith("sg13g2_"):
+            for pin in OUTPUT_PINS:
+                for bit in pins.get(pin, []):
+                    found[bit] = (cell, name, pin, pins)
+    for left, right in module.assigns:
+        found.setdefault(left, ("assign", None, None, {"A": [right]}))
+    return found
+
+
+def source_of(net, drivers, through_gates=False):
+    """Follow a net back through buffers, delay cells, inverters and assigns
+    (and clock gates, if asked) to the cell or port that drives it."""
+    inverted = False
+    for _ in range(256):
+        driver = drivers.get(net)
+        if driver is None:
+            return None, net, inverted
+        cell = driver[0]
+        pins = driver[3]
+        if cell == "assign" or re.match(r"sg13g2_(buf|dlygate)", cell):
+            net = pins["A"][0]
+        elif re.match(r"sg13g2_inv", cell):
+            net = pins["A"][0]
+            inverted = not inverted
+        elif through_gates and re.match(r"sg13g2_s?lgcp", cell):
+            net = pins["CLK"][0]
+        else:
+            return driver, net, inverted
+    raise CheckFailed(f"net {net}: no driver found within 256 cells")
+
+
+def load_pin(cell, pins):
+    """The flop input that a shift edge loads: scan data on a scan flop."""
+    return "SCD" if scan_flop(cell) and pins.get("SCD") else "D"
+
+
+def top_preset(top, drivers, rng):
+    """A random value for the net that each core or fabric flop of the top
+    loads in a shift edge. Only nets that a kit cell of the top drives are
+    forced, since forcing a net driven from inside a copy would reach into
+    that copy's chain. The comparator stays off the chains and keeps its
+    own state."""
+    values = {}
+    for cell, name, pins in module_flops(top):
+        if name.startswith("u_scan_comparator."):
+            continue
+        driver, root, _ = source_of(pins["CLK"][0], drivers, through_gates=True)
+        if driver is not None or root not in ("clk_core", "ahb_hclk"):
+            continue
+        net = pins[load_pin(cell, pins)][0]
+        source = drivers.get(net)
+        if source is None or source[0] == "assign" or re.match(r"sg13g2_tie", source[0]):
+            continue
+        values[net] = rng.randint(0, 1)
+    return values
+
+
+def module_flops(module):
+    return [(cell, name, pins) for cell, name, pins in module.instances
+            if re.match(r"sg13g2_s?df", cell) and pins.get("CLK")]
+
+
+def port_net(top, partition, copy, port):
+    """The top's net on one bit of a copy's port, given as name[bit]."""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+    name, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+    instance = next((pins for cell, inst, pins in top.instances
+                     if cell == "eaves_recon" and inst == f"u_recon{copy}"), None)
+    if instance is None:
+        raise CheckFailed(f"the top netlist has no instance u_recon{copy}")
+    if name not in instance or partition.ports.get(name) != "input":
+        raise CheckFailed(f"u_recon{copy} has no input {name}")
+    bits = instance[name]
+    width = partition.widths.get(name)
+    if width is None:
+        return bits[0]
+    high, low = width
+    position = None if bit is None else high - bit if high >= low else bit - high
+    if position is None or not 0 <= position < len(bits):
+        raise CheckFailed(f"u_recon{copy}.{port} is not a bit of the port")
+    return bits[position]
+
+
+def excite(top, drivers, net, wanted, label):
+    """The preset that puts a value on a port wire through the register
+    that drives it."""
+    driver, _, inverted = source_of(net, drivers)
+    if driver is None or not re.match(r"sg13g2_s?df", driver[0]):
+        raise CheckFailed(f"{label} is not driven by a register of the top through buffers")
+    cell, name, pin, pins = driver
+    inverted ^= pin == "Q_N"
+    load = pins[load_pin(cell, pins)][0]
+    source = drivers.get(load)
+    if source is None or source[0] == "assign" or re.match(r"sg13g2_tie", source[0]):
+        raise CheckFailed(f"{label}: the input of its register {name} cannot be forced")
+    return name, load, wanted ^ int(inverted)
+
+
+def preset_include(top, values):
+    lines = ["task preset_top();"]
+    lines += [f"  force dut.{reference(top, net)}= 1'b{value};" for net, value in sorted(values.items())]
+    lines += ["endtask", "task release_top();"]
+    lines += [f"  release dut.{reference(top, net)};" for net in sorted(values)]
+    lines += ["endtask"]
+    return lines
+
+
+def read_unloads(log):
+    """Unloaded bits of each copy, cycle by cycle, from a port run."""
+    unloads = defaultdict(list)
+    for fields in read_log(log, "SCANTOP"):
+        if fields[1] == "U":
+            unloads[int(fields[2])].append(fields[4])
+        elif fields[1].endswith(":"):
+            print(" ".join(["SCANTOP", f"{Path(log).stem}:"] + fields[2:]))
+    if sorted(unloads) != [0, 1, 2, 3]:
+        raise CheckFailed(f"{log}: not every copy was unloaded")
+    return unloads
+
+
+def changes(first, second):
+    """How many unloaded bits differ, and where the first one is."""
+    places = [(cycle, chain) for cycle, (a, b) in enumerate(zip(first, second))
+              for chain in range(min(len(a), len(b))) if a[chain] != b[chain]]
+    text = f"{len(places)} bit{'' if len(places) == 1 else 's'} changed"
+    if places:
+        text += f", first in unload cycle {places[0][0]} of chain {places[0][1]}"
+    return len(places), text
+
+
+def unknown(bits):
+    return sum(any(bit not in "01" for bit in word) for word in bits)
+
+
+def check_ports(runs, forced_copy, port):
+    """SCAN_SELECT[3] must make each copy capture its ports, and a wire held
+    at a constant must then show in its copy alone. With the bit clear the
+    copies capture alike and the wire must not show."""
+    problems = []
+    hold, hold_stuck = runs["hold"], runs["hold_stuck"]
+    ports, ports_stuck = runs["ports"], runs["ports_stuck"]
+
+    def verdict(label, ok, detail):
+        print(f"scan_flush: {label}: {detail}, {'pass' if ok else 'FAIL'}")
+        if not ok:
+            problems.append(f"{label}: {detail}")
+
+    for name, run in runs.items():
+        count = sum(unknown(run[copy]) for copy in range(4))
+        verdict(f"port run {name}", count == 0, f"{count} unloaded words unknown")
+
+    lengths = {len(run[copy]) for run in runs.values() for copy in range(4)}
+    verdict("port runs", len(lengths) == 1, f"unload lengths {sorted(lengths)} cycles")
+
+    spread = [changes(hold[0], hold[copy])[0] for copy in range(4)]
+    verdict("SCAN_SELECT[3] clear", not any(spread),
+            "copies 1 to 3 unload " + ", ".join(str(count) for count in spread[1:]) + " bits unlike copy 0")
+    for copy in range(4):
+        count, text = changes(hold[copy], hold_stuck[copy])
+        verdict(f"SCAN_SELECT[3] clear, {port} of copy {forced_copy} held, copy {copy}", count == 0, text)
+
+    for copy in range(4):
+        count, _ = changes(hold[copy], ports[copy])
+        verdict(f"SCAN_SELECT[3] set, copy {copy}", count > 0,
+                f"{count} bits captured from the ports unlike the held registers")
+    for copy in range(4):
+        count, text = changes(ports[copy], ports_stuck[copy])
+        expected = count > 0 if copy == forced_copy else count == 0
+        verdict(f"SCAN_SELECT[3] set, {port} of copy {forced_copy} held, copy {copy}", expected, text)
+    return problems
+
+
 def top_run(args, kit, work):
     top_path = ROOT / args.top_netlist
     partition_path = ROOT / args.partition_netlist
@@ -454,7 +641,8 @@ def top_run(args, kit, work):
         raise CheckFailed(f"{len(off_chain)} scan flops of eaves_recon are on no chain, such as {off_chain[0]}")
 
     # The top's own chains are checked where they exist. Until they do, the
-    # copies' comparison still runs, and the check fails on the top chains.
+    # copies' comparison still runs, and the check fails on the top chains
+    # unless --top-unstitched says that they are not there yet.
     top = read_module(top_path, "eaves_dhr")
     problems = []
     try:
@@ -467,14 +655,39 @@ def top_run(args, kit, work):
             problems.append("a top chain is longer than the copies' chains")
     except CheckFailed as error:
         top_chains = []
-        problems.append(f"eaves_dhr chains: {error}")
-        print(f"scan_flush: eaves_dhr chains not checked: {error}")
+        if args.top_unstitched:
+            print(f"scan_flush: eaves_dhr chains NOT CHECKED (--top-unstitched): {error}")
+        else:
+            problems.append(f"eaves_dhr chains: {error}")
+            print(f"scan_flush: eaves_dhr chains not checked: {error}")
+
+    # Port runs: every flop of the top that a shift edge loads gets a random
+    # value in the last edge before each capture, and the register behind
+    # the held wire the value that the wire's fault contradicts.
+    drivers = kit_drivers(top)
+    copy_text, port = args.stuck_port.split(":", 1)
+    forced_copy = int(copy_text)
+    label = f"u_recon{forced_copy}.{port}"
+    net = port_net(top, partition, forced_copy, port)
+    values = top_preset(top, drivers, random.Random(args.seed))
+    register, load, value = excite(top, drivers, net, 1 - args.stuck_value, label)
+    values[load] = value
+    print(f"scan_flush: {label} held at {args.stuck_value} in the stuck runs; its register {register} "
+          f"is preset to send {1 - args.stuck_value}; {len(values)} nets of the top preset")
 
     longest = max(len(chain["flops"]) for chain in copy_chains + top_chains)
-    name, net = copy_chains[0]["flops"][len(copy_chains[0]["flops"]) // 2]
+    name, chain_net = copy_chains[0]["flops"][len(copy_chains[0]["flops"]) // 2]
     fault_include(work, ["task force_chain(input int copy);", "  case (copy)"] +
-                  [f"    {copy}: force dut.u_recon{copy}.{reference(partition, net)}= 1'b0;" for copy in range(4)] +
-                  ["  endcase", "endtask"])
+                  [f"    {copy}: force dut.u_recon{copy}.{reference(partition, chain_net)}= 1'b0;"
+                   for copy in range(4)] +
+                  ["  endcase", "endtask",
+                   "task force_port();",
+                   f"  force dut.u_recon{forced_copy}.{reference(partition, port)}= 1'b{args.stuck_value};",
+                   "endtask",
+                   "function automatic logic port_value();",
+                   f"  return dut.u_recon{forced_copy}.{reference(partition, port)};",
+                   "endfunction"] +
+                  preset_include(top, values))
     if args.plant_fault:
         print(f"scan_flush: planted fault, copy {args.forced_copy} forced in the clean run too")
 
@@ -487,7 +700,11 @@ def top_run(args, kit, work):
     common = ["vvp", "-n", str(image), f"+longest={longest}", f"+forced_copy={args.forced_copy}",
               f"+scan_seed={args.seed}"]
     clean = common + ["+run=clean"] + (["+force_first"] if args.plant_fault else [])
-    simulate([(clean, work / "clean.log"), (common + ["+run=forced"], work / "forced.log")], args.timeout)
+    port_runs = {"ports": ["+run=ports"], "hold": ["+run=hold"],
+                 "ports_stuck": ["+run=ports", "+stuck_port"], "hold_stuck": ["+run=hold", "+stuck_port"]}
+    simulate([(clean, work / "clean.log"), (common + ["+run=forced"], work / "forced.log")] +
+             [(common + extra, work / f"{name}.log") for name, extra in port_runs.items()],
+             args.timeout, args.jobs)
 
     # scan_out[1:0] is copy 0's chain behind the comparator's two registers
     records = []
@@ -512,6 +729,12 @@ def top_run(args, kit, work):
         shifted = [[record[0][2:], record[1][2:]] for record in records]
         renumbered = [dict(chain, chain=chain["chain"] - 2) for chain in top_chains]
         problems += check_flush(shifted, renumbered, "eaves_dhr own")
+
+    try:
+        unloads = {name: read_unloads(work / f"{name}.log") for name in port_runs}
+        problems += check_ports(unloads, forced_copy, port)
+    except CheckFailed as error:
+        problems.append(str(error))
     return problems
 
 
@@ -524,6 +747,12 @@ def main():
                         help="hold one chain flop of a copy, to see the check fail")
     parser.add_argument("--forced-copy", type=int, default=2, choices=range(4),
                         help="copy whose chain is forced in the top's second pattern")
+    parser.add_argument("--stuck-port", default="2:kernel_data[7]",
+                        help="copy and input bit whose wire the top's stuck runs hold, as COPY:PORT[BIT]")
+    parser.add_argument("--stuck-value", type=int, default=0, choices=range(2))
+    parser.add_argument("--top-unstitched", action="store_true",
+                        help="the top netlist has no chains yet: say so, and judge the rest")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations at once")
     parser.add_argument("--patterns", type=int, default=2)
     parser.add_argument("--copies", type=int, default=3, help="capture runs with different port inputs")
     parser.add_argument("--balance-pct", type=float, default=1.0)
@@ -547,7 +776,8 @@ def main():
         print(f"scan_flush: FAIL {problem}")
     if problems:
         sys.exit(1)
-    print(f"scan_flush: PASS {args.level}")
+    unchecked = ", top's own chains not checked" if args.level == "top" and args.top_unstitched else ""
+    print(f"scan_flush: PASS {args.level}{unchecked}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,8 @@
 // Scan at the top in Icarus: the top's chains and copy 0's chains through
 // the comparator are flushed, then one pattern is captured and unloaded
 // with comparison on, and the mismatch flags are read through the TAP.
+// The port runs capture one pattern with comparison off, with or without
+// SCAN_SELECT[3], and unload each copy in turn.
 `timescale 1ns / 1ps
 
 module eaves_scan_flush_top_tb;
@@ -72,7 +74,8 @@ module eaves_scan_flush_top_tb;
     .scan_out      (scan_out)
   );
 
-  // force_chain(copy), written by scripts/scan_flush.py
+  // force_chain(copy), force_port, port_value, preset_top and release_top,
+  // written by scripts/scan_flush.py
   `include "scan_flush_fault.svh"
 
   // options
@@ -80,6 +83,7 @@ module eaves_scan_flush_top_tb;
   int     longest = 0;
   int     forced_copy = 2;
   integer scan_state = 1;
+  integer scan_seed = 1;
 
   // TAP: TMS and TDI change after the falling edge
   task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
@@ -151,6 +155,43 @@ module eaves_scan_flush_top_tb;
     end
   endtask
 
+  // Port runs. The top's chains are not stitched yet, so its flops take
+  // known values in the last shift cycle before each capture, as a load of
+  // its chains would give them.
+  task automatic capture_for(input logic capture_ports, input logic [1:0] copy);
+    logic [31:0] unused;
+    tap_instruction(4'b1011);
+    tap_data(4, {28'd0, capture_ports, 1'b0, copy}, unused);
+    start_clock();
+    preset_top();
+    scan_in = $random(scan_state);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    release_top();
+    scan_enable = 1'b0;
+    $display("SCANTOP %s: copy %0d, port at capture %b", run, copy, port_value());
+    @(posedge clk_core);
+    @(negedge clk_core);
+    scan_enable = 1'b1;
+  endtask
+
+  task automatic port_runs(input logic capture_ports);
+    scan_state = scan_seed;
+    shift(longest + 4, 1'b0);
+    for (int copy = 0; copy < 4; copy++) begin
+      stop_clock();
+      capture_for(capture_ports, 2'(copy));
+      // the unload loads the same pattern again for the next copy
+      scan_state = scan_seed;
+      for (int cycle = 0; cycle < longest + 4; cycle++) begin
+        scan_in = $random(scan_state);
+        @(posedge clk_core);
+        $display("SCANTOP U %0d %0d %b%b", copy, cycle, scan_out[0], scan_out[1]);
+        @(negedge clk_core);
+      end
+    end
+  endtask
+
   logic [31:0] flags;
   logic [31:0] unused_word;
   logic        tap_bit;
@@ -158,7 +199,8 @@ module eaves_scan_flush_top_tb;
   initial begin
     if (!$value$plusargs("run=%s", run)) run = "clean";
     if (!$value$plusargs("forced_copy=%d", forced_copy)) forced_copy = 2;
-    if (!$value$plusargs("scan_seed=%d", scan_state)) scan_state = 1;
+    if (!$value$plusargs("scan_seed=%d", scan_seed)) scan_seed = 1;
+    scan_state = scan_seed;
     if (!$value$plusargs("longest=%d", longest) || longest <= 0) begin
       $display("SCANTOP FAIL no +longest given");
       $finish;
@@ -176,10 +218,21 @@ module eaves_scan_flush_top_tb;
       force_chain(forced_copy);
       $display("SCANTOP %s: chain of copy %0d forced", run, forced_copy);
     end
+    if ($test$plusargs("stuck_port")) begin
+      force_port();
+      $display("SCANTOP %s: port wire forced", run);
+    end
     @(negedge clk_core);
+    scan_enable = 1'b1;
+
+    // SCAN_SELECT[3] set in the ports run and clear in the hold run
+    if (run == "ports" || run == "hold") begin
+      port_runs(run == "ports");
+      $display("SCANTOP DONE");
+      $finish;
+    end
 
     // first load: the flush stream in the clean run, random in the forced one
-    scan_enable = 1'b1;
     if (run == "clean") begin
       for (int cycle = 0; cycle < 3 * (longest + 8); cycle++) begin
         scan_in = {flush_bit(3, cycle), flush_bit(2, cycle), flush_bit(1, cycle), flush_bit(0, cycle)};
@@ -195,7 +248,7 @@ module eaves_scan_flush_top_tb;
     // comparison on, copy 0 on scan_out
     stop_clock();
     tap_instruction(4'b1011);
-    tap_data(3, 32'b100, unused_word);
+    tap_data(4, 32'b0100, unused_word);
     start_clock();
 
     // capture and unload
