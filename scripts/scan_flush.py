@@ -539,7 +539,7 @@ def port_net(top, partition, copy, port):
     return bits[position]
 
 
-def excite(top, drivers, net, wanted, label):
+def excite(drivers, net, wanted, label):
     """The preset that puts a value on a port wire through the register
     that drives it."""
     driver, _, inverted = source_of(net, drivers)
@@ -670,7 +670,7 @@ def top_run(args, kit, work):
     label = f"u_recon{forced_copy}.{port}"
     net = port_net(top, partition, forced_copy, port)
     values = top_preset(top, drivers, random.Random(args.seed))
-    register, load, value = excite(top, drivers, net, 1 - args.stuck_value, label)
+    register, load, value = excite(drivers, net, 1 - args.stuck_value, label)
     values[load] = value
     print(f"scan_flush: {label} held at {args.stuck_value} in the stuck runs; its register {register} "
           f"is preset to send {1 - args.stuck_value}; {len(values)} nets of the top preset")
