@@ -56,7 +56,9 @@ Partition ports
 
 Every port of ``eaves_recon`` is registered right at the boundary, in and out,
 and all of them lie in the middle third of its south edge. The clock is
-``clk_core`` throughout.
+``clk_core`` throughout. ``scan_mode`` and ``scan_capture_ports`` are static
+through a test, and ``scan_capture_ports`` acts only in a capture cycle, with
+``scan_mode`` high and ``scan_enable`` low.
 
 ========================== ===== ====== ==================================================
 port                       dir   width  function
@@ -85,6 +87,7 @@ port                       dir   width  function
 ``bist_fail``              out   4      sticky fail flag of each bank
 ``scan_mode``              in    1      test mode
 ``scan_enable``            in    1      shift
+``scan_capture_ports``     in    1      scan capture loads the ports into input registers
 ``scan_in``                in    2      chain inputs
 ``scan_out``               out    2     chain outputs, each behind a lockup latch
 ========================== ===== ====== ==================================================
@@ -225,8 +228,8 @@ IDCODE         0001   32     0x1D4E5001 (version 1, part 0xD4E5, bit 0 set)
 MBIST_CONTROL  1000   1      capture: run active; update with 1: start a run
 MBIST_STATUS   1001   19     [0] done, [18:1] fail flags; capture only
 SCAN_STATUS    1010   4      mismatch flag of each copy; capture reads them, update clears them
-SCAN_SELECT    1011   3      [1:0] copy on ``scan_out[1:0]``, [2] comparison enable; after
-                             reset 0
+SCAN_SELECT    1011   4      [1:0] copy on ``scan_out[1:0]``, [2] comparison enable, [3] port
+                             capture; after reset 0
 BYPASS         1111   1      captures 0
 ============== ====== ====== =================================================================
 
@@ -239,3 +242,46 @@ the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
 core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 ``STATUS[2]`` within a few core cycles, since the request crosses from TCK
 through a two-stage synchronizer.
+
+Scan test
+~~~~~~~~~
+
+A scan test holds ``scan_mode`` high from before the first pattern until after
+the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
+``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
+at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
+clock is stopped. There are two sets of patterns, and the top's own chains on
+``scan_out[3:2]`` are compared with their expected values in both.
+
+================== =========== ===============================================
+set                SCAN_SELECT use
+================== =========== ===============================================
+comparison         0x4         the copies capture alike and are compared every
+                               shift cycle, copy 0 on ``scan_out[1:0]``
+port               0x8 + k     the copies capture their ports, copy ``k`` on
+                               ``scan_out[1:0]``, no comparison
+================== =========== ===============================================
+
+Comparison patterns test the copies and the top's logic:
+
+#. write SCAN_SELECT = 0x0 and load the first pattern,
+#. write SCAN_SELECT = 0x4,
+#. for each pattern, capture, then unload while the next pattern loads,
+#. read SCAN_STATUS. A set flag marks a copy that left the majority of the
+   other three in some shift cycle.
+
+Port patterns test the wires from the top's registers into the copies. Each
+copy's response depends on its own inputs, so each copy is unloaded on its
+own, once for each ``k`` from 0 to 3:
+
+#. load the pattern (for ``k`` above 0, the previous unload has done this),
+#. stop the clock and write SCAN_SELECT = 0x8 + ``k``,
+#. capture,
+#. unload copy ``k`` on ``scan_out[1:0]`` against its expected response,
+   while the same pattern loads again for the next copy.
+
+For example, with ``kernel_data[7]`` of ``u_recon2`` stuck at 0 between the
+strip register and the copy, a port pattern that sets that strip register to 1
+unloads a wrong bit from copy 2 at ``k`` = 2, and every other copy unloads as
+expected. The same pattern with SCAN_SELECT[3] clear unloads the same bits
+from a good and a faulty die, because the copy never loads the wire.

@@ -361,7 +361,7 @@ pins on the bottom edge) stand in R0 along the north edge, in name order from
 west to east, each with a 10.08 um halo, so that neighbouring halos meet and
 the row is 1,747.20 um wide. Below them a logic band of 122 rows (461.16 um)
 gives 0.806 mm2, which holds the planned 0.42 mm2 of cells at 52%, and no bank
-bus crosses a bank. All 135 ports lie on Metal4 in the middle third of the
+bus crosses a bank. All 136 ports lie on Metal4 in the middle third of the
 south edge (582.7 to 1,165.5 um, 3.84 um apart), from west to east scan, BIST,
 configuration, tile stream, clock and reset, kernel bus and phase stream.
 
@@ -430,7 +430,8 @@ reset           domain             what it alone does                      minim
 ``ahb_hresetn`` fabric             returns the AHB slave to idle, drops a  80 ns
                                    transfer in progress
 ``jtag_trst_n`` test               resets the TAP to Test-Logic-Reset      200 ns
-                                   (IDCODE, copy 0, comparison off)
+                                   (IDCODE, copy 0, comparison and port
+                                   capture off)
 =============== ================== ======================================= ===========
 
 Each minimum covers four cycles of the slowest clock that the reset's
@@ -488,3 +489,34 @@ and each bank read register captures its bank's write data in place of
 ``A_DOUT``, and each copy's input registers keep their scanned value in place
 of loading from the ports. The top's own output registers towards the copies
 observe what it sends them.
+
+These patterns leave the wires between the top's last registers and the
+copies' input registers untested, over 50 a copy and some of them millimetres
+long. A stuck repeater on ``kernel_data[7]`` just before ``u_recon2`` is seen
+by no flop, since the copy never loads the wire and the four chains still
+agree. A second set of patterns covers these wires. With ``SCAN_SELECT[3]``
+set, the TAP drives ``scan_capture_ports`` of every copy high, and then in a
+capture cycle each input register that would keep its scanned value loads its
+port as in functional use, and ``phase_ready`` reaches the copy's output
+stage. Shift is the same either way, and with ``scan_mode`` low the bit has no
+effect.
+
+Because the copies then see different inputs (each has its own valid and
+ready wires, and the far copies take theirs from the strip), the port patterns
+run with comparison off, and each copy is unloaded in turn through
+``SCAN_SELECT[1:0]``, with one load and capture for each copy. Like the copy
+select and the compare enable, the bit is written only while the scan clock
+is stopped before the patterns are shifted, and it is held through them. It
+therefore goes from its TCK register straight to the four copies, with no
+synchronizer and no strip stage, and is timed as a crossing like the other
+two.
+
+The scan simulation of the netlists checks both sets of patterns. A
+comparison pattern must leave every mismatch flag clear, and one flop held at
+0 in a copy's chain must flag that copy alone. For the port patterns, one
+input wire of one copy (``kernel_data[7]`` of ``u_recon2`` by default) is held
+at the value that contradicts what the top sends. With ``SCAN_SELECT[3]`` set,
+every copy must unload differently from its held-register capture, and the
+held wire must change the unload of its own copy and of no other. With the
+bit clear, the four copies must unload alike and the held wire must change
+nothing, which is the blind spot that the port patterns close.
