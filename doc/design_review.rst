@@ -4,8 +4,9 @@ eaves-dhr design review
 The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. They worked concrete cases through
 it and reported the faults that they could show. Rows R1 to m3 are theirs. Rows
-D1 onwards were found while the specification was written and follow the same
-form. Every fix is in the specification, and the last column names the test or
+D1 onwards were found while the specification was written, and rows S1 to S5
+came from a second reading of the plan against the requirements. All follow
+the same form. Every fix is in the specification, and the last column names the test or
 run that covers it.
 
 ==== ======== ================================================= ================================================ ==========================================
@@ -70,4 +71,24 @@ D7   minor    The fabric and TAP resets entered the core's      Each reaches the
               synchronizers straight from their ports, so the   own domain. Scan mode still takes the port.
               input budgets counted inside the 10 ns crossing
               bound (-13.7 ns for ``jtag_trst_n``).
+S1   serious  Held and idle, a copy still has its inverse       Already so (D2). A BIST start needs held, idle   bench run ``mbist``: a request while idle
+              transform and readout to do with both fields in   and empty, and dispatch stays stopped during a   but not empty is ignored, and hold is
+              its banks, and a BIST run then overwrites them.   run whatever the hold bit says.                  cleared during a run
+              Clearing hold during the run let pixels into
+              banks held by BIST.
+S2   serious  The crop reads and writes one word a cycle, and   Already so (D1). Crop writes wait in a two-entry scripts ``crop_buffer_bound.py`` in CI,
+              for some carriers a read meets the bank being     queue a bank and never stall the crop. The bound queue assertions in every bench run,
+              written, while ``kernel_valid`` has no ready.     holds for every legal carrier and every gap in   bench run ``corners``
+                                                                the kernel words.
+S3   serious  A reset of one domain asynchronously cleared the  Each reset reaches the other side of a           bench reset runs sweeping each reset
+              other side of a handshake while that side ran,    handshake as a notice, synchronized there and    across every cycle of a kernel, carrier
+              so a fabric reset in a kernel write could change  used as a synchronous clear, held until that     and MBIST transfer, with the other clock
+              the SRAM's inputs inside its setup window.        side acknowledges, so a stopped clock is safe.   running and stopped
+S4   minor    After a core reset in mid-tile the plan did not   The distributor drops pixels until the next      bench run ``reset_core`` with the stream
+              say how a stream that goes on is realigned, or    ``pixel_first`` and starts the rotation at copy  going on after pixel 1,000, and a
+              which copy gets the next tile.                    0. ``pixel_first`` inside a tile is ignored.     ``pixel_first`` inside a tile
+S5   serious  In scan mode the partition input registers hold   ``SCAN_SELECT[3]`` drives ``scan_capture_ports`` top scan simulation: a held
+              their value, so a stuck wire between the top's    so that those registers load their ports in      ``kernel_data[7]`` into ``u_recon2``
+              last register and a copy was seen by no flop and  capture. These patterns run with comparison off  changes copy 2's unload alone, and
+              every fourth tile came out wrong.                 and each copy is unloaded in turn.               nothing with the bit clear
 ==== ======== ================================================= ================================================ ==========================================

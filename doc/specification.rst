@@ -372,10 +372,17 @@ Metal4 supply pins, and TopMetal1 straps that are the partition's supply pins
 TopMetal1 tracks, so 26 of every 30 tracks stay free for the top's wiring over
 the partition.
 
+The lowest 180 um of the logic band (3.78 to 183.78 um above the south edge)
+is a feedthrough band on Metal5. A routing obstruction keeps the partition's
+own wires out of Metal5 there, and the abstract leaves that band open apart
+from the grid's via pads, so the top can run its buses east and west over the
+south row. The partition uses little Metal5 (11.5% of it after routing), so it
+loses nothing that it needs.
+
 Top
 ~~~
 
-``eaves_dhr`` is an L of 4,150.08 x 1,787.94 um with a notch of 600 x 820 um at
+``eaves_dhr`` is an L of 4,020.08 x 1,765.26 um with a notch of 470 x 820 um at
 the northeast corner, given to OpenROAD as a polygonal die area, so no row,
 strap or pin enters the notch. The four copies form a 2 x 2 cluster in R0 with
 ``u_recon0`` and ``u_recon1`` in the south row. Their x origins are multiples
@@ -384,11 +391,18 @@ of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
 26.46 um between the rows. The next step on both grids would pass the 30 um
 limit. The channels carry wires only.
 
-The strip is 32 rows (120.96 um) along the south edge under the cluster. Its
+The strip is 26 rows (98.28 um) along the south edge under the cluster. Its
 register stages for the far copies are guided to mid-length between the arm
-and each copy. The arm, east of the south row, holds the kernel SRAMs at its
-east edge, the lower one mirrored so that both face a 239 um logic band between
-them, and the height packer sits at the notch's inner corner.
+and each copy. The arm, east of the south row, is 470 um wide and holds the
+kernel SRAMs at its east edge, the lower one mirrored so that both face a
+216 um logic band between them, and the height packer sits at the notch's
+inner corner.
+
+The outline was sized from the first placement of the top, whose cells came
+to 0.23 mm2 against the plan's 0.34 mm2. With the plan's 120 um strip and
+600 um arm the top stood at 33.8%, so the strip lost six rows and the arm
+130 um, which puts the top at 53.4% after its clock tree. The notch is 130 um
+narrower than the plan's for that reason.
 
 ======================================= ======================== =========
 ports                                   edge                     layer

@@ -8,3 +8,8 @@ recon-route-2,2026-12-22,864de7c,eaves_recon,final,0.337,0.000,0.013,0,0,391612.
 recon-route-3,2026-12-22,864de7c,eaves_recon,final,0.325,0.000,0.013,0,0,392835.7,working tree over this commit; extracted; repair keeps 35% of slew limits in hand; sign-off +0.464/+0.035 ns with 2 bank BIST pins over their slew limit
 recon-route-4,2026-12-22,864de7c,eaves_recon,final,0.290,0.000,-0.022,0,0,398558.4,working tree over this commit; extracted; wires cut at 400 um on the global routes (409 buffers); sign-off +0.453/+0.010 ns and only gatesim failing
 recon-route-5,2026-12-22,864de7c,eaves_recon,final,0.268,0.000,0.014,0,0,398868.6,working tree over this commit; extracted; hold margin 0.1 ns on the global routes too; hold buffers 5225 um2 (1.3% of area); the hand-off database
+top-cts-1,2026-12-23,6128f87,eaves_dhr,cts,-1.288,-7.885,0.097,,,251895.0,working tree over this commit; first top chains (a TCK flop in chain 3) and tree; worst path scan_out[2] timed at 10 ns with the shift share
+top-cts-2,2026-12-23,6128f87,eaves_dhr,cts,-0.044,-0.166,-0.253,,,251127.0,working tree over this commit; TCK flops off the chains (864 and 865 flops); misses only on the AHB bridge's reset crossing; 53.4% utilization
+top-groute-1,2026-12-23,6128f87,eaves_dhr,groute,,,,58937,,251127.0,working tree over this commit; 98 um strip; partitions closed below TopMetal1; overflow in the strip and over the partitions
+top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,,,23189,,250650.0,working tree over this commit; 140 um strip and a Metal5 feedthrough band along the partitions' pin edge; TopMetal1 overflow 14011 remains
+top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
