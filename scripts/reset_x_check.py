@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of eaves_dhr in Icarus, on RTL or netlists."""
+"""Reset checks of eaves_dhr: the clock domain of every asynchronous reset in
+the RTL, and a four-state reset simulation in Icarus, on RTL or netlists."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -15,6 +17,26 @@ SRAM = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 
 PROGRAM = Path(sys.argv[0]).stem
+
+# Each domain's clock and reset ports. Other inputs may reach a reset only
+# if they are static in functional use.
+DOMAIN_PORTS = {
+    "clk_core": "core", "rst_core_n": "core",
+    "ahb_hclk": "fabric", "ahb_hresetn": "fabric",
+    "jtag_tck": "test", "jtag_trst_n": "test",
+}
+STATIC_PORTS = {"scan_mode"}
+CLOCK_GATES = {"sg13g2_slgcp_1": ("CLK", "GCLK")}
+
+# Yosys cells with an asynchronous reset, set or load, and the pins that
+# carry it
+ASYNC_PINS = {
+    "$adff": ["ARST"], "$adffe": ["ARST"], "$aldff": ["ALOAD", "AD"], "$aldffe": ["ALOAD", "AD"],
+    "$dffsr": ["SET", "CLR"], "$dffsre": ["SET", "CLR"], "$adlatch": ["ARST"], "$dlatchsr": ["SET", "CLR"],
+}
+CLOCKED = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
+           "$dffsr", "$dffsre"}
+LATCHES = {"$dlatch", "$adlatch", "$dlatchsr"}
 
 
 def fail(message):
@@ -73,6 +95,120 @@ def elaborate_rtl(work, kit, timeout):
     ])
     run(["yosys", "-q", "-l", str(work / "elaborate.log"), "-p", script], work / "elaborate.yosys.log", timeout)
     return [elaborated]
+
+
+def check_reset_domains(work, kit, timeout):
+    # Every flop's asynchronous reset must come from its own clock domain's
+    # reset. A reset from another domain clears the flop at a time that its
+    # clock does not know, which no zero-delay simulation and no timing
+    # check sees, so this is judged on the structure: the reset pins' cone,
+    # through logic, ends only at flops of the same clock and at the
+    # domain's reset port or static inputs.
+    sources = sorted(str(path) for path in (ROOT / "rtl").glob("*/*.sv"))
+    netlist = work / "eaves_dhr_domains.json"
+    script = "; ".join([
+        f"read_liberty -lib {kit['cell_lib']} {kit['sram_lib']}",
+        "read_slang --ignore-assertions --top eaves_dhr " + " ".join(sources),
+        "hierarchy -check -top eaves_dhr",
+        "proc",
+        "flatten",
+        "opt_clean",
+        f"write_json {netlist}",
+    ])
+    run(["yosys", "-q", "-l", str(work / "domains.log"), "-p", script], work / "domains.yosys.log", timeout)
+    module = json.loads(netlist.read_text())["modules"]["eaves_dhr"]
+
+    names = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int) and (bit not in names or names[bit].startswith("$")):
+                names[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+    ports = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                ports[bit] = name
+    drivers = {}
+    for cell in module["cells"].values():
+        directions = cell.get("port_directions", {})
+        outputs = {"Q", "Y"} if cell["type"].startswith("$") else \
+            {pin for pin, way in directions.items() if way == "output"}
+        for pin, bits in cell["connections"].items():
+            if pin in outputs:
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = cell
+
+    def clock_domain(bit, seen=()):
+        # A clock reaches a flop from its port through buffers, muxes and
+        # clock gates.
+        if bit in ports:
+            return {DOMAIN_PORTS.get(ports[bit], "unknown")} - {"static"}
+        cell = drivers.get(bit)
+        if cell is None or bit in seen:
+            return {"unknown"}
+        if cell["type"] in CLOCK_GATES:
+            return clock_domain(cell["connections"][CLOCK_GATES[cell["type"]][0]][0], seen + (bit,))
+        if cell["type"] in CLOCKED or cell["type"] in LATCHES or not cell["type"].startswith("$"):
+            return {"unknown"}
+        found = set()
+        for pin, bits in cell["connections"].items():
+            if pin not in ("Y", "Q"):
+                for source in bits:
+                    if isinstance(source, int):
+                        found |= clock_domain(source, seen + (bit,))
+        return found
+
+    def flop_domain(cell):
+        pin = "EN" if cell["type"] in LATCHES else "CLK"
+        found = clock_domain(cell["connections"][pin][0])
+        return found.pop() if len(found) == 1 else "unknown"
+
+    def reset_sources(bit, found, seen):
+        if not isinstance(bit, int) or bit in seen:
+            return
+        seen.add(bit)
+        if bit in ports:
+            port = ports[bit]
+            found.add(("static" if port in STATIC_PORTS else DOMAIN_PORTS.get(port, "unknown"), port))
+            return
+        cell = drivers.get(bit)
+        if cell is None:
+            found.add(("unknown", names.get(bit, str(bit))))
+        elif cell["type"] in CLOCKED or cell["type"] in LATCHES:
+            found.add((flop_domain(cell), names.get(bit, str(bit))))
+        elif not cell["type"].startswith("$"):
+            found.add(("unknown", names.get(bit, str(bit))))
+        else:
+            for pin, bits in cell["connections"].items():
+                if pin not in ("Y", "Q"):
+                    for source in bits:
+                        reset_sources(source, found, seen)
+
+    checked = 0
+    wrong = []
+    for cell in module["cells"].values():
+        pins = ASYNC_PINS.get(cell["type"])
+        if pins is None:
+            continue
+        domain = flop_domain(cell)
+        for index, bit in enumerate(cell["connections"]["Q"]):
+            found = set()
+            for pin in pins:
+                wires = cell["connections"][pin]
+                reset_sources(wires[index] if len(wires) > 1 else wires[0], found, set())
+            checked += 1
+            foreign = sorted(source for source in found if source[0] not in (domain, "static"))
+            if domain == "unknown" or foreign:
+                wrong.append((names.get(bit, str(bit)), domain, foreign))
+    if checked == 0:
+        fail("no flop with an asynchronous reset found in the RTL")
+    for name, domain, foreign in wrong[:40]:
+        origin = ", ".join(f"{source} ({where})" for where, source in foreign) or "its clock"
+        print(f"RESETX DOMAIN FAIL {name}, a {domain} flop, is reset asynchronously from {origin}")
+    if wrong:
+        fail(f"{len(wrong)} of {checked} flop bits are reset asynchronously from another clock domain")
+    print(f"RESETX domains: {checked} flop bits with an asynchronous reset, each from its own domain")
 
 
 def delayed_cells(work, kit, q_delay_ns):
@@ -135,6 +271,7 @@ def main():
         flush = args.flush_cycles or flop_count(top) + flop_count(partition) + 16
         label = f"netlists {args.top_netlist} and {args.partition_netlist}"
     else:
+        check_reset_domains(work, kit, args.timeout)
         design = elaborate_rtl(work, kit, args.timeout) + [kit["cells"], kit["primitives"]]
         flush = args.flush_cycles or 64
         label = "RTL"

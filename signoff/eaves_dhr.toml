@@ -49,37 +49,35 @@ from = ["rst_core_n"]
 modes = ["shift", "capture"]
 reason = "scan mode takes the core reset straight from its port to every register, and the tester holds it steady around each capture"
 
+# Reset notices. Each reset clears only its own domain's flops, and reaches
+# the other side of a handshake as a notice flop, which that side takes
+# through a two-stage synchronizer as a synchronous clear. Its acknowledge
+# comes back the same way.
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2"]
-reason = "the synchronized core reset clears the fabric and TAP sides of their handshakes through their own reset synchronizers"
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_fabric_notice.notice", "u_ahb_bridge.u_fabric_notice.acknowledge"]
+reason = "fabric reset notice into the core's synchronizer u_notice_sync, and the core's acknowledge into the fabric's synchronizer u_acknowledge_sync, of the AHB handshake"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ahb_bridge.fabric_reset_held_n"]
-to = ["u_ahb_bridge.u_fabric_reset_core.*"]
-modes = ["func", "mbist"]
-reason = "the fabric reset, held in an ahb_hclk register, clears the core side of the AHB handshake through the reset synchronizer u_fabric_reset_core"
+scheme = "synchroniser"
+from = ["u_ahb_bridge.u_core_notice.notice", "u_ahb_bridge.u_core_notice.acknowledge"]
+reason = "core reset notice into the fabric's synchronizer u_notice_sync, and the fabric's acknowledge into the core's synchronizer u_acknowledge_sync, of the AHB handshake"
 
 [[crossing]]
-scheme = "other"
-from = ["ahb_hresetn"]
-to = ["u_ahb_bridge.u_fabric_reset_core.*", "u_ahb_bridge.u_request_sync.*", "u_ahb_bridge.request_seen", "u_ahb_bridge.register_request", "u_ahb_bridge.acknowledge_owed", "u_ahb_bridge.acknowledge_toggle"]
-modes = ["shift", "capture"]
-reason = "scan mode takes the fabric reset straight to the core side of the AHB handshake, and the tester holds it steady around each capture"
+scheme = "synchroniser"
+from = ["u_tap.u_tap_notice.notice", "u_tap.u_tap_notice.acknowledge"]
+reason = "test reset notice into the core's synchronizer u_notice_sync, and the core's acknowledge into the TCK synchronizer u_acknowledge_sync, of the MBIST start and mismatch clear toggles"
 
 [[crossing]]
-scheme = "reset"
-from = ["tap_reset_held_n"]
-to = ["u_mbist_controller.u_trst_core.*"]
-modes = ["func", "mbist"]
-reason = "the test reset, held in a TCK register, clears the core side of the MBIST start handshake through the reset synchronizer u_trst_core"
+scheme = "synchroniser"
+from = ["u_tap.u_core_notice.notice", "u_tap.u_core_notice.acknowledge"]
+reason = "core reset notice into the TCK synchronizer u_notice_sync, and the TAP's acknowledge into the core's synchronizer u_acknowledge_sync, of the MBIST start and mismatch clear toggles"
 
 # AHB handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.request_toggle", "u_ahb_bridge.acknowledge_toggle"]
-reason = "request and acknowledge toggles of the AHB handshake, each into a two-stage synchronizer"
+reason = "request and acknowledge toggles of the AHB handshake, each into a two-stage synchronizer and one more register. Each is cleared synchronously by the other domain's reset notice."
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +88,7 @@ reason = "transfer and response words held while the toggle that announces them 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_start_toggle", "u_tap.scan_clear_toggle"]
-reason = "MBIST start and mismatch clear requests, toggles into two-stage core synchronizers"
+reason = "MBIST start and mismatch clear requests, toggles into two-stage core synchronizers and one more register. Both are cleared synchronously by the core reset notice."
 
 [[crossing]]
 scheme = "static"

@@ -11,18 +11,15 @@ set crossing_delay 10.0
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# The synchronized core reset clears the fabric's and the TAP's handshake
-# flops through their own reset synchronizers.
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -to [get_clocks {ahb_hclk jtag_tck}]
-set_false_path -hold -from [get_cells u_core_reset.stage2*] -to [get_clocks {ahb_hclk jtag_tck}]
-
 # Fabric and core. While shifting, both clocks come from one tester source
 # and are timed together, so these apply only at functional speed.
 if {$timing_mode ne "shift"} {
-  # The fabric reset reaches the core's side of the AHB handshake from an
-  # ahb_hclk register, through the core's reset synchronizer.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.fabric_reset_held_n*] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_cells u_ahb_bridge.fabric_reset_held_n*] -to [get_clocks clk_core]
+  # The fabric and core reset notices of the AHB handshake, and their
+  # acknowledges, each into a two-stage synchronizer of the other domain
+  set fabric_core_notices [get_cells {u_ahb_bridge.u_fabric_notice.notice* u_ahb_bridge.u_fabric_notice.acknowledge$* u_ahb_bridge.u_core_notice.notice* u_ahb_bridge.u_core_notice.acknowledge$*}]
+  set fabric_core_notice_syncs [get_cells {u_ahb_bridge.u_fabric_notice.u_*_sync.stage1* u_ahb_bridge.u_core_notice.u_*_sync.stage1*}]
+  set_max_delay $crossing_delay -ignore_clock_latency -from $fabric_core_notices -to $fabric_core_notice_syncs
+  set_false_path -hold -from $fabric_core_notices -to $fabric_core_notice_syncs
 
   # AHB request toggle into its core synchronizer
   set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.request_toggle*] -to [get_cells u_ahb_bridge.u_request_sync.stage1*]
@@ -44,10 +41,12 @@ if {$timing_mode ne "shift"} {
 }
 
 # Test clock and core, in every mode since TCK is never scanned
-# The TAP reset clears the MBIST start handshake from a TCK register,
-# through a core reset synchronizer.
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells tap_reset_held_n*] -to [get_clocks clk_core]
-set_false_path -hold -from [get_cells tap_reset_held_n*] -to [get_clocks clk_core]
+# The test and core reset notices of the TAP's toggles, and their
+# acknowledges, each into a two-stage synchronizer of the other domain
+set test_core_notices [get_cells {u_tap.u_tap_notice.notice* u_tap.u_tap_notice.acknowledge$* u_tap.u_core_notice.notice* u_tap.u_core_notice.acknowledge$*}]
+set test_core_notice_syncs [get_cells {u_tap.u_tap_notice.u_*_sync.stage1* u_tap.u_core_notice.u_*_sync.stage1*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $test_core_notices -to $test_core_notice_syncs
+set_false_path -hold -from $test_core_notices -to $test_core_notice_syncs
 
 # MBIST start and mismatch clear toggles into their core synchronizers
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_tap.mbist_start_toggle* u_tap.scan_clear_toggle*}] -to [get_clocks clk_core]

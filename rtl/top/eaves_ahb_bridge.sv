@@ -3,8 +3,9 @@
 // crosses to the core, which issues one register access and answers with an
 // acknowledge toggle carrying the read data and the error flag back. Transfers
 // that cannot cross (wrong size, unaligned, core in reset) get ERROR at once.
-// Both sides of the handshake are cleared by either reset, so a reset of one
-// domain alone never makes the other side repeat or invent an access.
+// A reset of one domain reaches the other as a notice, which clears that
+// side's half of the handshake at its own clock edges and stays up until it
+// has, so no access is repeated or invented whatever the other clock does.
 module eaves_ahb_bridge (
   input  logic        ahb_hclk,
   input  logic        ahb_hresetn,
@@ -21,7 +22,6 @@ module eaves_ahb_bridge (
 
   input  logic        clk_core,
   input  logic        core_reset_n,
-  input  logic        scan_mode,
   output logic        register_request,
   output logic        register_write,
   output logic [15:0] register_address,
@@ -42,14 +42,39 @@ module eaves_ahb_bridge (
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
 
+  // reset notices each way
+  logic fabric_waiting;
+  logic fabric_clear;
+  logic core_waiting;
+  logic core_clear;
+
+  eaves_reset_notice u_fabric_notice (
+    .source_clk     (ahb_hclk),
+    .source_reset_n (ahb_hresetn),
+    .source_waiting (fabric_waiting),
+    .target_clk     (clk_core),
+    .target_reset_n (core_reset_n),
+    .target_clear   (fabric_clear)
+  );
+
+  eaves_reset_notice u_core_notice (
+    .source_clk     (clk_core),
+    .source_reset_n (core_reset_n),
+    .source_waiting (core_waiting),
+    .target_clk     (ahb_hclk),
+    .target_reset_n (ahb_hresetn),
+    .target_clear   (core_clear)
+  );
+
   // Fabric domain
 
-  logic          core_reset_fabric_n;
-  logic          fabric_link_reset_n;
   fabric_state_t fabric_state;
   logic          request_toggle;
   logic          acknowledge_sync;
+  logic          acknowledge_delayed;
   logic          acknowledge_toggle;
+  logic          requested_write;
+  logic [15:0]   requested_address;
   logic          fabric_write;
   logic [15:0]   fabric_address;
   logic [31:0]   fabric_write_data;
@@ -58,30 +83,37 @@ module eaves_ahb_bridge (
   logic          transfer_valid;
   logic          transfer_legal;
   logic          accepting;
+  logic          issuing;
   logic          pending;
-
-  eaves_reset_synchronizer u_core_reset_fabric (
-    .clk         (ahb_hclk),
-    .reset_in_n  (core_reset_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_reset_fabric_n)
-  );
-
-  assign fabric_link_reset_n = ahb_hresetn & core_reset_fabric_n;
 
   eaves_synchronizer u_acknowledge_sync (
     .clk      (ahb_hclk),
-    .reset_n  (fabric_link_reset_n),
+    .reset_n  (ahb_hresetn),
     .data_in  (acknowledge_toggle),
     .data_out (acknowledge_sync)
   );
 
-  assign pending = request_toggle ^ acknowledge_sync;
+  // Each toggle takes one register more than a reset notice, so a reset
+  // that moves a toggle and raises its notice together is always seen as
+  // the notice first.
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      acknowledge_delayed <= 1'b0;
+    end else begin
+      acknowledge_delayed <= acknowledge_sync;
+    end
+  end
+
+  assign pending = request_toggle ^ acknowledge_delayed;
 
   // address phase
   assign accepting      = (fabric_state == FABRIC_READY) || (fabric_state == FABRIC_ERROR_SECOND);
   assign transfer_valid = accepting && ahb_hready && ahb_hsel && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
-  assign transfer_legal = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00) && core_reset_fabric_n;
+  assign transfer_legal = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00) && !core_clear;
+
+  // After a fabric reset a transfer waits in FABRIC_ISSUE until the core has
+  // cleared its side, so the new request cannot meet a stale one there.
+  assign issuing = (fabric_state == FABRIC_ISSUE) && !fabric_waiting && !core_clear;
 
   // slave state and response
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
@@ -109,13 +141,18 @@ module eaves_ahb_bridge (
         end
 
         FABRIC_ISSUE: begin
-          fabric_state <= FABRIC_WAIT;
+          if (core_clear) begin
+            fabric_state <= FABRIC_ERROR_FIRST;
+            ahb_hresp    <= 1'b1;
+          end else if (!fabric_waiting) begin
+            fabric_state <= FABRIC_WAIT;
+          end
         end
 
         // A core reset clears the handshake, so it is checked before the
         // acknowledge to avoid reporting a dropped access as done.
         FABRIC_WAIT: begin
-          if (!core_reset_fabric_n || (!pending && core_error)) begin
+          if (core_clear || (!pending && core_error)) begin
             fabric_state <= FABRIC_ERROR_FIRST;
             ahb_hresp    <= 1'b1;
           end else if (!pending) begin
@@ -138,22 +175,32 @@ module eaves_ahb_bridge (
     end
   end
 
-  // transfer held for the core
+  // address phase taken
   always_ff @(posedge ahb_hclk) begin
     if (transfer_valid && transfer_legal) begin
-      fabric_address <= ahb_haddr;
-      fabric_write   <= ahb_hwrite;
+      requested_address <= ahb_haddr;
+      requested_write   <= ahb_hwrite;
     end
-    if (fabric_state == FABRIC_ISSUE) begin
+  end
+
+  // Transfer held for the core. It is loaded only as the request toggles,
+  // because a core that was cut off by a fabric reset may still take these
+  // registers until it has cleared.
+  always_ff @(posedge ahb_hclk) begin
+    if (issuing) begin
+      fabric_address    <= requested_address;
+      fabric_write      <= requested_write;
       fabric_write_data <= ahb_hwdata;
     end
   end
 
-  // request toggle, flipped once the write data is held
-  always_ff @(posedge ahb_hclk or negedge fabric_link_reset_n) begin
-    if (!fabric_link_reset_n) begin
+  // request toggle
+  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
       request_toggle <= 1'b0;
-    end else if (fabric_state == FABRIC_ISSUE) begin
+    end else if (core_clear) begin
+      request_toggle <= 1'b0;
+    end else if (issuing) begin
       request_toggle <= !request_toggle;
     end
   end
@@ -162,7 +209,7 @@ module eaves_ahb_bridge (
   always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       ahb_hrdata <= '0;
-    end else if (fabric_state == FABRIC_WAIT && core_reset_fabric_n && !pending && !core_error && !fabric_write) begin
+    end else if (fabric_state == FABRIC_WAIT && !core_clear && !pending && !core_error && !fabric_write) begin
       ahb_hrdata <= core_read_data;
     end else begin
       ahb_hrdata <= '0;
@@ -171,49 +218,31 @@ module eaves_ahb_bridge (
 
   // Core domain
 
-  logic fabric_reset_core_n;
-  logic core_link_reset_n;
   logic request_sync;
+  logic request_delayed;
   logic request_seen;
   logic access_open;
   logic acknowledge_owed;
   logic new_request;
 
-  // The core sees the fabric reset from an ahb_hclk register, so that the
-  // crossing starts at a flop and not at the port with its input budget.
-  // Scan mode takes the port itself, as for every internal reset.
-  logic fabric_reset_held_n;
-  logic fabric_reset_source_n;
-
-  always_ff @(posedge ahb_hclk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      fabric_reset_held_n <= 1'b0;
-    end else begin
-      fabric_reset_held_n <= 1'b1;
-    end
-  end
-
-  assign fabric_reset_source_n = scan_mode ? ahb_hresetn : fabric_reset_held_n;
-
-  eaves_reset_synchronizer u_fabric_reset_core (
-    .clk         (clk_core),
-    .reset_in_n  (fabric_reset_source_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (fabric_reset_core_n)
-  );
-
-  assign core_link_reset_n = core_reset_n & fabric_reset_core_n;
-
   eaves_synchronizer u_request_sync (
     .clk      (clk_core),
-    .reset_n  (core_link_reset_n),
+    .reset_n  (core_reset_n),
     .data_in  (request_toggle),
     .data_out (request_sync)
   );
 
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      request_delayed <= 1'b0;
+    end else begin
+      request_delayed <= request_sync;
+    end
+  end
+
   // An access that a fabric reset cut off still runs to its register_done,
   // so a new request waits for it and its acknowledge is dropped.
-  assign new_request = (request_sync ^ request_seen) && !access_open;
+  assign new_request = (request_delayed ^ request_seen) && !access_open && !fabric_clear && !core_waiting;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -225,14 +254,18 @@ module eaves_ahb_bridge (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_link_reset_n) begin
-    if (!core_link_reset_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      request_seen       <= 1'b0;
+      acknowledge_owed   <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else if (fabric_clear) begin
       request_seen       <= 1'b0;
       acknowledge_owed   <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else begin
       if (new_request) begin
-        request_seen     <= request_sync;
+        request_seen     <= request_delayed;
         acknowledge_owed <= 1'b1;
       end else if (register_done && access_open && acknowledge_owed) begin
         acknowledge_owed   <= 1'b0;

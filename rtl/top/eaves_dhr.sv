@@ -77,7 +77,6 @@ module eaves_dhr (
     .ahb_hrdata          (ahb_hrdata),
     .clk_core            (clk_core),
     .core_reset_n        (core_reset_n),
-    .scan_mode           (scan_mode),
     .register_request    (register_request),
     .register_write      (register_write),
     .register_address    (register_address),
@@ -96,6 +95,7 @@ module eaves_dhr (
   logic        mbist_done;
   logic [17:0] mbist_fail;
   logic [3:0]  scan_mismatch;
+  logic        test_requests_blocked;
 
   eaves_tap u_tap (
     .jtag_tck            (jtag_tck),
@@ -103,7 +103,9 @@ module eaves_dhr (
     .jtag_tms            (jtag_tms),
     .jtag_tdi            (jtag_tdi),
     .jtag_tdo            (jtag_tdo),
+    .clk_core            (clk_core),
     .core_reset_n        (core_reset_n),
+    .requests_blocked    (test_requests_blocked),
     .mbist_start_toggle  (mbist_start_toggle),
     .scan_copy_select    (scan_copy_select),
     .scan_compare_enable (scan_compare_enable),
@@ -123,28 +125,10 @@ module eaves_dhr (
   logic [9:0]  bist_address;
   logic        bist_data;
 
-  // The MBIST start handshake sees the TAP reset from a TCK register, so
-  // that its crossing into the core starts at a flop and not at the port.
-  // Scan mode takes the core's reset port instead, because the TCK input
-  // budget of jtag_trst_n would count inside the crossing bound there.
-  logic tap_reset_held_n;
-  logic tap_reset_source_n;
-
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
-    if (!jtag_trst_n) begin
-      tap_reset_held_n <= 1'b0;
-    end else begin
-      tap_reset_held_n <= 1'b1;
-    end
-  end
-
-  assign tap_reset_source_n = scan_mode ? rst_core_n : tap_reset_held_n;
-
   eaves_mbist_controller u_mbist_controller (
     .clk_core           (clk_core),
     .core_reset_n       (core_reset_n),
-    .jtag_trst_n        (tap_reset_source_n),
-    .scan_mode          (scan_mode),
+    .start_blocked      (test_requests_blocked),
     .mbist_start_toggle (mbist_start_toggle),
     .engine_quiet       (engine_quiet),
     .bist_fail_in       (bist_fail_in),
@@ -169,6 +153,7 @@ module eaves_dhr (
     .scan_copy_select    (scan_copy_select),
     .scan_compare_enable (scan_compare_enable),
     .scan_clear_toggle   (scan_clear_toggle),
+    .clear_blocked       (test_requests_blocked),
     .scan_out_selected   (scan_out[1:0]),
     .scan_mismatch       (scan_mismatch)
   );

@@ -7,8 +7,7 @@
 module eaves_mbist_controller (
   input  logic        clk_core,
   input  logic        core_reset_n,
-  input  logic        jtag_trst_n,
-  input  logic        scan_mode,
+  input  logic        start_blocked,
   input  logic        mbist_start_toggle,
   input  logic        engine_quiet,
   input  logic [17:0] bist_fail_in,
@@ -45,37 +44,32 @@ module eaves_mbist_controller (
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   // start request from the TAP
-  logic trst_core_n;
-  logic start_link_reset_n;
   logic start_sync;
+  logic start_delayed;
   logic start_seen;
   logic start_request;
 
-  eaves_reset_synchronizer u_trst_core (
-    .clk         (clk_core),
-    .reset_in_n  (jtag_trst_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (trst_core_n)
-  );
-
-  assign start_link_reset_n = core_reset_n & trst_core_n;
-
   eaves_synchronizer u_start_sync (
     .clk      (clk_core),
-    .reset_n  (start_link_reset_n),
+    .reset_n  (core_reset_n),
     .data_in  (mbist_start_toggle),
     .data_out (start_sync)
   );
 
-  always_ff @(posedge clk_core or negedge start_link_reset_n) begin
-    if (!start_link_reset_n) begin
-      start_seen <= 1'b0;
+  // The toggle takes one register more than a reset notice, so a test
+  // reset that moves it is always seen blocked. While blocked, the seen
+  // value is held at zero, where both ends of the toggle start after a reset.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      start_delayed <= 1'b0;
+      start_seen    <= 1'b0;
     end else begin
-      start_seen <= start_sync;
+      start_delayed <= start_sync;
+      start_seen    <= start_blocked ? 1'b0 : start_delayed;
     end
   end
 
-  assign start_request = start_sync ^ start_seen;
+  assign start_request = (start_delayed ^ start_seen) && !start_blocked;
 
   // run sequencing
   run_state_t run_state;

@@ -13,6 +13,7 @@ module eaves_scan_comparator (
   input  logic [1:0] scan_copy_select,
   input  logic       scan_compare_enable,
   input  logic       scan_clear_toggle,
+  input  logic       clear_blocked,
   output logic [1:0] scan_out_selected,
   output logic [3:0] scan_mismatch
 );
@@ -69,6 +70,7 @@ module eaves_scan_comparator (
 
   // clear request from the TAP
   logic clear_sync;
+  logic clear_delayed;
   logic clear_seen;
   logic clear_request;
 
@@ -79,15 +81,19 @@ module eaves_scan_comparator (
     .data_out (clear_sync)
   );
 
+  // As for the MBIST start, the toggle takes one register more than a reset
+  // notice and is followed from zero while blocked.
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      clear_seen <= 1'b0;
+      clear_delayed <= 1'b0;
+      clear_seen    <= 1'b0;
     end else begin
-      clear_seen <= clear_sync;
+      clear_delayed <= clear_sync;
+      clear_seen    <= clear_blocked ? 1'b0 : clear_delayed;
     end
   end
 
-  assign clear_request = clear_sync ^ clear_seen;
+  assign clear_request = (clear_delayed ^ clear_seen) && !clear_blocked;
 
   // sticky flags
   always_ff @(posedge clk_core or negedge core_reset_n) begin

@@ -2,7 +2,8 @@
 // All data registers share one 32-bit shift register, and TDI enters it at the
 // top bit of the selected register. Start and clear requests leave as toggles
 // for the core to synchronize, and the core's status is synchronized into TCK
-// before it is captured.
+// before it is captured. The test and core resets reach each other's side of
+// the toggles only as notices, which are synchronized and held until acted on.
 module eaves_tap (
   input  logic        jtag_tck,
   input  logic        jtag_trst_n,
@@ -10,7 +11,9 @@ module eaves_tap (
   input  logic        jtag_tdi,
   output logic        jtag_tdo,
 
+  input  logic        clk_core,
   input  logic        core_reset_n,
+  output logic        requests_blocked,
   output logic        mbist_start_toggle,
   output logic [1:0]  scan_copy_select,
   output logic        scan_compare_enable,
@@ -213,34 +216,55 @@ module eaves_tap (
     end
   end
 
-  // toggles to the core
-  logic core_reset_tck_n;
-  logic start_link_reset_n;
+  // reset notices between TCK and the core
+  logic tap_waiting;
+  logic tap_clear;
+  logic core_waiting;
+  logic core_clear;
+  logic toggles_free;
 
-  // TCK is never scanned, so this synchronizer needs no scan-mode bypass.
-  eaves_reset_synchronizer u_core_reset_tck (
-    .clk         (jtag_tck),
-    .reset_in_n  (core_reset_n),
-    .scan_mode   (1'b0),
-    .reset_out_n (core_reset_tck_n)
+  eaves_reset_notice u_tap_notice (
+    .source_clk     (jtag_tck),
+    .source_reset_n (jtag_trst_n),
+    .source_waiting (tap_waiting),
+    .target_clk     (clk_core),
+    .target_reset_n (core_reset_n),
+    .target_clear   (tap_clear)
   );
 
-  assign start_link_reset_n = jtag_trst_n & core_reset_tck_n;
+  eaves_reset_notice u_core_notice (
+    .source_clk     (clk_core),
+    .source_reset_n (core_reset_n),
+    .source_waiting (core_waiting),
+    .target_clk     (jtag_tck),
+    .target_reset_n (jtag_trst_n),
+    .target_clear   (core_clear)
+  );
 
-  always_ff @(posedge jtag_tck or negedge start_link_reset_n) begin
-    if (!start_link_reset_n) begin
+  // The core takes no request from either toggle until each side has seen
+  // the other's last reset.
+  assign requests_blocked = tap_clear || core_waiting;
+  assign toggles_free     = !tap_waiting && !core_clear;
+
+  // toggles to the core
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
       mbist_start_toggle <= 1'b0;
-    end else if (tap_state == UPDATE_DR && select_mbist_control && data_shift[0]) begin
+    end else if (core_clear) begin
+      mbist_start_toggle <= 1'b0;
+    end else if (tap_state == UPDATE_DR && select_mbist_control && data_shift[0] && toggles_free) begin
       mbist_start_toggle <= !mbist_start_toggle;
     end
   end
 
-  // The comparator sees no TAP reset, so the clear toggle is left alone by
-  // jtag_trst_n. Clearing it there would look like a clear request to the core.
-  always_ff @(posedge jtag_tck or negedge core_reset_tck_n) begin
-    if (!core_reset_tck_n) begin
+  // Test-Logic-Reset must leave the mismatch flags, so the move that a test
+  // reset gives this toggle reaches the core while it is blocked.
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
       scan_clear_toggle <= 1'b0;
-    end else if (tap_state == UPDATE_DR && select_scan_status) begin
+    end else if (core_clear) begin
+      scan_clear_toggle <= 1'b0;
+    end else if (tap_state == UPDATE_DR && select_scan_status && toggles_free) begin
       scan_clear_toggle <= !scan_clear_toggle;
     end
   end
