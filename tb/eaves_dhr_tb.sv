@@ -8,8 +8,8 @@
 // +test=setup +seed=5: register map, refused accesses, hold and idle, reconfiguration between tiles
 // +test=mbist +seed=6 +sram_fault=...: memory BIST through the test port, refused requests, kernels reloaded, a run with a stuck-at cell in one bank, core reset during a run
 // +test=tap +seed=7: test port instructions, register lengths and captures
-// +test=reset_core +seed=8: core reset alone in mid-traffic and during a register write
-// +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer, test port reset mid-shift, both during traffic
+// +test=reset_core +seed=8: core reset alone in mid-traffic, after pixel 1,000 of a tile with the stream going on, with the fabric clock or TCK stopped, and before every fabric edge of a kernel and a RATIO write
+// +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer and before every core edge of a kernel and a carrier write, test port reset mid-shift and around a BIST request with TCK running and stopped, both during traffic
 // +test=reset_all +seed=10: all three resets together in mid-traffic
 // +test=corners +seed=11: corners case
 // +test=stall_reset +seed=12: heights stalled until a copy waits on its own crop, then a core reset with the core clock stopped during a readout
@@ -59,9 +59,12 @@ module eaves_dhr_tb;
   logic        ahb_hclk = 1'b0;
   logic        jtag_tck = 1'b0;
   logic        core_clock_stopped = 1'b0;
+  logic        fabric_clock_stopped = 1'b0;
+  logic        test_clock_stopped = 1'b0;
   int unsigned cycle = 0;
+  realtime     last_core_edge = 0.0;
 
-  // A stopped core clock stays low
+  // A stopped clock stays low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 10.0;
@@ -76,7 +79,8 @@ module eaves_dhr_tb;
     #3.37;
     forever begin
       #(hclk_period_ns / 2.0);
-      ahb_hclk = !ahb_hclk;
+      if (ahb_hclk || !fabric_clock_stopped)
+        ahb_hclk = !ahb_hclk;
     end
   end
 
@@ -84,12 +88,15 @@ module eaves_dhr_tb;
     #7.71;
     forever begin
       #(tck_period_ns / 2.0);
-      jtag_tck = !jtag_tck;
+      if (jtag_tck || !test_clock_stopped)
+        jtag_tck = !jtag_tck;
     end
   end
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    last_core_edge = $realtime;
+  end
 
   // Design
   logic        rst_core_n = 1'b1;
@@ -334,7 +341,7 @@ module eaves_dhr_tb;
     serial_tile[serial] = tile;
     serial_check[serial] = check;
     for (int i = 0; i < 4096; i++)
-      u_source.push(i == 0 || i == inner_first, case_pixels[slot][tile * 4096 + i], serial, i == 0, i == 4095);
+      u_source.push(i == 0 || i == inner_first, case_pixels[slot][tile * 4096 + i], serial, i == 0, i == 4095, i);
   endfunction
 
   function automatic void queue_stray_pixels(int count);
@@ -712,6 +719,407 @@ module eaves_dhr_tb;
     for (int t = 0; t < tiles; t++)
       queue_tile(slot, t);
     wait_drained(tiles * 9000 + 60000, "streaming");
+  endtask
+
+  // Kernel words and registers as the bench last left them
+  logic [31:0] kernel_shadow [2][1024];
+  logic [31:0] register_shadow [logic [15:0]];
+
+  function automatic logic [15:0] kernel_address(int kernel, int element);
+    return ((kernel == 0) ? KERNEL0 : KERNEL1) + 16'(4 * element);
+  endfunction
+
+  function automatic logic [31:0] random_carrier();
+    return {19'h0, 5'($urandom_range(16)), 2'b00, 6'($urandom)};
+  endfunction
+
+  task automatic write_shadowed(input logic [15:0] address, input logic [31:0] data, input string what);
+    ahb_write(address, data, OKAY, what);
+    if (address >= KERNEL0)
+      kernel_shadow[address[13]][address[11:2]] = data;
+    else
+      register_shadow[address] = data;
+  endtask
+
+  task automatic check_shadowed_registers(input string what);
+    foreach (register_shadow[address])
+      check_register(address, register_shadow[address], what);
+  endtask
+
+  // Every kernel word, read back with the transfers queued back to back
+  task automatic check_all_kernels(input string what);
+    int          ids[$];
+    int          resp;
+    logic [31:0] data;
+    int          wrong;
+    wrong = 0;
+    for (int k = 0; k < 2; k++)
+      for (int e = 0; e < 1024; e++)
+        ids.push_back(u_ahb.post(kernel_address(k, e), 1'b0, 32'h0));
+    foreach (ids[i]) begin
+      u_ahb.wait_done(ids[i], resp, data);
+      if (resp != OKAY || data != kernel_shadow[i / 1024][i % 1024]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: KERNEL%0d element %0d reads %08h (%s), expected %08h", what, i / 1024, i % 1024,
+                         data, response_name(resp), kernel_shadow[i / 1024][i % 1024]));
+      end
+    end
+    if (wrong > 4)
+      fail($sformatf("%s: %0d kernel words wrong in all", what, wrong));
+  endtask
+
+  // The words that one wrong address bit would reach, and the same element
+  // of the other kernel
+  task automatic check_kernels_near(input int kernel, input int element, input string what);
+    check_register(kernel_address(1 - kernel, element), kernel_shadow[1 - kernel][element], what);
+    for (int b = 0; b < 10; b++)
+      check_register(kernel_address(kernel, element ^ (1 << b)), kernel_shadow[kernel][element ^ (1 << b)], what);
+  endtask
+
+  // Address phase of a posted transfer, seen within half a nanosecond
+  task automatic wait_address_phase(input int id, output realtime taken_at);
+    while (!u_ahb.taken_time.exists(id) && !u_ahb.result_resp.exists(id))
+      #0.5;
+    taken_at = u_ahb.taken_time.exists(id) ? u_ahb.taken_time[id] : $realtime;
+  endtask
+
+  // Fabric reset alone, 0.3 ns before each core edge from the address phase
+  // of a kernel or carrier write until just after its answer. The cut write
+  // lands whole or not at all, nothing else changes, and the first write
+  // after the reset is not overtaken by a late copy of the cut one.
+  task automatic sweep_fabric_reset(input logic kernel_target);
+    int          id;
+    int          resp;
+    logic [31:0] data;
+    realtime     taken_at;
+    realtime     reset_at;
+    realtime     asserted_at;
+    int          span;
+    int          landed;
+    int          kernel;
+    int          element;
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] after_value;
+    logic [31:0] mask;
+    string       what;
+
+    what = kernel_target ? "kernel" : "carrier";
+    mask = kernel_target ? 32'hFFFF_FFFF : CARRIER_MASK;
+    target = kernel_target ? kernel_address(1, 700) : CARRIER0;
+    new_value = kernel_target ? $urandom : random_carrier();
+    id = u_ahb.post(target, 1'b1, new_value);
+    wait_address_phase(id, taken_at);
+    u_ahb.wait_done(id, resp, data);
+    if (resp != OKAY)
+      fail($sformatf("uncut %s write got %s", what, response_name(resp)));
+    write_shadowed(target, new_value, "uncut write");
+    span = int'($ceil((u_ahb.result_time[id] - taken_at) / period_ns));
+
+    landed = 0;
+    for (int offset = 0; offset <= span + 1; offset++) begin
+      kernel = offset % 2;
+      element = 720 + 3 * offset;
+      target = kernel_target ? kernel_address(kernel, element) : ((offset % 2 == 0) ? CARRIER0 : CARRIER1);
+      old_value = kernel_target ? $urandom : random_carrier();
+      new_value = kernel_target ? ~old_value : {19'h0, 5'((old_value[12:8] + 5'd9) % 17), 2'b00, ~old_value[5:0]};
+      write_shadowed(target, old_value, "value before the fabric reset");
+      id = u_ahb.post(target, 1'b1, new_value);
+      wait_address_phase(id, taken_at);
+      reset_at = last_core_edge + period_ns * (offset + 1) - 0.3;
+      if (last_core_edge > taken_at)
+        reset_at -= period_ns;
+      if (reset_at < $realtime)
+        reset_at += period_ns;
+      #(reset_at - $realtime);
+      ahb_hresetn = 1'b0;
+      u_ahb.drop_in_flight();
+      asserted_at = $realtime;
+      u_ahb.wait_done(id, resp, data);
+      if (resp == ERROR || resp > DROPPED)
+        fail($sformatf("%s write cut by the fabric reset got %s", what, response_name(resp)));
+      fabric_reset_release(asserted_at);
+
+      ahb_read(target, data, resp);
+      if (resp != OKAY)
+        fail($sformatf("first read after a fabric reset %0d core edges into a %s write got %s", offset, what,
+                       response_name(resp)));
+      else if ((data & mask) != old_value && (data & mask) != new_value)
+        fail($sformatf("%04h reads %08h after a fabric reset %0d core edges into its write, expected %08h or %08h",
+                       target, data, offset, old_value, new_value));
+      if ((data & mask) == new_value)
+        landed++;
+      repeat (20) @(posedge ahb_hclk);
+      check_register(target, data & mask, "cut write settled");
+      after_value = kernel_target ? $urandom : random_carrier();
+      write_shadowed(target, after_value, "write after the fabric reset");
+      check_register(target, after_value, "write after the fabric reset, not overtaken");
+      check_shadowed_registers($sformatf("registers after a fabric reset %0d core edges into a %s write", offset, what));
+      if (kernel_target)
+        check_kernels_near(kernel, element, $sformatf("kernel words near a write cut %0d core edges in", offset));
+    end
+    $display("fabric reset before each of %0d core edges of a %s write: %0d cut writes landed, %0d did not",
+             span + 2, what, landed, span + 2 - landed);
+    if (landed == 0 || landed == span + 2)
+      fail($sformatf("the fabric reset sweep over a %s write saw only one outcome", what));
+  endtask
+
+  // Core reset alone, 0.3 ns before each fabric edge from the address phase
+  // of a kernel or RATIO write until just after its answer. The transfer
+  // ends, the kernel word is the old or the new one, and nothing from before
+  // the reset is done again after it.
+  task automatic sweep_core_reset(input logic kernel_target);
+    int          id;
+    int          resp;
+    logic [31:0] data;
+    realtime     taken_at;
+    realtime     reset_at;
+    realtime     core_edge;
+    int          span;
+    int          landed;
+    int          kernel;
+    int          element;
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    string       what;
+
+    what = kernel_target ? "kernel" : "RATIO";
+    target = kernel_target ? kernel_address(0, 810) : RATIO;
+    new_value = $urandom_range(32767, 1);
+    id = u_ahb.post(target, 1'b1, new_value);
+    wait_address_phase(id, taken_at);
+    u_ahb.wait_done(id, resp, data);
+    if (resp != OKAY)
+      fail($sformatf("uncut %s write got %s", what, response_name(resp)));
+    if (kernel_target)
+      kernel_shadow[0][810] = new_value;
+    span = int'($ceil((u_ahb.result_time[id] - taken_at) / hclk_period_ns));
+
+    landed = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      kernel = offset % 2;
+      element = 820 + 3 * offset;
+      target = kernel_target ? kernel_address(kernel, element) : RATIO;
+      old_value = kernel_target ? $urandom : 32'h0;
+      new_value = kernel_target ? ~old_value : 32'($urandom_range(32767, 1));
+      if (kernel_target)
+        write_shadowed(target, old_value, "value before the core reset");
+      id = u_ahb.post(target, 1'b1, new_value);
+      wait_address_phase(id, taken_at);
+
+      // 0.3 ns before a fabric edge, and kept clear of the core edges
+      reset_at = taken_at + hclk_period_ns * (offset + 1) - 0.3;
+      core_edge = last_core_edge + period_ns * $ceil((reset_at - last_core_edge) / period_ns);
+      if (core_edge - reset_at < 0.2 || reset_at - (core_edge - period_ns) < 0.2)
+        reset_at -= 0.5;
+      #(reset_at - $realtime);
+      rst_core_n = 1'b0;
+      u_sink.flush();
+      hold_since = $realtime;
+      #200.0;
+      rst_core_n = 1'b1;
+
+      u_ahb.wait_done(id, resp, data);
+      if (resp != OKAY && resp != ERROR)
+        fail($sformatf("%s write cut by a core reset %0d fabric edges in got %s", what, offset, response_name(resp)));
+      wait_core_answers();
+      check_reset_values($sformatf("after a core reset %0d fabric edges into a %s write", offset, what));
+      if (kernel_target) begin
+        ahb_read(target, data, resp);
+        if (resp != OKAY || (data != old_value && data != new_value))
+          fail($sformatf("%04h reads %08h (%s) after a core reset %0d fabric edges into its write, expected %08h or %08h",
+                         target, data, response_name(resp), offset, old_value, new_value));
+        if (data == new_value)
+          landed++;
+        kernel_shadow[kernel][element] = data;
+        check_kernels_near(kernel, element, $sformatf("kernel words near a write cut by a core reset %0d fabric edges in", offset));
+      end
+    end
+    if (kernel_target) begin
+      $display("core reset before each of %0d fabric edges of a kernel write: %0d cut writes landed, %0d did not",
+               span + 1, landed, span + 1 - landed);
+      if (landed == 0 || landed == span + 1)
+        fail("the core reset sweep over a kernel write saw only one outcome");
+    end
+  endtask
+
+  // Test port reset near an MBIST start: a negative offset resets within
+  // Update-DR, before the toggle moves, and any other offset that many core
+  // edges after the edge that moves it. With the clock stopped, TCK stays low
+  // from that edge through the reset and two microseconds more. A run starts
+  // at most once, and none starts later.
+  task automatic tap_reset_near_bist_start(input int offset, input logic clock_stopped, output logic started);
+    logic [31:0] seen;
+    logic [63:0] data_out;
+    string       where;
+
+    if (offset < 0)
+      where = "a test port reset within Update-DR of a BIST request";
+    else
+      where = $sformatf("a test port reset %0d core edges after the update of a BIST request", offset);
+    if (clock_stopped)
+      where = {where, ", TCK stopped"};
+    wait_status(32'h7, 32'h3, 1000, "idle and empty", seen);
+    tap_instruction(MBIST_CONTROL);
+    started = 1'b0;
+    fork
+      u_jtag.shift_dr(1, 64'h1, data_out);
+      begin
+        wait (u_jtag.in_update_dr);
+        if (offset < 0) begin
+          @(negedge jtag_tck);
+          #2.0;
+        end else begin
+          @(posedge jtag_tck);
+          test_clock_stopped = clock_stopped;
+          repeat (offset) @(posedge clk_core);
+          #1.0;
+        end
+        tap_reset_assert();
+      end
+    join
+    if (clock_stopped) begin
+      #200.0;
+      u_jtag.prime(1'b0);
+      jtag_trst_n = 1'b1;
+      repeat (8) begin
+        read_status(seen);
+        started |= seen[2];
+      end
+      #2000.0;
+      test_clock_stopped = 1'b0;
+      @(posedge jtag_tck);
+    end else begin
+      tap_reset_finish();
+    end
+    check_idcode_from_reset($sformatf("first TCK edges after %s", where));
+    repeat (4) begin
+      read_status(seen);
+      started |= seen[2];
+    end
+    if (started) begin
+      wait_status(STATUS_BIST, 32'h0, 20000, "BIST end", seen);
+      check_tap_register(MBIST_STATUS, 19, 64'h0, 64'h1, $sformatf("MBIST_STATUS after the run before %s", where));
+    end
+    repeat (200) @(posedge clk_core);
+    repeat (4) begin
+      read_status(seen);
+      if (seen[2])
+        fail($sformatf("BIST run started again after %s", where));
+    end
+    $display("%0s: %0s", where, started ? "the run started" : "no run");
+  endtask
+
+  // Core reset with the fabric clock stopped, after a finished RATIO write or
+  // with one whose request toggle has just moved. The core must not take that
+  // toggle again before the fabric has cleared it.
+  task automatic core_reset_fabric_clock_stopped(input logic in_flight);
+    int          id;
+    int          resp;
+    logic [31:0] data;
+    realtime     taken_at;
+
+    id = u_ahb.post(RATIO, 1'b1, 32'h1357);
+    if (in_flight) begin
+      wait_address_phase(id, taken_at);
+      @(posedge ahb_hclk);
+    end else begin
+      u_ahb.wait_done(id, resp, data);
+      @(negedge ahb_hclk);
+    end
+    fabric_clock_stopped = 1'b1;
+    repeat (2) @(posedge clk_core);
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    #2000.0;
+    fabric_clock_stopped = 1'b0;
+    if (in_flight) begin
+      u_ahb.wait_done(id, resp, data);
+      if (resp != OKAY && resp != ERROR)
+        fail($sformatf("write in flight at a core reset with the fabric clock stopped got %s", response_name(resp)));
+    end
+    wait_core_answers();
+    check_reset_values($sformatf("after a core reset with the fabric clock stopped%s",
+                                 in_flight ? ", a write in flight" : ""));
+  endtask
+
+  // A BIST request refused while the engine runs leaves the TAP's toggle
+  // moved. A core reset with TCK stopped then makes the engine quiet, and the
+  // core must not take that toggle, before or after TCK comes back.
+  task automatic core_reset_test_clock_stopped();
+    logic [31:0] seen;
+    logic        active;
+
+    ahb_write(CONTROL, 32'h0, OKAY, "clear hold for a refused BIST request");
+    bist_request(active);
+    repeat (3) begin
+      read_status(seen);
+      if (seen[2])
+        fail("BIST started while the engine was not held");
+    end
+    @(negedge jtag_tck);
+    test_clock_stopped = 1'b1;
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    wait_core_answers();
+    check_reset_values("after a core reset with TCK stopped");
+    repeat (300) @(posedge clk_core);
+    repeat (4) begin
+      read_status(seen);
+      if (seen[2])
+        fail("BIST run started after a core reset with TCK stopped");
+    end
+    test_clock_stopped = 1'b0;
+    repeat (20) @(posedge jtag_tck);
+    repeat (4) begin
+      read_status(seen);
+      if (seen[2])
+        fail("BIST run started once TCK came back after a core reset");
+    end
+
+    // The test port still starts a run, which a core reset ends
+    bist_request(active);
+    wait_status(STATUS_BIST, STATUS_BIST, 300, "BIST run after a core reset with TCK stopped", seen);
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    wait_core_answers();
+    check_reset_values("after a core reset during a BIST run");
+  endtask
+
+  // Core reset after pixel 1,000 of a tile while the source goes on with the
+  // rest of it. Those pixels come without pixel_first and are dropped, the
+  // next tile goes to copy 0, and every later tile comes out whole, one of
+  // them with pixel_first on an inner pixel.
+  task automatic core_reset_mid_tile();
+    int          cut;
+    int unsigned start;
+
+    cut = next_serial;
+    queue_tile(0, 1);
+    for (int t = 2; t < 6; t++)
+      queue_tile(0, t % case_tiles[0], 1'b1, (t == 3) ? 1500 : -1);
+    start = cycle;
+    while (!(u_source.taken_serial == cut && u_source.taken_position == 999)) begin
+      if (cycle - start > 40000) begin
+        fail("pixel 1,000 of the tile to cut was never taken");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    core_reset_assert();
+    $display("core reset after pixel 1,000 of tile %0d, at cycle %0d", cut, cycle);
+    #200.0;
+    rst_core_n = 1'b1;
+    wait_core_answers();
+    check_reset_values("after a core reset in mid-tile");
+    set_up_engine(0, 1'b0, 8);
+    wait_drained(80000, "tiles after a core reset in mid-tile");
   endtask
 
   // Runs
@@ -1171,6 +1579,7 @@ module eaves_dhr_tb;
     // Set up again; kernels survive the reset
     set_up_engine(0, 1'b0, 32);
     wait_drained(100000, "tiles after the core reset");
+    core_reset_mid_tile();
 
     // Core resets while idle, after an even and an odd number of writes
     for (int parity = 0; parity < 2; parity++) begin
@@ -1207,6 +1616,21 @@ module eaves_dhr_tb;
       fail("no transfer fitted inside the core reset");
     wait_core_answers();
     check_reset_values("after a core reset with reads");
+
+    // Core reset before every fabric edge of a kernel write and of a RATIO
+    // write, then every kernel word read back
+    foreach (kernel_shadow[k, e])
+      kernel_shadow[k][e] = case_kernel[0][k][e];
+    sweep_core_reset(1'b1);
+    sweep_core_reset(1'b0);
+    check_all_kernels("kernels after the core reset sweeps");
+
+    // Core resets with the fabric clock or TCK stopped
+    core_reset_fabric_clock_stopped(1'b0);
+    ahb_read(CONTROL, data, resp);
+    core_reset_fabric_clock_stopped(1'b0);
+    core_reset_fabric_clock_stopped(1'b1);
+    core_reset_test_clock_stopped();
   endtask
 
   // Fabric reset in every cycle of a register write, then test port resets
@@ -1225,6 +1649,8 @@ module eaves_dhr_tb;
     realtime     asserted_at;
     logic [15:0] target;
     logic [31:0] ratio_value;
+    int          runs;
+    int          offsets [5];
 
     load_case(0, "workload");
     power_on();
@@ -1287,6 +1713,21 @@ module eaves_dhr_tb;
       end
     end
 
+    // Fabric reset before every core edge of a kernel write and of a carrier
+    // write, then every kernel word read back
+    write_kernels(0);
+    foreach (kernel_shadow[k, e])
+      kernel_shadow[k][e] = case_kernel[0][k][e];
+    register_shadow.delete();
+    register_shadow[CONTROL] = 32'h1;
+    register_shadow[SETUP] = 32'h0;
+    register_shadow[RATIO] = ratio_value;
+    register_shadow[CARRIER0] = 32'h0C21;
+    register_shadow[CARRIER1] = 32'h0512;
+    sweep_fabric_reset(1'b1);
+    sweep_fabric_reset(1'b0);
+    check_all_kernels("kernels after the fabric reset sweeps");
+
     // Test port reset in every cycle of a SCAN_SELECT shift, and right after its update
     for (int edge_count = 1; edge_count <= 8; edge_count++) begin
       for (int low_phase = 0; low_phase < 2; low_phase++) begin
@@ -1307,36 +1748,20 @@ module eaves_dhr_tb;
       end
     end
 
-    // Test port reset just after a BIST request: one run at most
-    wait_status(32'h7, 32'h3, 1000, "idle and empty", seen);
-    tap_instruction(MBIST_CONTROL);
-    fork
-      u_jtag.shift_dr(1, 64'h1, data_out);
-      begin
-        wait (u_jtag.in_update_dr);
-        @(negedge jtag_tck);
-        #2.0;
-        tap_reset_assert();
-      end
-    join
-    tap_reset_finish();
-    check_idcode_from_reset("first TCK edge after a test port reset behind a BIST request");
-    active = 1'b0;
-    repeat (4) begin
-      read_status(seen);
-      active |= seen[2];
+    // Test port reset around a BIST request, with TCK running and stopped:
+    // one run at most, and both outcomes seen
+    runs = 0;
+    offsets = '{-1, 0, 1, 2, 4};
+    foreach (offsets[i]) begin
+      tap_reset_near_bist_start(offsets[i], 1'b0, active);
+      runs += active;
     end
-    if (active) begin
-      $display("BIST request crossed before the test port reset");
-      wait_status(STATUS_BIST, 32'h0, 20000, "BIST end", seen);
-      check_tap_register(MBIST_STATUS, 19, 64'h0, 64'h1, "MBIST_STATUS after the run");
-    end
-    repeat (200) @(posedge clk_core);
-    repeat (4) begin
-      read_status(seen);
-      if (seen[2])
-        fail("BIST run started again after the test port reset");
-    end
+    tap_reset_near_bist_start(1, 1'b1, active);
+    runs += active;
+    tap_reset_near_bist_start(3, 1'b1, active);
+    runs += active;
+    if (runs == 0 || runs == 7)
+      fail($sformatf("%0d of 7 BIST requests cut by a test port reset started a run, expected some but not all", runs));
 
     // Both resets during traffic leave the core undisturbed
     set_up_engine(0, 1'b1, 8);

@@ -19,6 +19,7 @@ module eaves_pixel_source
     logic        first;
     logic [11:0] data;
     int          serial;
+    int          position;
     logic        starts;
     logic        ends;
   } pixel_t;
@@ -28,6 +29,8 @@ module eaves_pixel_source
   int          line_blank = 4;
   int          frame_blank = 200;
   int unsigned taken = 0;
+  int          taken_serial = -1;
+  int          taken_position = -1;
   int unsigned first_take_cycle[int];
   int unsigned last_take_cycle[int];
   realtime     first_take_time[int];
@@ -43,11 +46,15 @@ module eaves_pixel_source
     tile_started_serial = -1;
   end
 
-  function automatic void push(logic first, logic [11:0] data, int serial, logic starts, logic ends);
+  // The queue is kept through a core reset, so a tile cut by the reset goes
+  // on from its next pixel once pixel_ready rises again.
+  function automatic void push(logic first, logic [11:0] data, int serial, logic starts, logic ends,
+                               int position = -1);
     pixel_t pixel;
     pixel.first = first;
     pixel.data = data;
     pixel.serial = serial;
+    pixel.position = position;
     pixel.starts = starts;
     pixel.ends = ends;
     queue.push_back(pixel);
@@ -71,6 +78,8 @@ module eaves_pixel_source
     if (take && pace != PACE_SCRAMBLE && queue.size() > 0) begin
       pixel = queue.pop_front();
       taken++;
+      taken_serial = pixel.serial;
+      taken_position = pixel.position;
       if (pixel.starts) begin
         first_take_cycle[pixel.serial] = cycle;
         first_take_time[pixel.serial] = $realtime;
