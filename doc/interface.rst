@@ -153,9 +153,13 @@ data is held, so at least five wait states are inserted.
 A fabric reset does not recall an access that has already crossed. That
 access completes in the core and its answer is dropped, so a write cut off by
 ``ahb_hresetn`` leaves either the old or the new value, and the next transfer
-waits until the core has finished it. A transfer that starts while the core
-is in reset gets ERROR, and one in flight when the core reset falls ends with
-OKAY or ERROR but always ends.
+waits until the core has finished it. The first transfer after the release
+also waits, with about four more wait states, until the core has cleared its
+side of the handshake. A transfer that starts while the core is in reset gets
+ERROR, and so does one that starts in the few fabric cycles after the core's
+release before the fabric has seen it. One in flight when the core reset falls
+ends with OKAY or ERROR but always ends, and a kernel write then leaves either
+the old or the new word.
 
 =============== ======== ======= ============================================= ==========
 address         name     access  fields                                        after reset
@@ -195,10 +199,14 @@ carrier write with a column above 16                ERROR, nothing changes
 write to STATUS, any unmapped address, a size       ERROR, nothing changes
 other than a word, an unaligned address
 any transfer while the core is in reset             ERROR, nothing changes
+transfer in the first cycles after ``ahb_hresetn``  wait states until the core has cleared its
+                                                    side, then served as usual
 hold set while a tile is entering                   the tile completes, the next one waits
 hold cleared while a BIST run is active             dispatch stays stopped until the run ends
 BIST start while not held, not idle, not empty or   ignored: no run starts and MBIST_STATUS keeps
 during a run                                        its old value
+MBIST_CONTROL or SCAN_STATUS update before a test   ignored
+or core reset has been acknowledged
 core reset during a BIST run                        run ends, done and fail bits cleared
 height back-pressure while tiles arrive             copies stall at their phase output, a copy
                                                     with a tile waiting then holds
@@ -207,6 +215,8 @@ height back-pressure while tiles arrive             copies stall at their phase 
                                                     pixel is lost or repeated
 pixels without ``pixel_first`` outside a tile        taken and dropped
 ``pixel_first`` inside a tile                       ignored, the pixel belongs to the tile
+core reset in mid-tile, the source going on         the rest of the tile is taken and dropped,
+                                                    and the next tile goes to copy 0
 two copies requesting kernels                       served in rotation, a burst at a time; the
                                                     order of their bursts is free
 =================================================== ==============================================
@@ -238,4 +248,8 @@ outside Shift-IR and Shift-DR. Test-Logic-Reset clears SCAN_SELECT but leaves
 the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
 core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 ``STATUS[2]`` within a few core cycles, since the request crosses from TCK
-through a two-stage synchronizer.
+through a two-stage synchronizer and one more register. A test or core reset
+reaches the other side as a notice (*eaves-dhr specification*, Resets), and
+MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
+acknowledged, about three TCK cycles after the later release with both clocks
+running. A test reset therefore starts no run and clears no mismatch flag.

@@ -69,6 +69,13 @@ order (row ``r``, then column ``c``, both 0 to 63), the first with
 ``pixel_first`` are dropped, which lets the stream find the next tile after a
 reset. ``pixel_first`` on a pixel inside an open tile is ignored.
 
+A core reset loses the tile that is entering, and the distributor starts its
+rotation again at copy 0, so tiles are counted from the last core reset. A
+source that is not reset goes on with the cut tile once ``pixel_ready`` rises.
+For example, if the core alone is reset after pixel 1,000 of a tile, pixels
+1,001 to 4,096 are taken and dropped, and the next pixel with ``pixel_first``
+opens a tile on copy 0.
+
 ``pixel_ready`` is low while the engine is held or in memory BIST and a tile
 would start, while the copy that is next in rotation still holds the spectrum of
 its previous tile, and while the core is in reset.
@@ -433,21 +440,60 @@ reset           domain             what it alone does                      minim
                                    (IDCODE, copy 0, comparison off)
 =============== ================== ======================================= ===========
 
-Each minimum covers four cycles of the slowest clock that the reset's
-handshakes reach: the core's handshakes reach the fabric and TCK, the fabric's
-reach the core, and TCK's reach the core. ``rst_core_n`` is asserted
+Each minimum covers four cycles of the slowest clock that the reset's notices
+reach (the core's reach the fabric and TCK, the fabric's and TCK's reach the
+core), so with every clock running the other side has cleared before the
+release. ``rst_core_n`` is asserted
 asynchronously and released through a two-stage synchronizer, whose output also
 resets the copies. ``ahb_hresetn`` is released synchronously to ``ahb_hclk`` as
 AMBA requires, and ``jtag_trst_n`` with TCK low, so both are used directly and
 the first transfer or TCK edge after release is taken. In scan mode every
 internal reset comes straight from its port.
 
-A handshake between two domains is cleared by either side's reset, each side
-releasing through its own synchronizer, so no access is repeated or invented
-after one domain's reset. While the core is in reset, ``pixel_ready`` and
-``height_valid`` are low and every AHB transfer gets an ERROR response. The
-kernel SRAMs lose nothing in a reset, but a tile whose kernel burst was cut
-short is lost with the rest of the engine's state.
+While the core is in reset, ``pixel_ready`` and ``height_valid`` are low and
+every AHB transfer gets an ERROR response. The kernel SRAMs lose nothing in a
+reset, but a tile whose kernel burst was cut short is lost with the rest of the
+engine's state.
+
+Handshakes between domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears asynchronously only the flops of its own domain. Two toggle
+handshakes cross between domains: the AHB request and acknowledge between the
+fabric and the core, and the MBIST start and mismatch clear requests from TCK
+to the core. Each domain's reset reaches the other side of a handshake as a
+notice instead. The notice is a flop that the reset sets in its own domain. The
+other domain takes it through a two-stage synchronizer, uses it as a
+synchronous clear of its side of the handshake, and raises an acknowledge once
+the clear has acted. The acknowledge comes back through a two-stage
+synchronizer and one more register, and the notice drops one edge later. Until
+then neither side starts or takes a request on that handshake, so a stopped
+clock only delays the end of a notice, and no access is repeated or invented
+after one domain's reset whatever the other clock does.
+
+Every toggle is received through three registers, one more than a notice, so a
+reset that moves a toggle and raises its notice at the same time is always seen
+as the notice first. Both ends of each toggle return to zero after either reset.
+
+=============== ============================================ ===========================================
+notice of       cleared on the other side                    until the notice drops
+=============== ============================================ ===========================================
+``ahb_hresetn`` the core's record of the last request and    a transfer taken after the reset waits with
+                the answer that it owes; an access already   wait states before it crosses
+                issued completes, and its answer is dropped
+``rst_core_n``  the fabric's request toggle, a transfer in   AHB transfers get ERROR, and MBIST start
+                flight ending with ERROR, and the TAP's      and mismatch clear requests are ignored
+                start and clear toggles
+``jtag_trst_n`` the core's record of the start and clear     MBIST start and mismatch clear requests
+                toggles, held at zero                        are ignored
+=============== ============================================ ===========================================
+
+With every clock running, a notice ends about four cycles of the slower clock
+after the later release. For example, if ``ahb_hresetn`` falls while the core
+drives a kernel write, the write completes and leaves the new word, and its
+answer is dropped. The fall of the request toggle reaches the core after the
+notice, so the core cannot take it for a new request, and the first transfer
+after the release waits until the core has acknowledged.
 
 Memory BIST
 -----------
