@@ -154,7 +154,7 @@ A fabric reset does not recall an access that has already crossed. That
 access completes in the core and its answer is dropped, so a write cut off by
 ``ahb_hresetn`` leaves either the old or the new value, and the next transfer
 waits until the core has finished it. The first transfer after the release
-also waits, with about four more wait states, until the core has cleared its
+also waits, with about three more wait states, until the core has cleared its
 side of the handshake. A transfer that starts while the core is in reset gets
 ERROR, and so does one that starts in the few fabric cycles after the core's
 release before the fabric has seen it. One in flight when the core reset falls
@@ -251,5 +251,5 @@ core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 through a two-stage synchronizer and one more register. A test or core reset
 reaches the other side as a notice (*eaves-dhr specification*, Resets), and
 MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
-acknowledged, about three TCK cycles after the later release with both clocks
+acknowledged, about four TCK cycles after the later release with both clocks
 running. A test reset therefore starts no run and clears no mismatch flag.

@@ -1013,6 +1013,47 @@ module eaves_dhr_tb;
     $display("%0s: %0s", where, started ? "the run started" : "no run");
   endtask
 
+  // A BIST request refused while the engine runs leaves the TAP's toggle
+  // moved. A test port reset, with TCK running or stopped, then must not
+  // start a run once the engine is quiet.
+  task automatic tap_reset_after_refused_request(input logic clock_stopped);
+    logic [31:0] seen;
+    logic        active;
+
+    ahb_write(CONTROL, 32'h0, OKAY, "clear hold for a refused BIST request");
+    bist_request(active);
+    ahb_write(CONTROL, 32'h1, OKAY, "hold after a refused BIST request");
+    wait_status(32'h7, 32'h3, 1000, "idle and empty after a refused BIST request", seen);
+    if (clock_stopped) begin
+      @(negedge jtag_tck);
+      test_clock_stopped = 1'b1;
+    end
+    tap_reset_assert();
+    if (clock_stopped) begin
+      #200.0;
+      u_jtag.prime(1'b0);
+      jtag_trst_n = 1'b1;
+      repeat (8) begin
+        read_status(seen);
+        if (seen[2])
+          fail("BIST run started by a test port reset with TCK stopped");
+      end
+      #2000.0;
+      test_clock_stopped = 1'b0;
+      @(posedge jtag_tck);
+    end else begin
+      tap_reset_finish();
+    end
+    check_idcode_from_reset("first TCK edges after a test port reset behind a refused request");
+    repeat (200) @(posedge clk_core);
+    repeat (4) begin
+      read_status(seen);
+      if (seen[2])
+        fail(clock_stopped ? "BIST run started by a test port reset with TCK stopped behind a refused request"
+                           : "BIST run started by a test port reset behind a refused request");
+    end
+  endtask
+
   // Core reset with the fabric clock stopped, after a finished RATIO write or
   // with one whose request toggle has just moved. The core must not take that
   // toggle again before the fabric has cleared it.
@@ -1043,8 +1084,8 @@ module eaves_dhr_tb;
         fail($sformatf("write in flight at a core reset with the fabric clock stopped got %s", response_name(resp)));
     end
     wait_core_answers();
-    check_reset_values($sformatf("after a core reset with the fabric clock stopped%s",
-                                 in_flight ? ", a write in flight" : ""));
+    check_reset_values(in_flight ? "after a core reset with the fabric clock stopped, a write in flight"
+                                 : "after a core reset with the fabric clock stopped");
   endtask
 
   // A BIST request refused while the engine runs leaves the TAP's toggle
@@ -1503,20 +1544,26 @@ module eaves_dhr_tb;
     check_tap_register(MBIST_CONTROL, 1, 64'h0, 64'h0, "MBIST_CONTROL with no run");
   endtask
 
-  // Reads issued inside a core reset must all be refused. The fabric may
-  // need a few of its cycles to see the reset, so reads start three edges in.
+  // Reads issued inside a core reset must all be refused at once, with no
+  // wait state before the ERROR. The fabric may need a few of its cycles to
+  // see the reset, so reads start three edges in.
   task automatic reads_during_core_reset(input realtime asserted_at, output int count);
+    int          id;
     int          resp;
     logic [31:0] data;
     count = 0;
     while ($realtime < asserted_at + 3.0 * hclk_period_ns)
       @(posedge ahb_hclk);
     while ($realtime < asserted_at + 200.0 - 4.0 * hclk_period_ns) begin
-      u_ahb.transfer(STATUS, 1'b0, 32'h0, resp, data);
+      id = u_ahb.post(STATUS, 1'b0, 32'h0);
+      u_ahb.wait_done(id, resp, data);
       if ($realtime < asserted_at + 200.0) begin
         count++;
         if (resp != ERROR)
           fail($sformatf("transfer during the core reset got %s", response_name(resp)));
+        else if (u_ahb.result_waits[id] != 1)
+          fail($sformatf("transfer during the core reset got its ERROR after %0d wait states",
+                         u_ahb.result_waits[id]));
       end
     end
   endtask
@@ -1762,6 +1809,8 @@ module eaves_dhr_tb;
     runs += active;
     if (runs == 0 || runs == 7)
       fail($sformatf("%0d of 7 BIST requests cut by a test port reset started a run, expected some but not all", runs));
+    tap_reset_after_refused_request(1'b0);
+    tap_reset_after_refused_request(1'b1);
 
     // Both resets during traffic leave the core undisturbed
     set_up_engine(0, 1'b1, 8);
