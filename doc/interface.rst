@@ -156,9 +156,13 @@ data is held, so at least five wait states are inserted.
 A fabric reset does not recall an access that has already crossed. That
 access completes in the core and its answer is dropped, so a write cut off by
 ``ahb_hresetn`` leaves either the old or the new value, and the next transfer
-waits until the core has finished it. A transfer that starts while the core
-is in reset gets ERROR, and one in flight when the core reset falls ends with
-OKAY or ERROR but always ends.
+waits until the core has finished it. The first transfer after the release
+also waits, with about three more wait states, until the core has cleared its
+side of the handshake. A transfer that starts while the core is in reset gets
+ERROR, and so does one that starts in the few fabric cycles after the core's
+release before the fabric has seen it. One in flight when the core reset falls
+ends with OKAY or ERROR but always ends, and a kernel write then leaves either
+the old or the new word.
 
 =============== ======== ======= ============================================= ==========
 address         name     access  fields                                        after reset
@@ -198,10 +202,14 @@ carrier write with a column above 16                ERROR, nothing changes
 write to STATUS, any unmapped address, a size       ERROR, nothing changes
 other than a word, an unaligned address
 any transfer while the core is in reset             ERROR, nothing changes
+transfer in the first cycles after ``ahb_hresetn``  wait states until the core has cleared its
+                                                    side, then served as usual
 hold set while a tile is entering                   the tile completes, the next one waits
 hold cleared while a BIST run is active             dispatch stays stopped until the run ends
 BIST start while not held, not idle, not empty or   ignored: no run starts and MBIST_STATUS keeps
 during a run                                        its old value
+MBIST_CONTROL or SCAN_STATUS update before a test   ignored
+or core reset has been acknowledged
 core reset during a BIST run                        run ends, done and fail bits cleared
 height back-pressure while tiles arrive             copies stall at their phase output, a copy
                                                     with a tile waiting then holds
@@ -210,6 +218,8 @@ height back-pressure while tiles arrive             copies stall at their phase 
                                                     pixel is lost or repeated
 pixels without ``pixel_first`` outside a tile        taken and dropped
 ``pixel_first`` inside a tile                       ignored, the pixel belongs to the tile
+core reset in mid-tile, the source going on         the rest of the tile is taken and dropped,
+                                                    and the next tile goes to copy 0
 two copies requesting kernels                       served in rotation, a burst at a time; the
                                                     order of their bursts is free
 =================================================== ==============================================
@@ -241,19 +251,6 @@ outside Shift-IR and Shift-DR. Test-Logic-Reset clears SCAN_SELECT but leaves
 the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
 core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 ``STATUS[2]`` within a few core cycles, since the request crosses from TCK
-through a two-stage synchronizer.
-
-Scan test
-~~~~~~~~~
-
-A scan test holds ``scan_mode`` high from before the first pattern until after
-the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
-``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
-at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
-clock is stopped. There are two sets of patterns, and the top's own chains on
-``scan_out[3:2]`` are compared with their expected values in both.
-
-================== =========== ===============================================
 set                SCAN_SELECT use
 ================== =========== ===============================================
 comparison         0x4         the copies capture alike and are compared every
@@ -285,3 +282,21 @@ strip register and the copy, a port pattern that sets that strip register to 1
 unloads a wrong bit from copy 2 at ``k`` = 2, and every other copy unloads as
 expected. The same pattern with SCAN_SELECT[3] clear unloads the same bits
 from a good and a faulty die, because the copy never loads the wire.
+=======
+through a two-stage synchronizer and one more register. A test or core reset
+reaches the other side as a notice (*eaves-dhr specification*, Resets), and
+MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
+acknowledged, about four TCK cycles after the later release with both clocks
+running. A test reset therefore starts no run and clears no mismatch flag.
+
+Scan test
+~~~~~~~~~
+
+A scan test holds ``scan_mode`` high from before the first pattern until after
+the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
+``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
+at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
+clock is stopped. There are two sets of patterns, and the top's own chains on
+``scan_out[3:2]`` are compared with their expected values in both.
+
+================== =========== ========================================
