@@ -95,13 +95,18 @@ $(BUILD)/$(1)/floorplan.inputs: FORCE
 $(BUILD)/$(1)/place.inputs: FORCE
 	$$(call stamp,$(FLOW)/place.tcl $(flow_common) $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) $(kit_files))
 
+# A netlist that comes out unchanged keeps its date, so that a new RTL file
+# that this level does not use does not start its later stages again.
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): synth"
+	@if [ -f $$@ ]; then cp -p $$@ $$@.previous; fi
 	@LEVEL=$(1) BUILD=$(BUILD)/$(1) RTL="$(rtl_$(1))" \
 	  $$(call timed,synth,$(BUILD)/$(1)/logs/synth.time) \
 	  yosys -c $(FLOW)/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@if [ -f $$@.previous ] && cmp -s $$@ $$@.previous; then \
+	  touch -r $$@.previous $$@ $$<; echo "$(1): netlist unchanged"; fi; rm -f $$@.previous
 	@grep -A3 "Chip area for module" $(BUILD)/$(1)/reports/synth_cells.txt
 	@cat $(BUILD)/$(1)/logs/synth.time 2>/dev/null || true
 

@@ -55,7 +55,7 @@ Partition ports
 ---------------
 
 Every port of ``eaves_recon`` is registered right at the boundary, in and out,
-and all of them lie in the middle third of its south edge. The clock is
+and all of them lie along the middle 60% of its south edge. The clock is
 ``clk_core`` throughout. ``scan_mode`` and ``scan_capture_ports`` are static
 through a test, and ``scan_capture_ports`` acts only in a capture cycle, with
 ``scan_mode`` high and ``scan_enable`` low.

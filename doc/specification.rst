@@ -368,9 +368,11 @@ pins on the bottom edge) stand in R0 along the north edge, in name order from
 west to east, each with a 10.08 um halo, so that neighbouring halos meet and
 the row is 1,747.20 um wide. Below them a logic band of 122 rows (461.16 um)
 gives 0.806 mm2, which holds the planned 0.42 mm2 of cells at 52%, and no bank
-bus crosses a bank. All 136 ports lie on Metal4 in the middle third of the
-south edge (582.7 to 1,165.5 um, 3.84 um apart), from west to east scan, BIST,
-configuration, tile stream, clock and reset, kernel bus and phase stream.
+bus crosses a bank. All 136 ports lie on Metal4 along the middle 60% of the
+south edge (349.6 to 1,398.5 um, 7.68 um apart), from west to east scan, BIST,
+configuration, tile stream, clock and reset, kernel bus and phase stream. The
+top reaches the north row's ports from TopMetal1, whose 3.28 um pitch would
+give the middle third of the edge too few tracks for them.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
 over each bank (1.8 um wide, a pair every 16.8 um) that join the banks'
@@ -379,7 +381,7 @@ Metal4 supply pins, and TopMetal1 straps that are the partition's supply pins
 TopMetal1 tracks, so 26 of every 30 tracks stay free for the top's wiring over
 the partition.
 
-The lowest 180 um of the logic band (3.78 to 183.78 um above the south edge)
+The lowest 260 um of the logic band (3.78 to 263.78 um above the south edge)
 is a feedthrough band on Metal5. A routing obstruction keeps the partition's
 own wires out of Metal5 there, and the abstract leaves that band open apart
 from the grid's via pads, so the top can run its buses east and west over the

@@ -60,6 +60,22 @@ if {$diodes} {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+
+# Over a partition the global router takes a layer for blocked where the
+# layer below is obstructed and no routing layer lies above, which at the
+# top cost two thirds of TopMetal1 over the partitions. The router's range
+# therefore reaches one layer higher, with no capacity there, and the
+# detailed router keeps to the top signal layer. TopMetal1 keeps no reserve,
+# since its wide pitch leaves pin access to the layers below.
+if {[info exists router_ceiling]} {
+  set_routing_layers -signal [lindex [split $signal_layers -] 0]-$router_ceiling \
+    -clock [lindex [split $clock_layers -] 0]-$router_ceiling
+  set_global_routing_layer_adjustment $router_ceiling 1.0
+  set_global_routing_layer_adjustment $top_signal_layer 0.0
+  set detailed_layers [list -top_routing_layer $top_signal_layer]
+} else {
+  set detailed_layers {}
+}
 proc route_globally {} {
   global build
   if {[catch {global_route -congestion_iterations 100 -verbose \
@@ -103,7 +119,7 @@ check_placement -verbose
 global_connect
 
 # Detailed routing, up to the top signal layer that the guides keep to
-detailed_route \
+detailed_route {*}$detailed_layers \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
@@ -117,7 +133,8 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  detailed_route {*}$detailed_layers \
+    -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 
 # Router markers left, from its last report

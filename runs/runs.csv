@@ -13,3 +13,5 @@ top-cts-2,2026-12-23,6128f87,eaves_dhr,cts,-0.044,-0.166,-0.253,,,251127.0,worki
 top-groute-1,2026-12-23,6128f87,eaves_dhr,groute,,,,58937,,251127.0,working tree over this commit; 98 um strip; partitions closed below TopMetal1; overflow in the strip and over the partitions
 top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,,,23189,,250650.0,working tree over this commit; 140 um strip and a Metal5 feedthrough band along the partitions' pin edge; TopMetal1 overflow 14011 remains
 top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
+recon-route-6,2026-12-23,115052a,eaves_recon,final,0.028,0.000,0.034,0,0,400116.9,working tree over this commit; scan_capture_ports; Metal5 feedthrough band 3.78 to 183.78 um; routed clean
+recon-route-7,2026-12-23,HEAD,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS

@@ -62,6 +62,8 @@ set partition_pin_row 100.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
+# global routing only, with no capacity (see the route stage)
+set router_ceiling TopMetal2
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die

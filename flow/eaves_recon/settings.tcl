@@ -15,16 +15,18 @@ set die_area {0 0 1748.16 812.70}
 set core_area {0.48 3.78 1747.68 812.70}
 set bank_orientation R0
 
-# Ports: middle third of the south edge on Metal4, west to east by interface
+# Ports: the middle 60% of the south edge on Metal4, west to east by
+# interface. The top reaches the north row's pins from TopMetal1, whose
+# 3.28 um pitch gives a third of the edge too few tracks for 136 pins.
 set pin_layer Metal4
 set pin_edge south
-set pin_span {0.3333 0.6667}
+set pin_span {0.2 0.8}
 set pin_groups {scan_* bist_* config_* tile_* {clk_core rst_core_n} kernel_* phase_*}
 
 # Feedthrough band: Metal5 between these heights (um above the south edge,
 # along the pin edge of the logic band) is the top's, so that its wires
 # can cross the south row of partitions from east to west
-set feedthrough_band {3.78 183.78}
+set feedthrough_band {3.78 263.78}
 
 # Routing
 set signal_layers Metal2-Metal5
