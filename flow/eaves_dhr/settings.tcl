@@ -35,13 +35,11 @@ set kernel_macros {
 set kernel_halo 10.08
 set macro_halo $kernel_halo
 
-# Placement guides: each far copy's strip stage at mid-length between the
-# arm and that copy's pins (the path to copy 2 turns north over copy 0, so
-# its midpoint lies further west), and the height registers at the notch's
-# corner
+# Placement guides: the height registers at the notch's corner. The far
+# copies' strip stages are left to the placer, which spreads them along the
+# strip. Guided into boxes at mid-length they piled up at the boxes' edges,
+# and 745 nets crossed the strip there against about 500 elsewhere.
 set guides {
-  g_far[0].u_strip_stage {2000.64 7.56 2450.88 105.84}
-  g_far[2].u_strip_stage {1550.40 7.56 2000.64 105.84}
   u_height_packer {3542.40 861.84 3700.32 937.44}
 }
 
@@ -49,9 +47,9 @@ set guides {
 # lies, and the span along it
 set pin_rows {
   {pixel_*} {Metal3 west 0 10.00 100.00}
-  {ahb_*} {Metal4 south 0 1400.00 2050.00}
+  {ahb_*} {Metal4 south 0 2650.00 3300.00}
   {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00}
-  {jtag_* scan_*} {Metal4 south 0 2100.00 2300.00}
+  {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00}
   {height_data*} {Metal4 north 945.00 3555.00 3705.00}
   {height_valid height_last height_ready} {Metal3 east 3550.08 952.00 972.00}
 }
