@@ -91,4 +91,9 @@ S5   serious  In scan mode the partition input registers hold   ``SCAN_SELECT[3]
               their value, so a stuck wire between the top's    so that those registers load their ports in      ``kernel_data[7]`` into ``u_recon2``
               last register and a copy was seen by no flop and  capture. These patterns run with comparison off  changes copy 2's unload alone, and
               every fourth tile came out wrong.                 and each copy is unloaded in turn.               nothing with the bit clear
+D8   serious  The strip had about 310 horizontal tracks after   Each partition leaves Metal5 in its lowest 260   global routes of the top (runs
+              the router's reserve, but about 500 nets cross it um to the top as a feedthrough band, its pins    ``top-groute-1`` to ``top-route-1``)
+              between the arm and the west copies, and the top  spread over the middle 60% of its south edge,
+              had only TopMetal1, which runs north and south,   and the strip stages are placed freely.
+              over the partitions.
 ==== ======== ================================================= ================================================ ==========================================

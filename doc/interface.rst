@@ -251,6 +251,23 @@ outside Shift-IR and Shift-DR. Test-Logic-Reset clears SCAN_SELECT but leaves
 the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
 core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 ``STATUS[2]`` within a few core cycles, since the request crosses from TCK
+through a two-stage synchronizer and one more register. A test or core reset
+reaches the other side as a notice (*eaves-dhr specification*, Resets), and
+MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
+acknowledged, about four TCK cycles after the later release with both clocks
+running. A test reset therefore starts no run and clears no mismatch flag.
+
+Scan test
+~~~~~~~~~
+
+A scan test holds ``scan_mode`` high from before the first pattern until after
+the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
+``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
+at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
+clock is stopped. There are two sets of patterns, and the top's own chains on
+``scan_out[3:2]`` are compared with their expected values in both.
+
+================== =========== ===============================================
 set                SCAN_SELECT use
 ================== =========== ===============================================
 comparison         0x4         the copies capture alike and are compared every
@@ -282,21 +299,3 @@ strip register and the copy, a port pattern that sets that strip register to 1
 unloads a wrong bit from copy 2 at ``k`` = 2, and every other copy unloads as
 expected. The same pattern with SCAN_SELECT[3] clear unloads the same bits
 from a good and a faulty die, because the copy never loads the wire.
-=======
-through a two-stage synchronizer and one more register. A test or core reset
-reaches the other side as a notice (*eaves-dhr specification*, Resets), and
-MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
-acknowledged, about four TCK cycles after the later release with both clocks
-running. A test reset therefore starts no run and clears no mismatch flag.
-
-Scan test
-~~~~~~~~~
-
-A scan test holds ``scan_mode`` high from before the first pattern until after
-the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
-``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
-at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
-clock is stopped. There are two sets of patterns, and the top's own chains on
-``scan_out[3:2]`` are compared with their expected values in both.
-
-================== =========== ========================================

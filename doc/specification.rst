@@ -400,9 +400,12 @@ of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
 26.46 um between the rows. The next step on both grids would pass the 30 um
 limit. The channels carry wires only.
 
-The strip is 26 rows (98.28 um) along the south edge under the cluster. Its
-register stages for the far copies are guided to mid-length between the arm
-and each copy. The arm, east of the south row, is 470 um wide and holds the
+The strip is 26 rows (98.28 um) along the south edge under the cluster. The
+placer puts the register stages for the far copies along it. Guided into
+boxes at mid-length, the two stages piled up at the boxes' edges, where 745
+nets then crossed the strip against about 250 anywhere else. The top's buses
+run east and west in the strip and in the partitions' feedthrough band, and
+reach the north row over the south row on TopMetal1. The arm, east of the south row, is 470 um wide and holds the
 kernel SRAMs at its east edge, the lower one mirrored so that both face a
 216 um logic band between them, and the height packer sits at the notch's
 inner corner.

@@ -77,10 +77,22 @@ if {[info exists router_ceiling]} {
   set detailed_layers {}
 }
 proc route_globally {} {
-  global build
-  if {[catch {global_route -congestion_iterations 100 -verbose \
+  global build overflow_allowed
+  set options {}
+  if {[info exists overflow_allowed]} {
+    lappend options -allow_congestion
+  }
+  if {[catch {global_route -congestion_iterations 100 -verbose {*}$options \
       -congestion_report_file $build/reports/route_congestion.rpt} message]} {
     stage_failed "global routing overflows: $message"
+  }
+  if {[file exists $build/reports/route_congestion.rpt]} {
+    set file [open $build/reports/route_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    if {$overflow > 0} {
+      utl::warn FLW 62 "global routing leaves $overflow congested edges for the detailed router"
+    }
   }
 }
 route_globally

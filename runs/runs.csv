@@ -15,3 +15,4 @@ top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,,,23189,,250650.0,working tree
 top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
 recon-route-6,2026-12-23,115052a,eaves_recon,final,0.028,0.000,0.034,0,0,400116.9,working tree over this commit; scan_capture_ports; Metal5 feedthrough band 3.78 to 183.78 um; routed clean
 recon-route-7,2026-12-23,HEAD,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS
+top-cts-3,2026-12-23,HEAD,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notices and port capture in; pins spread on the partition; AHB and test pins moved east; strip stages placed freely; 53.7% utilization

@@ -62,6 +62,10 @@ set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
 # global routing only, with no capacity (see the route stage)
 set router_ceiling TopMetal2
+# The global router ends with about 190 congested edges at the arm's west
+# edge, where copy 3's buses turn north between the cluster and the kernel
+# SRAMs. The detailed router is left to clear them, and its markers decide.
+set overflow_allowed 1
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die

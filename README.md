@@ -8,40 +8,45 @@ sidebands, takes their wrapped phase with a CORDIC, and sends 16-bit heights
 at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 100 MHz, with scan and memory BIST behind an IEEE 1149.1 test port.
 
-![placed top level](runs/eaves_dhr_place.png)
+![top level after its clock tree](runs/eaves_dhr_cts.png)
 
-The top level after placement (run `top-place-1`): the four partitions in the
-west, the strip along the south edge, the arm with the two kernel SRAMs, and
-the notch left free at the northeast corner. The routed partition is in
+The top level after its clock tree (run `top-cts-3`): the four partitions in
+the west, the strip along the south edge, the arm with the two kernel SRAMs,
+and the notch left free at the northeast corner. The routed partition is in
 `runs/eaves_recon.png`.
 
-**Status: not signed off.** The partition `eaves_recon` is routed and
-streamed to GDS, and its whole sign-off run passes every check but gate-level
-simulation (`signoff/pending` says why). The top is synthesized and placed on
-its L-shaped floorplan; its scan chains, clock tree, routing and GDS are still
-to come.
+**Status: not signed off.** The partition `eaves_recon` is routed and streamed
+to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
+The top `eaves_dhr` is placed, stitched and has its clock tree; TOP_STATUS
+
+**RTL freeze.** The RTL is frozen at the commit that declares it in
+`runs/freeze.rst`. From there an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The outlines at the freeze
+are 1,748.16 x 812.70 um for the partition (400,623 um2 of cells, 49.7% of its
+rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
+(252,305 um2 of cells after the tree, 53.7%).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.485 ns in the sign-off timing check, on extracted parasitics; top +0.549 ns after placement with ideal clocks | `recon-route-3` sign-off, 2de009d; `top-place-1`, 59b0321 |
-| hold, slow and fast corners | slack >= 0 | partition +0.025 ns at sign-off; top -0.348 ns before hold repair | same |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload`, cd5749b |
-| time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload`, cd5749b |
-| memory BIST run | < 12,000 core cycles | 10,282 | bench `mbist`, cd5749b |
-| utilization | 52% partition, 54% top | 49.5% after routing; top 33.8% after placement | `recon-route-3`, `top-place-1` |
-| channels between partitions | <= 30 um | 23.04 um and 26.46 um | `top-place-1` |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 22,021 a partition, 12,926 top (with the mapper's buffers) | `runs/size.rst` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08% apart), flushed on the final netlist; top not stitched | `recon-scan-1`, `make check-scan-partition` |
-| hold buffers | < 10% of cell area | partition 1.3% | `recon-route-3` |
-| scan-only wiring | < 5% of signal wirelength | partition 6.0% counting the scan-enable tree, 0.3% without it | `make check-targets` on `recon-route-3` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); top not run | `recon-route-3` sign-off |
-| DRC and LVS | clean | partition clean; top not run | `recon-route-3` sign-off |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; TOP_SETUP | `recon-route-7`; TOP_RUN |
+| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; TOP_HOLD | same |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
+| time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
+| memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
+| utilization | 52% partition, 54% top | 49.7% partition; 53.7% top after its tree | `recon-route-7`, `top-cts-3` |
+| channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 864 and 865 (0.12%), none longer than a partition chain | `recon-route-7`, `top-cts-3` |
+| hold buffers | < 10% of cell area | partition 1.3%; top 0.9% after its tree | same |
+| scan-only wiring | < 5% of signal wirelength | SCAN_WIRE | `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); TOP_IR | sign-off runs |
+| DRC and LVS | clean | partition clean; TOP_DRC | sign-off runs |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
-run beside it.
+run beside it, and the sign-off figures are in `runs/signoff.csv`.
 
 ## Test command
 
