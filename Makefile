@@ -257,8 +257,8 @@ ci:
 	python3 model/check_model.py
 	python3 scripts/crop_buffer_bound.py
 	$(MAKE) check-reset-rtl
-	signoff run signoff/eaves_dhr.toml --only lock,design,bench,mutants
-	signoff run signoff/eaves_recon.toml --only lock,design,bench,mutants
+	signoff run signoff/eaves_dhr.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/eaves_recon.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) eaves_recon-place
 	$(MAKE) check-eaves_recon
 	signoff run signoff/eaves_recon.toml --early $(BUILD)/eaves_recon/place.odb

@@ -3,8 +3,9 @@
 
 # Synthesis: each partition is a hardened block
 set synth_blackboxes {eaves_recon}
-set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer eaves_tap}
-set scan_exclude_cells {u_scan_comparator.scan_mismatch*}
+# The comparator samples the copies' chains and drives scan_out[1:0] in
+# every shift cycle, so none of its flops may be on a chain itself
+set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer eaves_tap eaves_scan_comparator}
 # TCK is never scanned
 set scan_exclude_clocks {jtag_tck}
 
