@@ -105,7 +105,9 @@ report_corner_slacks groute
 # takes seconds, so the repaired netlist is routed again from scratch.
 # Wires are cut at 400 um: a BIST address net of 840 um to two banks passed
 # the slew margin here and came out at 0.618 ns against the banks' 0.595.
-repair_design -slew_margin 35 -cap_margin 10 -max_wire_length 400
+if {![info exists groute_repair_design] || $groute_repair_design} {
+  repair_design -slew_margin 35 -cap_margin 10 -max_wire_length 400
+}
 # Hold keeps 0.1 ns in hand as in the tree stage: the banks' data pins lost
 # 0.04 to 0.08 ns of hold at the fast corner from here to extraction.
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0.1} {

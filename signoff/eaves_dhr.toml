@@ -5,6 +5,7 @@ design = "design.json"
 [files]
 synth = "build/eaves_dhr/synth.v"
 odb = "build/eaves_dhr/final.odb"
+def = "build/eaves_dhr/final.def"
 gds = "build/eaves_dhr/final.gds"
 
 # Timing modes

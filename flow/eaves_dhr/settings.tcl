@@ -67,6 +67,10 @@ set router_ceiling TopMetal2
 # edge, where copy 3's buses turn north between the cluster and the kernel
 # SRAMs. The detailed router is left to clear them, and its markers decide.
 set overflow_allowed 1
+# repair_design on the global routes had not finished its first pass over
+# the top's 16,425 nets after 14 minutes, so the top repairs only timing
+# there; the tree stage has already repaired slew and capacitance.
+set groute_repair_design 0
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die

@@ -55,12 +55,20 @@ make ci
 ```
 
 `.ci/run` installs what is missing and runs it. It checks the reference model
-and the crop buffer bound, runs `signoff --only lock,design,bench,mutants` on
-both levels, takes the partition through synthesis, floorplan and placement,
-holds it to the floorplan targets with `scripts/check_floorplan.tcl`, and runs
-`signoff --early` on the placed partition and on the top's netlist. It took
-7 minutes on 15 cores with the partition's stages already built, and takes a
-few minutes more from a clean checkout.
+and the crop buffer bound, runs the four-state reset check on the RTL, runs
+`signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
+partition through synthesis, floorplan and placement, holds it to the
+floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
+--early` on the placed partition and on the top's netlist. Before coverage
+joined it, CI took about 8 minutes from a clean checkout; coverage adds about
+a minute a level.
+
+`make signoff` builds both levels from their sources to GDS, writes the
+hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each corner,
+netlist, parasitics for each corner and the constraints of every mode, in
+`build/handoff`), runs `signoff run` on both levels and then the project's
+own checks (`make check-reset check-scan check-flat check-targets`). It takes
+hours and runs outside CI.
 
 ## Tools
 
@@ -86,23 +94,31 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 ## Open items
 
-The open items of sign-off stand in `signoff/pending`. Beyond the top's back
-end, these are known:
+The open items of sign-off stand in `signoff/pending`. Beyond those, these
+are known:
 
-- Gate-level simulation stops at the first clock edge on RTL assertions that a
-  random start state sets off before reset has acted. The assertions need
-  arming on a seen reset.
-- The top's cells came out at 0.23 mm2 against the planned 0.34 mm2, so its
-  utilization is 33.8% against 54%. The outline is fixed from these figures at
-  RTL freeze.
-- Scan-only wiring reads 6.0% in the partition when the scan-enable tree
-  counts, against 5%. Whether that tree counts as scan-only wiring is to be
-  settled, and otherwise the tree is to be shortened.
+- `make signoff` was not run from a clean checkout. Its steps were run one by
+  one on the build of this session, as the run records say.
+- The top's global route ends with about 200 congested edges at the arm's
+  west edge, where copy 3's buses turn north between the cluster and the
+  kernel SRAMs, and the detailed router is left to clear them
+  (`overflow_allowed` in the top's settings).
+- OpenROAD's global router takes TopMetal1 for blocked over a partition
+  wherever the partition's abstract obstructs Metal5, because nothing above
+  TopMetal1 is in its range. The top's global route therefore reaches up to
+  TopMetal2 with no capacity there, and the detailed router stops at
+  TopMetal1 (run record `top-groute-1`).
+- Scan-only wiring read 6.0% in the partition when the scan-enable tree
+  counts, against 5% (previous sign-off run); 0.3% without it.
 - Mutant survivors that were each traced and found invisible at the ports:
   lost resets that the reset synchronizer's two edges cover, a clock-gate
   enable, read data that is zero either way, two schedule cases that never
-  arise, scan-mode-only captures of the BIST port registers, and a BIST
-  write-through on one bank.
+  arise, scan-mode-only captures of the BIST port registers, a BIST
+  write-through on one bank, the second stage of the TAP's core notice
+  synchronizer without a reset, and `register_request` without a reset.
+- Two resets of one domain in quick succession, with the other domain's clock
+  stopped in a one-cycle window between them, can let the notice's source take
+  a stale acknowledge. No test covers it and no fix is in.
 - Each flop without a reset gets its own tie cell on its reset pin (2,687 in a
   partition, about 5% of its area).
 - The kit's density rules and its stricter antenna deck were not run.
