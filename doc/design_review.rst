@@ -96,4 +96,8 @@ D8   serious  The strip had about 310 horizontal tracks after   Each partition l
               between the arm and the west copies, and the top  spread over the middle 60% of its south edge,
               had only TopMetal1, which runs north and south,   and the strip stages are placed freely.
               over the partitions.
+D9   serious  The top's first stitching put the comparator's    Every flop of the scan comparator stays off the  top scan simulation on the top's netlist
+              output register into chain 2, so in shift         top's chains, as the TAP and the synchronizers
+              ``scan_out[1:0]`` carried the top's chain instead do.
+              of the selected copy's.
 ==== ======== ================================================= ================================================ ==========================================

@@ -16,7 +16,7 @@ level           cells at        standard-cell area     source
 =============== =============== ====================== ======================
 ``eaves_recon`` 21,982          400,623 um2 routed     run ``recon-route-7``,
                                                        sign-off figure
-``eaves_dhr``   12,983          252,305 um2 after the  run ``top-cts-3``
+``eaves_dhr``   12,983          254,473 um2 after the  run ``top-cts-4``
                                 clock tree
 =============== =============== ====================== ======================
 
@@ -30,7 +30,7 @@ allows. A smaller band was not tried in this pass.
 
 The top is an L of 4,020.08 x 1,765.26 um with a notch of 470 x 820 um at the
 northeast corner. The strip is 26 rows (98.28 um) high and the arm 470 um
-wide, which puts the top's cells at 53.7% of its rows after the tree, against
+wide, which puts the top's cells at 54.1% of its rows after the tree, against
 54%. The plan's 600 um notch and 120 um strip gave 33.8%. The channels
 between the partitions are 23.04 um and 26.46 um, within 30 um.
 

@@ -16,3 +16,5 @@ top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree
 recon-route-6,2026-12-23,115052a,eaves_recon,final,0.028,0.000,0.034,0,0,400116.9,working tree over this commit; scan_capture_ports; Metal5 feedthrough band 3.78 to 183.78 um; routed clean
 recon-route-7,2026-12-23,HEAD,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS
 top-cts-3,2026-12-23,HEAD,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notices and port capture in; pins spread on the partition; AHB and test pins moved east; strip stages placed freely; 53.7% utilization
+top-cts-4,2026-12-23,HEAD,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan comparator off the chains (871 and 871 flops); 54.1% utilization
+top-route-1,2026-12-23,HEAD,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record

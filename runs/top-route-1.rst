@@ -1,0 +1,52 @@
+eaves_dhr: first route stage
+============================
+
+The top went into its route stage for the first time after the changes of
+``top-groute-1``: the partitions' Metal5 feedthrough band of 260 um and their
+pins over the middle 60% of the south edge, the global router's TopMetal2
+ceiling with no capacity, the AHB and test-port pins moved east, and the far
+copies' strip stages left to the placer. The scan comparator is off the
+chains (review row D9). The stage ran with 12 threads on the partition
+database of run ``recon-route-7``.
+
+Global routing
+--------------
+
+With 100 congestion iterations the first global route left 200 congested
+edges, all at the arm's west edge, where copy 3's buses turn north between
+the cluster and the kernel SRAMs; after repair it left 112::
+
+  [WARNING FLW-0062] global routing leaves 200 congested edges for the detailed router
+  [WARNING FLW-0062] global routing leaves 112 congested edges for the detailed router
+
+================================ ========= ======== ======== =========
+point                            setup     hold     overflow hold
+                                 (slow)    (fast)   edges    buffers
+================================ ========= ======== ======== =========
+after the tree (placement RC)    +0.015 ns +0.099 ns         1.7%
+first global route               -0.405 ns -0.112 ns 200     1.7%
+after timing repair, routed again -0.825 ns -0.091 ns 112     2.3%
+================================ ========= ======== ======== =========
+
+The worst path after the second global route runs from
+``u_combiner.u_pair_stage.out_data[2]`` through an ``sg13g2_xnor2_1`` that
+drives 0.565 pF with a 7.2 ns transition. ``repair_design`` on the global
+routes had not finished its first pass over the top's 16,425 nets after 14
+minutes, so the top now repairs only timing at that point, and this net was
+left to itself. Only five core endpoints and three fabric endpoints miss,
+with -1.064 ns of total negative slack.
+
+Antenna repair on the global routes inserted 43 jumpers and 63 diodes in its
+first round. Each further round routes the whole top again with its 100
+congestion iterations, which made antenna repair the longest step: more than
+20 global routes in 25 minutes.
+
+What is open
+------------
+
+At the time of this record the detailed route, fill, GDS and the top's
+sign-off run had not finished. The next changes are a slew and capacitance
+repair of the top by net length before global routing (the tree stage's
+repair sees placement wires only), fewer congestion iterations in the
+antenna rounds, and an ECO stage on the routed database for the last
+misses.

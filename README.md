@@ -17,32 +17,34 @@ and the notch left free at the northeast corner. The routed partition is in
 
 **Status: not signed off.** The partition `eaves_recon` is routed and streamed
 to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
-The top `eaves_dhr` is placed, stitched and has its clock tree; TOP_STATUS
+The top `eaves_dhr` is placed, stitched and has its clock tree. Its route
+stage was still running when this was written (run record `top-route-1`), so
+it has no GDS and no sign-off run yet.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. The outlines at the freeze
 are 1,748.16 x 812.70 um for the partition (400,623 um2 of cells, 49.7% of its
 rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
-(252,305 um2 of cells after the tree, 53.7%).
+(254,473 um2 of cells after the tree, 54.1%).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; TOP_SETUP | `recon-route-7`; TOP_RUN |
-| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; TOP_HOLD | same |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.825 ns after repair on its global routes (five core endpoints miss) | `recon-route-7`; `top-route-1` |
+| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top -0.091 ns on its global routes | same |
 | sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
 | memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
-| utilization | 52% partition, 54% top | 49.7% partition; 53.7% top after its tree | `recon-route-7`, `top-cts-3` |
+| utilization | 52% partition, 54% top | 49.7% partition; 54.1% top after its tree | `recon-route-7`, `top-cts-4` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
 | cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 864 and 865 (0.12%), none longer than a partition chain | `recon-route-7`, `top-cts-3` |
-| hold buffers | < 10% of cell area | partition 1.3%; top 0.9% after its tree | same |
-| scan-only wiring | < 5% of signal wirelength | SCAN_WIRE | `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); TOP_IR | sign-off runs |
-| DRC and LVS | clean | partition clean; TOP_DRC | sign-off runs |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 871 and 871 (0.00%), none longer than a partition chain | `recon-route-7`, `top-cts-4` |
+| hold buffers | < 10% of cell area | partition 1.3%; top 1.7% after its tree | same |
+| scan-only wiring | < 5% of signal wirelength | partition 6.0% counting the scan-enable tree, 0.3% without it (previous partition run `recon-route-5`); not measured since | `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); top not run | sign-off runs |
+| DRC and LVS | clean | partition clean; top not run | sign-off runs |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
