@@ -79,10 +79,12 @@ if {[info exists router_ceiling]} {
 proc route_globally {} {
   global build overflow_allowed
   set options {}
+  set iterations 100
   if {[info exists overflow_allowed]} {
     lappend options -allow_congestion
+    set iterations $overflow_allowed
   }
-  if {[catch {global_route -congestion_iterations 100 -verbose {*}$options \
+  if {[catch {global_route -congestion_iterations $iterations -verbose {*}$options \
       -congestion_report_file $build/reports/route_congestion.rpt} message]} {
     stage_failed "global routing overflows: $message"
   }
@@ -121,7 +123,10 @@ report_timing_views groute_repaired
 report_corner_slacks groute_repaired
 
 # Antennas, by diodes on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Where congestion is left to the detailed router, every round routes the
+# whole level again with all its congestion iterations, so there is one.
+set antenna_rounds [expr {[info exists overflow_allowed] ? 1 : 5}]
+repair_antennas sg13g2_antennanp -iterations $antenna_rounds -ratio_margin 10
 check_placement -verbose
 write_guides $build/route.guide
 write_db $build/groute.odb

@@ -63,10 +63,12 @@ set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
 # global routing only, with no capacity (see the route stage)
 set router_ceiling TopMetal2
-# The global router ends with about 190 congested edges at the arm's west
-# edge, where copy 3's buses turn north between the cluster and the kernel
-# SRAMs. The detailed router is left to clear them, and its markers decide.
-set overflow_allowed 1
+# The global router ends with 112 to 200 congested edges at the arm's west
+# edge after 100 congestion iterations (about 340 after three), where copy
+# 3's buses turn north between the cluster and the kernel SRAMs. The
+# detailed router is left to clear them, and its markers decide. The value
+# is the number of congestion iterations.
+set overflow_allowed 20
 # repair_design on the global routes had not finished its first pass over
 # the top's 16,425 nets after 14 minutes, so the top repairs only timing
 # there; the tree stage has already repaired slew and capacitance.
