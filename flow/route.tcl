@@ -122,11 +122,14 @@ estimate_parasitics -global_routing
 report_timing_views groute_repaired
 report_corner_slacks groute_repaired
 
-# Antennas, by diodes on the global routes
-# Where congestion is left to the detailed router, every round routes the
-# whole level again with all its congestion iterations, so there is one.
-set antenna_rounds [expr {[info exists overflow_allowed] ? 1 : 5}]
-repair_antennas sg13g2_antennanp -iterations $antenna_rounds -ratio_margin 10
+# Antennas, by diodes on the global routes. Where congestion is left to the
+# detailed router, repair's own incremental routes stop on that congestion
+# (GRT-0232), so such a level keeps only the diodes that it placed itself,
+# and the antenna check after detailed routing reports what is left.
+set antenna_repair [expr {![info exists overflow_allowed]}]
+if {$antenna_repair} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement -verbose
 write_guides $build/route.guide
 write_db $build/groute.odb
@@ -144,7 +147,7 @@ detailed_route {*}$detailed_layers \
 
 # Antennas that detailed routing made: diodes where fill gives way, and
 # the touched nets routed again
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$antenna_repair && $round <= 2} {incr round} {
   if {[check_antennas -report_file $build/reports/route_antennas.txt] == 0} {
     break
   }

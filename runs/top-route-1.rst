@@ -41,12 +41,28 @@ first round. Each further round routes the whole top again with its 100
 congestion iterations, which made antenna repair the longest step: more than
 20 global routes in 25 minutes.
 
+Second and third tries
+----------------------
+
+With 20 congestion iterations and one antenna round the stage reached the
+antenna repair in 8 minutes (270 congested edges, -0.548 ns setup and
+-0.051 ns hold after repair, 2.3% hold buffers). The repair found 72
+violations, inserted 34 jumpers and 77 diodes, and then stopped in its own
+incremental route::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+A level whose congestion is left to the detailed router now skips the
+antenna repair on global routes and after detailed routing, keeps only the
+diodes that the route stage places at the partitions' edges, and leaves the
+rest to the antenna check. That third try was running when this record was
+written.
+
 What is open
 ------------
 
-At the time of this record the detailed route, fill, GDS and the top's
-sign-off run had not finished. The next changes are a slew and capacitance
-repair of the top by net length before global routing (the tree stage's
-repair sees placement wires only), fewer congestion iterations in the
-antenna rounds, and an ECO stage on the routed database for the last
-misses.
+The detailed route, fill, GDS and the top's sign-off run had not finished.
+The next changes are a slew and capacitance repair of the top by net length
+before global routing (the tree stage's repair sees placement wires only), a
+fix for the congestion at the arm's west edge so that the antenna repair can
+run again, and an ECO stage on the routed database for the last misses.
