@@ -72,9 +72,6 @@ if {[info exists router_ceiling]} {
     -clock [lindex [split $clock_layers -] 0]-$router_ceiling
   set_global_routing_layer_adjustment $router_ceiling 1.0
   set_global_routing_layer_adjustment $top_signal_layer 0.0
-  set detailed_layers [list -top_routing_layer $top_signal_layer]
-} else {
-  set detailed_layers {}
 }
 proc route_globally {} {
   global build overflow_allowed
@@ -140,8 +137,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# Detailed routing, up to the top signal layer that the guides keep to
-detailed_route {*}$detailed_layers \
+# Detailed routing, up to the top signal layer (the guides keep to it too)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
@@ -155,7 +153,7 @@ for {set round 1} {$antenna_repair && $round <= 2} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route {*}$detailed_layers \
+  detailed_route \
     -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 
