@@ -19,3 +19,4 @@ top-cts-3,2026-12-23,HEAD,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notic
 top-cts-4,2026-12-23,HEAD,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan comparator off the chains (871 and 871 flops); 54.1% utilization
 top-route-1,2026-12-23,HEAD,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record
 top-route-2,2026-12-23,HEAD,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
+top-route-3,2026-12-23,HEAD,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout

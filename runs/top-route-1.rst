@@ -55,14 +55,44 @@ incremental route::
 A level whose congestion is left to the detailed router now skips the
 antenna repair on global routes and after detailed routing, keeps only the
 diodes that the route stage places at the partitions' edges, and leaves the
-rest to the antenna check. That third try was running when this record was
-written.
+rest to the antenna check. ``detailed_route -top_routing_layer`` then
+stopped the stage as deprecated (DRT-0510); the detailed router is now bound
+by ``set_routing_layers``.
+
+Routed top
+----------
+
+The fourth try routed the top in 40 minutes with 12 threads. The detailed
+router brought 452 violations down to 20 in 64 iterations, and the finish
+stage extracted it and streamed the GDS with the partition's layout::
+
+  [INFO FLW-0060] 20 router markers, 66 antenna violations
+  eaves_dhr written to build/eaves_dhr/final.gds
+
+=================================== ============ =========
+figure (extracted, flow view)       value        run
+=================================== ============ =========
+setup, slow corner                  -0.893 ns    top-route-3
+total negative slack                -4.285 ns
+hold, fast corner                   -0.019 ns
+cell area                           260,952 um2
+utilization                         55.5%
+hold buffers                        2.3%
+router markers                      20
+antenna violations (OpenROAD)       66
+=================================== ============ =========
+
+The worst paths end at ``u_height_packer.u_output_stage.skid_data[17]``
+(-0.893 ns) and ``u_combiner.tile_count`` (-0.470 ns), and the kernel
+store's registers miss recovery from the core reset by about 0.17 ns. These,
+the router markers and the antennas are the work of an ECO stage on this
+database.
 
 What is open
 ------------
 
-The detailed route, fill, GDS and the top's sign-off run had not finished.
-The next changes are a slew and capacitance repair of the top by net length
-before global routing (the tree stage's repair sees placement wires only), a
-fix for the congestion at the arm's west edge so that the antenna repair can
-run again, and an ECO stage on the routed database for the last misses.
+An ECO stage on the routed top for the setup misses, the 20 markers and the
+66 antennas; a slew and capacitance repair of the top by net length before
+global routing (the tree stage's repair sees placement wires only); and a fix
+for the congestion at the arm's west edge so that the antenna repair can run
+again.

@@ -90,19 +90,32 @@ module eaves_recon_write_queue #(
     end
   end
 
+  // Checks start after a reset held for three edges. A simulation may start
+  // in any state, and the reset synchronizer alone can give a shorter one.
+`ifndef SYNTHESIS
+  logic [2:0] reset_history = 3'b111;
+  logic       checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], reset_n};
+    if (reset_history == 3'b000)
+      checks_armed <= 1'b1;
+  end
+
   // the enumeration over every carrier bounds the queue at DEPTH entries
   property no_overflow;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checks_armed)
       int'(count) + int'(push[0]) + int'(push[1]) - int'(pop) <= DEPTH;
   endproperty
 
   // a queued write reaches the bank within wait_limit cycles of its slot
   property bounded_wait;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checks_armed)
       !empty |-> entry_wait[0] <= wait_limit;
   endproperty
 
   assert property (no_overflow);
   assert property (bounded_wait);
+`endif
 
 endmodule
