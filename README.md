@@ -8,18 +8,20 @@ sidebands, takes their wrapped phase with a CORDIC, and sends 16-bit heights
 at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 100 MHz, with scan and memory BIST behind an IEEE 1149.1 test port.
 
-![top level after its clock tree](runs/eaves_dhr_cts.png)
+![routed top level](runs/eaves_dhr.png)
 
-The top level after its clock tree (run `top-cts-3`): the four partitions in
-the west, the strip along the south edge, the arm with the two kernel SRAMs,
-and the notch left free at the northeast corner. The routed partition is in
+The routed top level (run `top-route-3`): the four partitions in the west,
+the strip along the south edge, the arm with the two kernel SRAMs, and the
+notch left free at the northeast corner. The top's wires cross the south row
+in the partitions' feedthrough band. The routed partition is in
 `runs/eaves_recon.png`.
 
 **Status: not signed off.** The partition `eaves_recon` is routed and streamed
 to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
-The top `eaves_dhr` is placed, stitched and has its clock tree. Its route
-stage was still running when this was written (run record `top-route-1`), so
-it has no GDS and no sign-off run yet.
+The top `eaves_dhr` is routed and streamed to GDS with the partition's
+layout, and its whole sign-off run ends in SIGNOFF OPEN: 19 checks pass and
+every miss stands in `signoff/pending` with its figure (run records
+`top-route-1` and `signoff-top-1`).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -32,19 +34,19 @@ rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.825 ns after repair on its global routes (five core endpoints miss) | `recon-route-7`; `top-route-1` |
-| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top -0.091 ns on its global routes | same |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.827 ns at sign-off (3 of 4,190 endpoints), and -2.36 ns at `scan_out[2]` outside shift | `recon-route-7`; `signoff-top-1` |
+| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top -1.63 ns in shift at one synchronizer (52 endpoints), met in the other modes | same |
 | sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
 | memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
-| utilization | 52% partition, 54% top | 49.7% partition; 54.1% top after its tree | `recon-route-7`, `top-cts-4` |
+| utilization | 52% partition, 54% top | 49.7% partition; 54.1% top after its tree, 55.5% routed | `recon-route-7`, `top-route-3` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
 | cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
 | scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 871 and 871 (0.00%), none longer than a partition chain | `recon-route-7`, `top-cts-4` |
-| hold buffers | < 10% of cell area | partition 1.3%; top 1.7% after its tree | same |
+| hold buffers | < 10% of cell area | partition 1.3%; top 2.3% routed | same |
 | scan-only wiring | < 5% of signal wirelength | partition 6.0% counting the scan-enable tree, 0.3% without it (previous partition run `recon-route-5`); not measured since | `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); top not run | sign-off runs |
-| DRC and LVS | clean | partition clean; top not run | sign-off runs |
+| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); top 4.14% on VSS against its share of 1.0% | sign-off runs |
+| DRC and LVS | clean | partition clean; top one TopMetal1 spacing miss and one VDD to VSS short (20 router markers at the arm's west edge) | sign-off runs |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -101,10 +103,12 @@ are known:
 
 - `make signoff` was not run from a clean checkout. Its steps were run one by
   one on the build of this session, as the run records say.
-- The top's global route ends with about 200 congested edges at the arm's
+- The top's global route ends with about 270 congested edges at the arm's
   west edge, where copy 3's buses turn north between the cluster and the
-  kernel SRAMs, and the detailed router is left to clear them
-  (`overflow_allowed` in the top's settings).
+  kernel SRAMs. The detailed router is left to clear them
+  (`overflow_allowed` in the top's settings) and leaves 20 markers, and the
+  top skips antenna repair and repair_design on its global routes until the
+  congestion is gone. The misses that follow are in `signoff/pending`.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
