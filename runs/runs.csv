@@ -20,3 +20,4 @@ top-cts-4,2026-12-23,HEAD,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan compar
 top-route-1,2026-12-23,HEAD,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record
 top-route-2,2026-12-23,HEAD,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
 top-route-3,2026-12-23,HEAD,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
+signoff-top-1,2026-12-23,HEAD,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending

@@ -14,7 +14,12 @@ the project's own files and were mended before the second run:
   was then repeated (SIGNOFF PASS, 29 checks).
 
 The second run was made with ``--record``, and its figures are in
-``runs/signoff.csv``. What it still misses stands in ``signoff/pending``:
+``runs/signoff.csv``. It ended in SIGNOFF OPEN with 21 checks passed, gatesim
+(24 of 24) and levels among them, and what it still misses stands in
+``signoff/pending``::
+
+  SIGNOFF OPEN eaves_dhr (not signed off): 21 passed; open: crossings, routing, antenna, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
 
 ================ ============================================================
 check            miss
@@ -36,9 +41,10 @@ crossings        17 crossings without an entry (the copies' ``phase_data``,
                  and ``scan_lockup3`` to ``scan_out[3]``)
 ================ ============================================================
 
-Passing checks include placement, grid, structure, bench, equivalence, RTL
-against netlist, constrained, exceptions, sdc, macros, design, coverage,
-mutants, power and goals::
+Passing checks include placement, grid, structure, bench, gatesim,
+equivalence, RTL against netlist, constrained, exceptions, sdc, macros,
+design, coverage, mutants, power, levels and goals. The first run had ended
+in::
 
   SIGNOFF FAIL eaves_dhr (not signed off): 19 passed; failed: gatesim, crossings, routing, antenna, ir, drc, lvs, slack, clocks, electrical, levels, record
 

@@ -19,7 +19,7 @@ in the partitions' feedthrough band. The routed partition is in
 **Status: not signed off.** The partition `eaves_recon` is routed and streamed
 to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
 The top `eaves_dhr` is routed and streamed to GDS with the partition's
-layout, and its whole sign-off run ends in SIGNOFF OPEN: 19 checks pass and
+layout, and its whole sign-off run ends in SIGNOFF OPEN: 21 checks pass and
 every miss stands in `signoff/pending` with its figure (run records
 `top-route-1` and `signoff-top-1`).
 
