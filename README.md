@@ -44,8 +44,9 @@ rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
 | cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
 | scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 871 and 871 (0.00%), none longer than a partition chain | `recon-route-7`, `top-cts-4` |
 | hold buffers | < 10% of cell area | partition 1.3%; top 2.3% routed | same |
-| scan-only wiring | < 5% of signal wirelength | partition 6.0% counting the scan-enable tree, 0.3% without it (previous partition run `recon-route-5`); not measured since | `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.05% at the workload (its share is 0.6%); top 4.14% on VSS against its share of 1.0% | sign-off runs |
+| clock skew and insertion, slow corner | within the port budgets | partition alone 1.54 to 2.10 ns, skew 0.57 ns; top flat 2.36 to 3.61 ns, skew 1.26 ns, port-register skew 0.66 ns against sign-off's 0.5 | `make check-targets`, `signoff-top-1` |
+| scan-only wiring | < 5% of signal wirelength | partition 6.00% counting the scan-enable tree (57,600 um), top 4.15% | `make check-targets`, `runs/checks-3.rst` |
+| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.034% at the workload (its share is 0.6%); top 4.14% on VSS against its share of 1.0%; both levels 11.80% at the BIST load | sign-off runs, `make check-targets` |
 | DRC and LVS | clean | partition clean; top one TopMetal1 spacing miss and one VDD to VSS short (20 router markers at the arm's west edge) | sign-off runs |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
@@ -114,8 +115,7 @@ are known:
   TopMetal1 is in its range. The top's global route therefore reaches up to
   TopMetal2 with no capacity there, and the detailed router stops at
   TopMetal1 (run record `top-groute-1`).
-- Scan-only wiring read 6.0% in the partition when the scan-enable tree
-  counts, against 5% (previous sign-off run); 0.3% without it.
+- Flat timing over the hierarchy misses in every mode (`runs/checks-3.rst`).
 - Mutant survivors that were each traced and found invisible at the ports:
   lost resets that the reset synchronizer's two edges cover, a clock-gate
   enable, read data that is zero either way, two schedule cases that never
