@@ -4,8 +4,9 @@ Own checks on the routed levels
 After the top's second sign-off run (``signoff-top-1``) the project's own
 checks that need both levels were run on the sign-off runs' netlists and
 parasitics: ``make check-flat`` (eight sta sessions, each mode at the slow
-and fast corners) and ``make check-targets``. Both fail, and each miss stands
-in ``signoff/pending``.
+and fast corners), ``make check-targets`` and ``make check-scan-top`` on the
+final netlists. The first two fail, and each miss stands in
+``signoff/pending``.
 
 ============================= ============================================
 check                         result
@@ -31,5 +32,11 @@ The lines from the targets script::
 The flat clock figures count the partitions' registers with the top's, so
 the 1.255 ns spread includes the copies' own 0.566 ns. The IR figure is set
 by the top's VSS drop in the west end of the strip, which the BIST load then
-multiplies by 2.82. The scan flush of both final netlists (``make
-check-scan-top``) was started but had not finished when this was written.
+multiplies by 2.82.
+
+The scan flush of both final netlists (``make check-scan-top``) passes: all
+six chains flush with no bad cycle, a clean pattern sets no mismatch flag,
+the forced copy sets only its own, and the port capture finds the held
+``kernel_data[7]`` in copy 2 alone::
+
+  scan_flush: PASS top
