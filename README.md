@@ -64,9 +64,8 @@ and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
 floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
---early` on the placed partition and on the top's netlist. Before coverage
-joined it, CI took about 8 minutes from a clean checkout; coverage adds about
-a minute a level.
+--early` on the placed partition and on the top's netlist. It took 11
+minutes from a clean clone with an empty HOME on 15 cores.
 
 `make signoff` builds both levels from their sources to GDS, writes the
 hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each corner,
