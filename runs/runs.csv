@@ -21,3 +21,4 @@ top-route-1,2026-12-23,HEAD,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthro
 top-route-2,2026-12-23,HEAD,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
 top-route-3,2026-12-23,HEAD,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
 signoff-top-1,2026-12-23,HEAD,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
+release-1,2026-12-23,4665a41,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,make signoff from a clean clone in 2 h 21 min at 4 threads; partition SIGNOFF PASS; top SIGNOFF OPEN with 21 passed; check-reset and check-scan pass; check-flat and check-targets fail

@@ -101,8 +101,10 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 The open items of sign-off stand in `signoff/pending`. Beyond those, these
 are known:
 
-- `make signoff` was not run from a clean checkout. Its steps were run one by
-  one on the build of this session, as the run records say.
+- `make signoff` was run once from a clean checkout, of the design before the
+  arm's new floorplan (`runs/release-1.rst`): partition SIGNOFF PASS, top
+  SIGNOFF OPEN, reset and scan checks passing, flat timing and targets
+  failing.
 - The top's global route ends with about 270 congested edges at the arm's
   west edge, where copy 3's buses turn north between the cluster and the
   kernel SRAMs. The detailed router is left to clear them
