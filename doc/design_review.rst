@@ -100,4 +100,11 @@ D9   serious  The top's first stitching put the comparator's    Every flop of th
               output register into chain 2, so in shift         top's chains, as the TAP and the synchronizers
               ``scan_out[1:0]`` carried the top's chain instead do.
               of the selected copy's.
+D10  serious  The kernel SRAMs faced a band between them that   The SRAMs stand back to back. The lower one      global routes of the top (runs
+              reached the strip and the notch's corner only     faces the strip, which runs on under it, the     ``top-groute-4`` and ``top-route-4``),
+              through a 33 um column. The height registers,     upper one a band at the notch's corner, and      sign-off routing and IR checks
+              guided to a corner that the upper SRAM's halo     TopMetal1 over both joins the two. The column is
+              filled, sat in that column, global routing left   a placement blockage. The partitions' grid halo
+              186 to 270 congested edges there, and the strip's no longer covers the strip's top rows.
+              top rail had no via to TopMetal1 (VSS drop 4.1%).
 ==== ======== ================================================= ================================================ ==========================================

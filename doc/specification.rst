@@ -405,10 +405,14 @@ placer puts the register stages for the far copies along it. Guided into
 boxes at mid-length, the two stages piled up at the boxes' edges, where 745
 nets then crossed the strip against about 250 anywhere else. The top's buses
 run east and west in the strip and in the partitions' feedthrough band, and
-reach the north row over the south row on TopMetal1. The arm, east of the south row, is 470 um wide and holds the
-kernel SRAMs at its east edge, the lower one mirrored so that both face a
-216 um logic band between them, and the height packer sits at the notch's
-inner corner.
+reach the north row over the south row on TopMetal1. The arm, east of the
+south row, is 470 um wide. Its kernel SRAMs stand back to back at its east
+edge. The lower one faces the strip, which runs on under it and holds the
+kernel store, and the upper one is mirrored to face a 127 um band at the
+notch's corner, which holds the combiner and the height packer under the
+height pins. TopMetal1 over both SRAMs carries the wires between the two.
+The 33 um column between ``u_recon1`` and the SRAMs is a placement
+blockage, so it carries wires only.
 
 The outline was sized from the first placement of the top, whose cells came
 to 0.23 mm2 against the plan's 0.34 mm2. With the plan's 120 um strip and
@@ -423,9 +427,14 @@ pixels                                  west                     Metal3
 AHB                                     south                    Metal4
 ``clk_core``, ``rst_core_n``            south, centre            Metal4
 test port and scan                      south                    Metal4
-``height_data``                         notch, south edge        Metal4
-``height_valid``, ``_last``, ``_ready`` notch, west edge         Metal3
+heights                                 notch, south edge        Metal4
 ======================================= ======================== =========
+
+The heights leave at the east end of the notch's south edge, above the band
+that holds their registers. The TDO flop and the inverter that clocks it on
+TCK's falling edge are fixed beside ``jtag_tdo`` before placement, because
+they have about 1 ns to the pin and the rest of the TAP sits wherever its
+connections to the core put it.
 
 Signals route up to TopMetal1. TopMetal1 straps lie over the strip and the arm,
 with one pair in the vertical channel that joins the two rows, and TopMetal2
@@ -537,8 +546,11 @@ Scan
 Each copy has two chains. Chain ``c`` of every copy starts at ``scan_in[c]`` and
 ends in a lockup latch at that copy's ``scan_out[c]``. The top has two chains of
 its own, from ``scan_in[3:2]`` to ``scan_out[3:2]``, none longer than a copy's,
-with a lockup latch wherever a chain passes between core and fabric flops. The
-chains are stitched in placement order after global placement, and each level's
+with a lockup latch wherever a chain passes between core and fabric flops.
+They end in a flop, whose output has the top's full 50% of the period outside
+at functional speed, since a lockup latch there would launch half a cycle
+late. Chain 3 closes with the fabric's flops, so ``scan_out[3]`` is timed on
+``ahb_hclk``. The chains are stitched in placement order after global placement, and each level's
 chains agree within 1% in length. The TAP, the mismatch flags and both stages
 of every synchronizer stay off the chains. Clock gates are ``sg13g2_slgcp_1``
 cells behind a wrapper, with ``scan_mode`` on their test enable.

@@ -138,13 +138,14 @@ if {$level eq "eaves_recon"} {
     }
     lappend halos $inst [list $kernel_halo $kernel_halo]
   }
-  # The two kernel SRAMs face each other across the band between them
+  # The kernel SRAMs stand back to back, the lower one facing the strip
+  # and the upper one the band at the notch's corner
   set column {}
   foreach {inst halo} $halos {
     lappend column [list [[$inst getBBox] yMin] $inst]
   }
   set column [lsort -integer -index 0 $column]
-  foreach entry $column want {north south} {
+  foreach entry $column want {south north} {
     set inst [lindex $entry 1]
     set ok [expr {[facing $inst] eq $want}]
     result "orientation [$inst getName]" [expr {$ok ? "pass" : "FAIL"}] "[$inst getOrient], pins face [facing $inst], want $want"

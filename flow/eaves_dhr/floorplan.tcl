@@ -50,6 +50,9 @@ create_blockage -region $cluster_box
 set row_min_width 20
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 utl::info FLW 12 "[cut_rows_under $cluster_box $row_min_width] rows cut under the cluster"
+foreach column $wire_columns {
+  create_blockage -region $column
+}
 check_macros
 
 # Scan flops, before the power grid, which scan_replace does not survive
@@ -63,6 +66,38 @@ foreach {patterns row} $pin_rows {
 }
 # every port in some row
 ports_in_groups [dict keys $pin_rows]
+
+# TDO flop and the inverter that clocks it on TCK's falling edge, fixed
+# beside the jtag_tdo pin: they have about 1 ns to the pin, and the global
+# placer had left the inverter 1.2 mm away, where the rest of the TAP's
+# connections pulled it.
+set tdo_flops [instances_matching {u_tap.jtag_tdo$*}]
+if {[llength $tdo_flops] != 1} {
+  stage_failed "[llength $tdo_flops] TDO flops found, one expected"
+}
+set tdo_flop [lindex $tdo_flops 0]
+set tdo_inverter [[[$tdo_flop findITerm CLK] getNet] getFirstOutput]
+if {$tdo_inverter eq "NULL" || ![string match sg13g2_inv* [[[$tdo_inverter getInst] getMaster] getName]]} {
+  stage_failed "the TDO flop's clock does not come from an inverter"
+}
+set tdo_inverter [$tdo_inverter getInst]
+set tdo_box [lindex [[lindex [[$block findBTerm jtag_tdo] getBPins] 0] getBoxes] 0]
+set tdo_x [expr {([$tdo_box xMin] + [$tdo_box xMax]) / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= [ord::microns_to_dbu 11.0] && [$row_box xMin] <= $tdo_x && [$row_box xMax] > $tdo_x} {
+    break
+  }
+}
+set x [expr {[$row_box xMin] + (($tdo_x - [$row_box xMin]) / $site_width) * $site_width}]
+foreach inst [list $tdo_inverter $tdo_flop] {
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+utl::info FLW 13 "TDO flop and its clock inverter fixed at [ord::dbu_to_microns [$row_box yMin]] um beside jtag_tdo"
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -93,8 +128,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
   -spacing $strap_spacing -pitch [lindex $die_area 2] -number_of_straps 1 -starts_with POWER \
   -offset [expr {$channel_centre - [lindex $core_area 0]}]
 
+# The partitions' grid keeps the core grid out of their halo at the sides
+# and the north edge only. With the halo at the south edge too, the strip's
+# TopMetal1 straps stopped one row short, and the rail along the strip's
+# top edge was fed only from the arm and the strip's tap (VSS drop 4.1%).
 define_pdn_grid -name partitions -macro -cells eaves_recon -voltage_domains Core \
-  -halo $partition_halo
+  -halo [list $halo_x 0 $halo_x $halo_y]
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name kernels -macro -cells $sram_cell -voltage_domains Core \

@@ -8,6 +8,10 @@ set synth_blackboxes {eaves_recon}
 set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer eaves_tap eaves_scan_comparator}
 # TCK is never scanned
 set scan_exclude_clocks {jtag_tck}
+# The top's chains end at the chip's scan pins, which the tester samples,
+# so they end in a flop. A lockup latch there launched on the falling edge
+# and left nothing of the 50% output share at functional speed.
+set scan_end_lockup 0
 
 # Outline: an L, with the northeast notch left to the DRAM controller.
 # Corners run counter-clockwise from the origin. The core keeps 16 sites
@@ -27,21 +31,32 @@ set partitions {
 }
 set partition_halo {3.84 3.78}
 
-# Kernel SRAMs: a column at the arm's east edge, the lower one mirrored so
-# that both face the logic band between them
+# Kernel SRAMs: back to back in a column at the arm's east edge. The lower
+# one faces the strip, which runs on under it, and the upper one is
+# mirrored to face the band at the notch's corner, where the height
+# registers and the east end of copy 3's channel meet. TopMetal1 over both
+# carries the wires between the two.
 set kernel_macros {
-  u_kernel_store.u_kernel0.u_macro {3585.68 17.64 MX}
-  u_kernel_store.u_kernel1.u_macro {3585.68 590.90 R0}
+  u_kernel_store.u_kernel0.u_macro {3585.68 117.18 R0}
+  u_kernel_store.u_kernel1.u_macro {3585.68 463.72 MX}
 }
 set kernel_halo 10.08
+
+# The column between u_recon1 and the kernel SRAMs, from the strip to the
+# band at the notch, carries wires only. Placed with logic, it took a 700 um
+# ribbon of the combiner (-1.56 ns at placement).
+set wire_columns {
+  {3542.88 107.10 3575.60 810.26}
+}
 set macro_halo $kernel_halo
 
-# Placement guides: the height registers at the notch's corner. The far
-# copies' strip stages are left to the placer, which spreads them along the
-# strip. Guided into boxes at mid-length they piled up at the boxes' edges,
-# and 745 nets crossed the strip there against about 500 elsewhere.
+# Placement guides: the height registers in the band at the notch's
+# corner, under their pins. The far copies' strip stages are left to the
+# placer, which spreads them along the strip. Guided into boxes at
+# mid-length they piled up at the boxes' edges, and 745 nets crossed the
+# strip there against about 500 elsewhere.
 set guides {
-  u_height_packer {3542.40 861.84 3700.32 937.44}
+  u_height_packer {3800.00 810.26 4002.32 937.44}
 }
 
 # Ports, each row along one straight edge: layer, edge, where the edge
@@ -51,8 +66,7 @@ set pin_rows {
   {ahb_*} {Metal4 south 0 2650.00 3300.00}
   {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00}
   {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00}
-  {height_data*} {Metal4 north 945.00 3555.00 3705.00}
-  {height_valid height_last height_ready} {Metal3 east 3550.08 952.00 972.00}
+  {height_*} {Metal4 north 945.00 3800.00 4010.00}
 }
 
 # Routing. Diodes for the partition pins go no higher than this row (um),
@@ -71,8 +85,12 @@ set router_ceiling TopMetal2
 set overflow_allowed 20
 # repair_design on the global routes had not finished its first pass over
 # the top's 16,425 nets after 14 minutes, so the top repairs only timing
-# there; the tree stage has already repaired slew and capacitance.
+# there. The tree stage cuts its long nets instead (um).
 set groute_repair_design 0
+set repair_wire_length 1000
+# Clock sinks farther than this from a branch driver get their own buffer
+# after the tree (um)
+set clock_sink_reach 200
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die
