@@ -108,6 +108,64 @@ foreach {a_clock bist_clock} $bank_clocks {
     [$bank getName] $index [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
+
+# Flops that the builder left on a branch net far from its driver (two of
+# the top's, 1.5 mm from a strip buffer, at 1.07 ns of slew) get a buffer of
+# their own in the same way, where the settings give a reach.
+if {[info exists clock_sink_reach]} {
+  set reach [ord::microns_to_dbu $clock_sink_reach]
+  set leaves {}
+  foreach leaf [dict keys $leaf_buffers] {
+    set branch 0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set branch 1
+      }
+    }
+    if {!$branch} {
+      lappend leaves $leaf
+    }
+  }
+  set strays 0
+  foreach sink [tree_sinks $root_net] {
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $leaves [$driver getInst]] >= 0} {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      if {[llength [[[$leaf findITerm A] getNet] getITerms]] - 1 >= $fanout_limit} {
+        continue
+      }
+      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      stage_failed "no leaf buffer near [[$sink getInst] getName] has a parent with room"
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] stray_clock_buffer$strays]
+    $buffer setLocation [lindex [[$sink getInst] getLocation] 0] [lindex [[$sink getInst] getLocation] 1]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block stray_clock$strays]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    $sink connect $net
+    utl::info FLW 51 [format "%s clocked by stray_clock_buffer%d, beside %s %.0f um away" \
+      [[$sink getInst] getName] $strays [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr strays
+  }
+}
 legalize
 
 # Port budgets follow the tree from here on
@@ -165,6 +223,13 @@ report_branches cts_tree
 # out at up to 0.654 ns after a repair with 20% in hand. Repair therefore
 # keeps 35% of every slew limit in hand, which binds only at the banks.
 repair_design -slew_margin 35 -cap_margin 20
+
+# Long nets are cut where the settings ask for it. The top's strip nets of
+# 2 to 3 mm came out of routing at up to 966 fF against 600, since the
+# estimate here has neither their detours nor their coupling.
+if {[info exists repair_wire_length]} {
+  repair_design -slew_margin 35 -cap_margin 20 -max_wire_length $repair_wire_length
+}
 
 # Setup first, then hold with a small margin. Hold buffers are held to 10%
 # of the instances, which keeps their area well under 10% of the cells.

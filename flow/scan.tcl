@@ -142,7 +142,7 @@ proc pin_location {port} {
 
 # Stitching. The scan input gets a port buffer, every flop takes its scan
 # data from the one before, and the last flop feeds a lockup latch on its
-# own clock. The latch is open while the clock is low, so its output moves
+# own clock where the level's chains leave for another level's flops. The latch is open while the clock is low, so its output moves
 # half a cycle after the last flop and holds across the skew to whatever
 # samples the chain at the next level. A buffer drives the scan output.
 set order_file [open $build/scan_chains.txt w]
@@ -191,19 +191,23 @@ foreach chain $scan_ports order $chains {
   }
   lappend lengths $position
 
-  set last [lindex $order end]
-  lassign [$last getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  set latch [add_cell scan_lockup$chain sg13g2_dllrq_1 $x $y]
-  [$latch findITerm D] connect $previous
-  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-  set tie [add_cell scan_lockup_tie$chain [lindex $tie_high 0] $x $y]
-  [$latch findITerm RESET_B] connect [output_net $tie [lindex $tie_high 1]]
+  # Chain-end lockup latch, where the settings ask for one
+  if {![info exists scan_end_lockup] || $scan_end_lockup} {
+    set last [lindex $order end]
+    lassign [$last getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set latch [add_cell scan_lockup$chain sg13g2_dllrq_1 $x $y]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+    set tie [add_cell scan_lockup_tie$chain [lindex $tie_high 0] $x $y]
+    [$latch findITerm RESET_B] connect [output_net $tie [lindex $tie_high 1]]
+    set previous [output_net $latch Q]
+  }
 
   lassign [pin_location "scan_out\[$chain\]"] x y
   set out_buffer [add_cell scan_out_buffer$chain $port_buffer $x $y]
-  [$out_buffer findITerm A] connect [output_net $latch Q]
+  [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm X] connect $out_net
 }
 close $order_file

@@ -12,33 +12,36 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Fabric and core. While shifting, both clocks come from one tester source
-# and are timed together, so these apply only at functional speed.
-if {$timing_mode ne "shift"} {
-  # The fabric and core reset notices of the AHB handshake, and their
-  # acknowledges, each into a two-stage synchronizer of the other domain
-  set fabric_core_notices [get_cells {u_ahb_bridge.u_fabric_notice.notice* u_ahb_bridge.u_fabric_notice.acknowledge$* u_ahb_bridge.u_core_notice.notice* u_ahb_bridge.u_core_notice.acknowledge$*}]
-  set fabric_core_notice_syncs [get_cells {u_ahb_bridge.u_fabric_notice.u_*_sync.stage1* u_ahb_bridge.u_core_notice.u_*_sync.stage1*}]
-  set_max_delay $crossing_delay -ignore_clock_latency -from $fabric_core_notices -to $fabric_core_notice_syncs
-  set_false_path -hold -from $fabric_core_notices -to $fabric_core_notice_syncs
+# and are timed together. The chains cross between them only through their
+# lockup latches, which these exceptions leave timed. Every other path below
+# ends at a synchronizer's first stage, which is on no chain, or at a scan
+# flop's data input, which the flop ignores while shifting, so the same
+# exceptions hold in every mode.
 
-  # AHB request toggle into its core synchronizer
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.request_toggle*] -to [get_cells u_ahb_bridge.u_request_sync.stage1*]
-  set_false_path -hold -from [get_cells u_ahb_bridge.request_toggle*] -to [get_cells u_ahb_bridge.u_request_sync.stage1*]
+# The fabric and core reset notices of the AHB handshake, and their
+# acknowledges, each into a two-stage synchronizer of the other domain
+set fabric_core_notices [get_cells {u_ahb_bridge.u_fabric_notice.notice* u_ahb_bridge.u_fabric_notice.acknowledge$* u_ahb_bridge.u_core_notice.notice* u_ahb_bridge.u_core_notice.acknowledge$*}]
+set fabric_core_notice_syncs [get_cells {u_ahb_bridge.u_fabric_notice.u_*_sync.stage1* u_ahb_bridge.u_core_notice.u_*_sync.stage1*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $fabric_core_notices -to $fabric_core_notice_syncs
+set_false_path -hold -from $fabric_core_notices -to $fabric_core_notice_syncs
 
-  # The held address, direction and write data are taken by the core only
-  # after the request toggle has passed its synchronizer.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.fabric_address* u_ahb_bridge.fabric_write*}] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_cells {u_ahb_bridge.fabric_address* u_ahb_bridge.fabric_write*}] -to [get_clocks clk_core]
+# AHB request toggle into its core synchronizer
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.request_toggle*] -to [get_cells u_ahb_bridge.u_request_sync.stage1*]
+set_false_path -hold -from [get_cells u_ahb_bridge.request_toggle*] -to [get_cells u_ahb_bridge.u_request_sync.stage1*]
 
-  # AHB acknowledge toggle into its fabric synchronizer
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.acknowledge_toggle*] -to [get_cells u_ahb_bridge.u_acknowledge_sync.stage1*]
-  set_false_path -hold -from [get_cells u_ahb_bridge.acknowledge_toggle*] -to [get_cells u_ahb_bridge.u_acknowledge_sync.stage1*]
+# The held address, direction and write data are taken by the core only
+# after the request toggle has passed its synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.fabric_address* u_ahb_bridge.fabric_write*}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells {u_ahb_bridge.fabric_address* u_ahb_bridge.fabric_write*}] -to [get_clocks clk_core]
 
-  # The held read data and error flag are taken by the fabric only after
-  # the acknowledge toggle has passed its synchronizer.
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.core_read_data* u_ahb_bridge.core_error*}] -to [get_clocks ahb_hclk]
-  set_false_path -hold -from [get_cells {u_ahb_bridge.core_read_data* u_ahb_bridge.core_error*}] -to [get_clocks ahb_hclk]
-}
+# AHB acknowledge toggle into its fabric synchronizer
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_ahb_bridge.acknowledge_toggle*] -to [get_cells u_ahb_bridge.u_acknowledge_sync.stage1*]
+set_false_path -hold -from [get_cells u_ahb_bridge.acknowledge_toggle*] -to [get_cells u_ahb_bridge.u_acknowledge_sync.stage1*]
+
+# The held read data and error flag are taken by the fabric only after
+# the acknowledge toggle has passed its synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb_bridge.core_read_data* u_ahb_bridge.core_error*}] -to [get_clocks ahb_hclk]
+set_false_path -hold -from [get_cells {u_ahb_bridge.core_read_data* u_ahb_bridge.core_error*}] -to [get_clocks ahb_hclk]
 
 # Test clock and core, in every mode since TCK is never scanned
 # The test and core reset notices of the TAP's toggles, and their

@@ -13,14 +13,8 @@ source $sdc_folder/ports.tcl
 
 # scan_enable gets the scan pins' budget. scan_mode is set before a test
 # starts and held through it, so its paths start at the clock edge.
-set_input_delay {*}$core -max $scan_budget [get_ports scan_enable]
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports scan_enable]
 set_input_delay {*}$core -min 0.0 [get_ports scan_enable]
 set_input_delay {*}$core 0.0 [get_ports scan_mode]
-
-# The scan outputs move only while shifting, at 40 ns, where the shift mode
-# gives them 40% of the period outside. Timed here at 10 ns with the shift
-# mode's share, the last lockup latch, which launches on the falling edge,
-# would look 1.3 ns short, so the flow gives them no outside share.
-set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
 
 source $sdc_folder/crossings.tcl

@@ -17,12 +17,12 @@ if {$timing_mode eq "shift"} {
   set pixel_budget [expr {0.5 * $core_period}]
   set height_budget [expr {0.5 * $core_period}]
   set fabric_budget [expr {0.5 * $fabric_period}]
-  set scan_budget [expr {0.4 * $core_period}]
+  set scan_share 0.4
 } else {
   set pixel_budget 5.0
   set height_budget 4.0
   set fabric_budget 9.0
-  set scan_budget [expr {0.5 * $core_period}]
+  set scan_share 0.5
 }
 set test_budget [expr {0.45 * $test_period}]
 
@@ -60,8 +60,12 @@ set_output_delay {*}$test -min 0.0 [get_ports jtag_tdo]
 set_input_delay {*}$test -max $test_budget [get_ports jtag_trst_n]
 set_input_delay {*}$test -min 0.0 [get_ports jtag_trst_n]
 
-# Scan chains
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+# Scan chains. The fabric's flops close the last chain, so scan_out[3]
+# leaves on an ahb_hclk lockup latch and is timed on that clock.
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$fabric -max [expr {$scan_share * $fabric_period}] [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
