@@ -22,3 +22,11 @@ top-route-2,2026-12-23,HEAD,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion 
 top-route-3,2026-12-23,HEAD,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
 signoff-top-1,2026-12-23,HEAD,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
 release-1,2026-12-23,4665a41,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,make signoff from a clean clone in 2 h 21 min at 4 threads; partition SIGNOFF PASS; top SIGNOFF OPEN with 21 passed; check-reset and check-scan pass; check-flat and check-targets fail
+top-groute-4,2026-12-23,998b927,eaves_dhr,place,-1.557,,,,,243627.0,"working tree over this commit; kernel SRAMs back to back, column open, TAP guided to its pins; combiner strung along the column; stopped at the tree"
+top-groute-5,2026-12-23,998b927,eaves_dhr,groute,,,,12745,,,"working tree over this commit; back to back, column blocked, TAP guided; HPWL 1.640 mm; stopped"
+top-groute-6,2026-12-23,998b927,eaves_dhr,groute,,,,1161,,,"working tree over this commit; middle band, upper SRAM 58 um lower; stopped"
+top-groute-7,2026-12-23,998b927,eaves_dhr,groute,,,,684,,,working tree over this commit; middle band with the height registers in it; stopped
+top-groute-8,2026-12-23,998b927,eaves_dhr,groute,,,,433,,,working tree over this commit; as top-groute-7 with the height pins at the notch's east end; stopped
+top-groute-9,2026-12-23,998b927,eaves_dhr,groute,-0.988,,-0.094,11,,,"working tree over this commit; back to back, column blocked, TDO flop fixed at its pin; kept"
+top-route-4,2026-12-23,998b927,eaves_dhr,final,-0.682,-8.687,-0.279,16,0,275687.2,"working tree over this commit; tree cuts nets at 1000 um; routed with 0 markers and 49 antennas; sign-off setup met, hold -0.26 ns at two flops that the tree left on a branch net"
+top-route-5,2026-12-23,998b927,eaves_dhr,final,-0.607,-10.077,0.012,14,0,274268.3,"working tree over this commit; stray clock sinks get their own buffer; 0 markers, 52 antennas; sign-off setup -0.348 ns at the combiner, hold met, IR 0.46%, crossings routing and clocks pass"

@@ -10,18 +10,21 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level (run `top-route-3`): the four partitions in the west,
-the strip along the south edge, the arm with the two kernel SRAMs, and the
-notch left free at the northeast corner. The top's wires cross the south row
+The routed top level (run `top-route-5`): the four partitions in the west,
+the strip along the south edge, the arm with the two kernel SRAMs back to
+back, and the notch left free at the northeast corner. The top's wires cross the south row
 in the partitions' feedthrough band. The routed partition is in
 `runs/eaves_recon.png`.
 
 **Status: not signed off.** The partition `eaves_recon` is routed and streamed
 to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
-The top `eaves_dhr` is routed and streamed to GDS with the partition's
-layout, and its whole sign-off run ends in SIGNOFF OPEN: 21 checks pass and
-every miss stands in `signoff/pending` with its figure (run records
-`top-route-1` and `signoff-top-1`).
+The top `eaves_dhr` is routed with no router marker and streamed to GDS
+with the partition's layout. Its last whole sign-off run from a clean
+checkout (`runs/release-1.rst`) ended in SIGNOFF OPEN with 21 checks passed,
+on the floorplan before the arm's rework. On the reworked arm (run record
+`top-groute-4`) setup misses only at the combiner (-0.348 ns), hold, clocks,
+crossings, routing and IR drop pass, and every miss stands in
+`signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -34,20 +37,20 @@ rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.827 ns at sign-off (3 of 4,190 endpoints), and -2.36 ns at `scan_out[2]` outside shift | `recon-route-7`; `signoff-top-1` |
-| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top -1.63 ns in shift at one synchronizer (52 endpoints), met in the other modes | same |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.348 ns at sign-off (11 endpoints in the combiner) | `recon-route-7`; `top-route-5` |
+| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top met in every mode (+0.033 ns) | same |
 | sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
 | memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
-| utilization | 52% partition, 54% top | 49.7% partition; 54.1% top after its tree, 55.5% routed | `recon-route-7`, `top-route-3` |
+| utilization | 52% partition, 54% top | 49.7% partition; top 57.7% routed, over its target by the tree stage's long-net buffers | `recon-route-7`, `top-route-5` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
 | cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
 | scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 871 and 871 (0.00%), none longer than a partition chain | `recon-route-7`, `top-cts-4` |
 | hold buffers | < 10% of cell area | partition 1.3%; top 2.3% routed | same |
-| clock skew and insertion, slow corner | within the port budgets | partition alone 1.54 to 2.10 ns, skew 0.57 ns; top flat 2.36 to 3.61 ns, skew 1.26 ns, port-register skew 0.66 ns against sign-off's 0.5 | `make check-targets`, `signoff-top-1` |
+| clock skew and insertion, slow corner | within the port budgets | partition alone 1.54 to 2.10 ns, skew 0.57 ns; top's port-register skew within sign-off's 0.5 ns (flat figures not rerun) | `make check-targets`, `top-route-5` |
 | scan-only wiring | < 5% of signal wirelength | partition 6.00% counting the scan-enable tree (57,600 um), top 4.15% | `make check-targets`, `runs/checks-3.rst` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.034% at the workload (its share is 0.6%); top 4.14% on VSS against its share of 1.0%; both levels 11.80% at the BIST load | sign-off runs, `make check-targets` |
-| DRC and LVS | clean | partition clean; top one TopMetal1 spacing miss and one VDD to VSS short (20 router markers at the arm's west edge) | sign-off runs |
+| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.034% at the workload (its share is 0.6%); top 0.46% on each rail against its share of 1.0%; both levels not rerun at the BIST load (11.80% before the grid fix) | sign-off runs, `make check-targets` |
+| DRC and LVS | clean | partition clean; top 8,192 `metal1_pin_Offgrid` markers inside one partition's footprint, cause not found, in a run without the partition's own sign-off run | sign-off runs |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -105,12 +108,14 @@ are known:
   arm's new floorplan (`runs/release-1.rst`): partition SIGNOFF PASS, top
   SIGNOFF OPEN, reset and scan checks passing, flat timing and targets
   failing.
-- The top's global route ends with about 270 congested edges at the arm's
-  west edge, where copy 3's buses turn north between the cluster and the
-  kernel SRAMs. The detailed router is left to clear them
-  (`overflow_allowed` in the top's settings) and leaves 20 markers, and the
-  top skips antenna repair and repair_design on its global routes until the
-  congestion is gone. The misses that follow are in `signoff/pending`.
+- The top's global route ends with about 14 congested edges, which the
+  detailed router clears (`overflow_allowed` in the top's settings). With
+  it the top skips antenna repair on its global routes, and 52 antenna
+  misses remain. No ECO stage fixes them or the last setup, slew and
+  capacitance misses yet.
+- `make signoff`, flat timing and the targets script were not run on the
+  reworked arm, and its sign-off figures are not recorded in
+  `runs/signoff.csv` (a pending row each).
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
