@@ -1,10 +1,11 @@
 # eaves-dhr build
 #
 #   make eaves_recon-place     partition through synthesis, floorplan and placement
-#   make eaves_recon-finish    partition on through scan, tree and routing to its GDS
+#   make eaves_recon-finish    partition on through scan, tree, routing and ECO to its GDS
 #   make eaves_recon-abstract  partition LEF and timing views for the top
 #   make eaves_dhr-place       top through placement, on the partition's views
-#   make eaves_dhr-finish      top on through scan, tree and routing to its GDS
+#   make eaves_dhr-eco         top on through routing and the ECO on its routed database
+#   make eaves_dhr-finish      top on through scan, tree, routing and ECO to its GDS
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 #   make signoff               everything from the sources, the sign-off runs and own checks
@@ -156,9 +157,9 @@ endef
 .PHONY: eaves_recon-abstract
 eaves_recon-abstract: $(views)/views.done
 
-# From placement to GDS: scan chains, clock tree, routing, and the final
-# database, GDS and picture. The top's GDS takes the partition's in place
-# of its abstract.
+# From placement to GDS: scan chains, clock tree, routing, the ECO on the
+# routed database, and the final database, GDS and picture. The top's GDS
+# takes the partition's in place of its abstract.
 sdc_late_eaves_dhr := constraints/eaves_dhr/flow.sdc
 late_inputs = $(flow_late) $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) \
   $(sdc_late_$(1)) $(kit_files)
@@ -175,6 +176,10 @@ $(BUILD)/$(1)/cts.inputs: FORCE
 $(BUILD)/$(1)/route.inputs: FORCE
 	$$(call stamp,$(FLOW)/route.tcl $$(call late_inputs,$(1)))
 
+$(BUILD)/$(1)/eco.inputs: FORCE
+	$$(call stamp,$(FLOW)/eco.tcl $$(call late_inputs,$(1)) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
+
 $(BUILD)/$(1)/finish.inputs: FORCE
 	$$(call stamp,$(FLOW)/finish.tcl $(FLOW)/stream_gds.py scripts/layout_picture.py $$(call late_inputs,$(1)) \
 	  $(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(kit_ref)/sg13g2_sram/gds/$(sram).gds \
@@ -189,7 +194,10 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs $(BUILD)/$(1)/scan.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.inputs $(BUILD)/$(1)/cts.odb
 	$$(call openroad,$(1),route,$(FLOW)/route.tcl,$(sdc_late_$(1)))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.inputs $(BUILD)/$(1)/route.odb
+	$$(call openroad,$(1),eco,$(FLOW)/eco.tcl,$(sdc_late_$(1)))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/eco.odb
 	$$(call openroad,$(1),finish,$(FLOW)/finish.tcl,$(sdc_late_$(1)))
 	@echo "$(1): gds"
 	@$$(call timed,gds,$(BUILD)/$(1)/logs/gds.time) $$(PYTHON_EXE) $(FLOW)/stream_gds.py \
@@ -200,10 +208,11 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/route.odb
 	  -rd png=$(BUILD)/$(1)/$(1).png $(picture_lefs_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
-.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-finish
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-eco $(1)-finish
 $(1)-scan: $(BUILD)/$(1)/scan.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-finish: $(BUILD)/$(1)/final.odb
 endef
 

@@ -2,7 +2,7 @@
 source $::env(FLOW)/stage.tcl
 source $::env(FLOW)/closure.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_repair_views
 set ::clock_tree_built 1
 read_constraints

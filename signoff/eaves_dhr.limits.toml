@@ -90,3 +90,9 @@ min = 0.48
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 11999
+
+# Outline at RTL freeze: the L whose rows the top's cells fill to 54%,
+# 4,020.08 x 1,765.26 um with the 470 x 820 um notch (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 7096500

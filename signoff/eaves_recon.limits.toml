@@ -25,3 +25,10 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "bench_tile_cycles"
 max = 34000
+
+# Outline at RTL freeze: 52% utilization of the logic band by the frozen
+# standard-cell area (400,623 um2) gives 117 rows under the banks' row,
+# 1,748.16 x 793.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 1387700
