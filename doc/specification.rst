@@ -339,7 +339,9 @@ kernel store         two kernel SRAMs, one a wavelength; grants 1,024-word burst
                      access only while held and idle
 combiner             takes phase pairs from the copies in tile order and forms the
                      heights with the ratio that each tile was dispatched with, kept
-                     in an eight-entry queue in tile order
+                     in an eight-entry queue in tile order; five skid-buffered
+                     stages (pair, difference, two partial products, their sum,
+                     height)
 height packer        two heights a beat, ``height_last`` on a tile's last beat
 AHB front end        AHB-Lite slave in the fabric domain; a toggle handshake carries
                      each register or kernel access into the core domain
@@ -409,8 +411,17 @@ reach the north row over the south row on TopMetal1. The arm, east of the
 south row, is 470 um wide. Its kernel SRAMs stand back to back at its east
 edge. The lower one faces the strip, which runs on under it and holds the
 kernel store, and the upper one is mirrored to face a 127 um band at the
-notch's corner, which holds the combiner and the height packer under the
-height pins. TopMetal1 over both SRAMs carries the wires between the two.
+notch's corner, which holds the height packer under the height pins and
+whatever part of the combiner the placer puts there. TopMetal1 over both
+SRAMs carries the wires between the two.
+
+The combiner (about 0.057 mm2 of cells at synthesis) is larger than the band
+and than the free rows at the strip's east end, so the placer spreads it
+between the two, 750 um apart. Its product with the ratio is therefore split
+into two stages at bit 8 of the ratio, each of which leaves about 4 ns for
+that distance. Holding the whole combiner in the strip's east half by a
+guide overfilled those rows, and legalization scattered the multiply (run
+record ``top-combiner-1``).
 The 33 um column between ``u_recon1`` and the SRAMs is a placement
 blockage, so it carries wires only.
 

@@ -2,8 +2,9 @@
 // Tile n is taken from copy n mod 4, 1,024 pairs each, with the ratio that
 // was in force when the tile opened. A queue keeps one ratio for every tile
 // between its opening and its last pair, because a copy can hold a second
-// tile while the first is still read out. Four skid-buffered stages form the
-// wrapped difference, its product with the ratio and the height.
+// tile while the first is still read out. Five skid-buffered stages form the
+// wrapped difference, two partial products with the ratio, their sum and the
+// height.
 module eaves_combiner (
   input  logic             clk,
   input  logic             reset_n,
@@ -142,18 +143,54 @@ module eaves_combiner (
     .out_data  (difference_data)
   );
 
-  // product with the ratio
+  // partial products with the ratio
+  // The product is split at bit 8 of the ratio, so that each stage holds
+  // half of the multiply. The combiner is larger than the band at the
+  // notch's corner, and a 16 x 15 multiply in one cycle had no slack left
+  // for the wire when the placer split it between the strip and the band.
   logic [14:0]        difference_ratio;
   logic               difference_last;
   logic signed [15:0] difference_phase0;
   logic signed [15:0] difference_value;
-  logic signed [31:0] difference_product;
+  logic signed [24:0] difference_low;
+  logic signed [23:0] difference_high;
 
-  assign difference_ratio   = difference_data[47:33];
-  assign difference_last    = difference_data[32];
-  assign difference_phase0  = difference_data[31:16];
-  assign difference_value   = difference_data[15:0];
-  assign difference_product = difference_value * $signed({1'b0, difference_ratio});
+  assign difference_ratio  = difference_data[47:33];
+  assign difference_last   = difference_data[32];
+  assign difference_phase0 = difference_data[31:16];
+  assign difference_value  = difference_data[15:0];
+  assign difference_low    = difference_value * $signed({1'b0, difference_ratio[7:0]});
+  assign difference_high   = difference_value * $signed({1'b0, difference_ratio[14:8]});
+
+  logic        partial_valid;
+  logic        partial_ready;
+  logic [65:0] partial_data;
+
+  eaves_skid_buffer #(
+    .WIDTH (66)
+  ) u_partial_stage (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (difference_valid),
+    .in_ready  (difference_ready),
+    .in_data   ({difference_last, difference_phase0, difference_high, difference_low}),
+    .out_valid (partial_valid),
+    .out_ready (partial_ready),
+    .out_data  (partial_data)
+  );
+
+  // product with the ratio
+  logic               partial_last;
+  logic signed [15:0] partial_phase0;
+  logic signed [23:0] partial_high;
+  logic signed [24:0] partial_low;
+  logic signed [31:0] partial_product;
+
+  assign partial_last    = partial_data[65];
+  assign partial_phase0  = partial_data[64:49];
+  assign partial_high    = partial_data[48:25];
+  assign partial_low     = partial_data[24:0];
+  assign partial_product = (32'(partial_high) <<< 8) + 32'(partial_low);
 
   logic        product_valid;
   logic        product_ready;
@@ -164,9 +201,9 @@ module eaves_combiner (
   ) u_product_stage (
     .clk       (clk),
     .reset_n   (reset_n),
-    .in_valid  (difference_valid),
-    .in_ready  (difference_ready),
-    .in_data   ({difference_last, difference_phase0, difference_product}),
+    .in_valid  (partial_valid),
+    .in_ready  (partial_ready),
+    .in_data   ({partial_last, partial_phase0, partial_product}),
     .out_valid (product_valid),
     .out_ready (product_ready),
     .out_data  (product_data)
