@@ -365,12 +365,13 @@ the combiner sit in the arm beside the notch, where the heights leave.
 Partition
 ~~~~~~~~~
 
-``eaves_recon`` is 1,748.16 x 812.70 um. Its four banks (416.64 x 336.46 um,
+``eaves_recon`` is 1,748.16 x 774.90 um (1.355 mm2). Its four banks (416.64 x 336.46 um,
 pins on the bottom edge) stand in R0 along the north edge, in name order from
 west to east, each with a 10.08 um halo, so that neighbouring halos meet and
-the row is 1,747.20 um wide. Below them a logic band of 122 rows (461.16 um)
-gives 0.806 mm2, which holds the planned 0.42 mm2 of cells at 52%, and no bank
-bus crosses a bank. All 136 ports lie on Metal4 along the middle 60% of the
+the row is 1,747.20 um wide. Below them a logic band of 112 rows (423.36 um)
+gives 0.740 mm2, which holds the routed partition's 0.385 mm2 of cells at 52%,
+and no bank bus crosses a bank. The band was 122 rows at RTL freeze, when
+every flop without a reset had a tie cell of its own (0.020 mm2 in all). All 136 ports lie on Metal4 along the middle 60% of the
 south edge (349.6 to 1,398.5 um, 7.68 um apart), from west to east scan, BIST,
 configuration, tile stream, clock and reset, kernel bus and phase stream. The
 top reaches the north row's ports from TopMetal1, whose 3.28 um pitch would
@@ -393,8 +394,8 @@ loses nothing that it needs.
 Top
 ~~~
 
-``eaves_dhr`` is an L of 4,020.08 x 1,765.26 um with a notch of 470 x 820 um at
-the northeast corner, given to OpenROAD as a polygonal die area, so no row,
+``eaves_dhr`` is an L of 4,039.76 x 1,697.22 um (bounding box 6.856 mm2) with a
+notch of 489.68 x 744.66 um at the northeast corner, given to OpenROAD as a polygonal die area, so no row,
 strap or pin enters the notch. The four copies form a 2 x 2 cluster in R0 with
 ``u_recon0`` and ``u_recon1`` in the south row. Their x origins are multiples
 of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
@@ -402,13 +403,15 @@ of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
 26.46 um between the rows. The next step on both grids would pass the 30 um
 limit. The channels carry wires only.
 
-The strip is 26 rows (98.28 um) along the south edge under the cluster. The
+The strip is 28 rows (105.84 um) along the south edge under the cluster. Two
+rows more than at RTL freeze bring the top to its 54% and give the strip's
+east-west buses the tracks that they lacked where they pass the AHB pins. The
 placer puts the register stages for the far copies along it. Guided into
 boxes at mid-length, the two stages piled up at the boxes' edges, where 745
 nets then crossed the strip against about 250 anywhere else. The top's buses
 run east and west in the strip and in the partitions' feedthrough band, and
 reach the north row over the south row on TopMetal1. The arm, east of the
-south row, is 470 um wide. Its kernel SRAMs stand back to back at its east
+south row, is 490 um wide. Its kernel SRAMs stand back to back at its east
 edge. The lower one faces the strip, which runs on under it and holds the
 kernel store, and the upper one is mirrored to face a 127 um band at the
 notch's corner, which holds the height packer under the height pins and
@@ -422,8 +425,9 @@ into two stages at bit 8 of the ratio, each of which leaves about 4 ns for
 that distance. Holding the whole combiner in the strip's east half by a
 guide overfilled those rows, and legalization scattered the multiply (run
 record ``top-combiner-1``).
-The 33 um column between ``u_recon1`` and the SRAMs is a placement
-blockage, so it carries wires only.
+The 52 um column between ``u_recon1`` and the SRAMs is a placement
+blockage, so it carries wires only. At 33 um its top end, where the upper
+SRAM's data and address turn toward its pins, stayed congested.
 
 The outline was sized from the first placement of the top, whose cells came
 to 0.23 mm2 against the plan's 0.34 mm2. With the plan's 120 um strip and

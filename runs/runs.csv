@@ -14,13 +14,13 @@ top-groute-1,2026-12-23,6128f87,eaves_dhr,groute,,,,58937,,251127.0,working tree
 top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,,,23189,,250650.0,working tree over this commit; 140 um strip and a Metal5 feedthrough band along the partitions' pin edge; TopMetal1 overflow 14011 remains
 top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
 recon-route-6,2026-12-23,115052a,eaves_recon,final,0.028,0.000,0.034,0,0,400116.9,working tree over this commit; scan_capture_ports; Metal5 feedthrough band 3.78 to 183.78 um; routed clean
-recon-route-7,2026-12-23,HEAD,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS
-top-cts-3,2026-12-23,HEAD,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notices and port capture in; pins spread on the partition; AHB and test pins moved east; strip stages placed freely; 53.7% utilization
-top-cts-4,2026-12-23,HEAD,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan comparator off the chains (871 and 871 flops); 54.1% utilization
-top-route-1,2026-12-23,HEAD,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record
-top-route-2,2026-12-23,HEAD,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
-top-route-3,2026-12-23,HEAD,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
-signoff-top-1,2026-12-23,HEAD,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
+recon-route-7,2026-12-23,30d2124,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS
+top-cts-3,2026-12-23,f03ba6c,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notices and port capture in; pins spread on the partition; AHB and test pins moved east; strip stages placed freely; 53.7% utilization
+top-cts-4,2026-12-23,76f3ea0,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan comparator off the chains (871 and 871 flops); 54.1% utilization
+top-route-1,2026-12-23,76f3ea0,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record
+top-route-2,2026-12-23,aa14222,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
+top-route-3,2026-12-23,b21b30b,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
+signoff-top-1,2026-12-23,0008246,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
 release-1,2026-12-23,4665a41,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,make signoff from a clean clone in 2 h 21 min at 4 threads; partition SIGNOFF PASS; top SIGNOFF OPEN with 21 passed; check-reset and check-scan pass; check-flat and check-targets fail
 top-groute-4,2026-12-23,998b927,eaves_dhr,place,-1.557,,,,,243627.0,"working tree over this commit; kernel SRAMs back to back, column open, TAP guided to its pins; combiner strung along the column; stopped at the tree"
 top-groute-5,2026-12-23,998b927,eaves_dhr,groute,,,,12745,,,"working tree over this commit; back to back, column blocked, TAP guided; HPWL 1.640 mm; stopped"
