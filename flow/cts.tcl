@@ -166,6 +166,82 @@ if {[info exists clock_sink_reach]} {
     incr strays
   }
 }
+# Sinks that the builder hung on a branch buffer, ahead of the leaves, are
+# clocked up to 0.25 ns early (the partition's free branch reached 1.61 ns
+# against 1.80 ns on average). Each moves to the nearest leaf net of its own
+# tree that has room.
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      set branch 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set branch 1
+        }
+      }
+      if {$branch} {
+        lappend nets $output
+      } else {
+        lappend leaves $buffer
+      }
+    }
+  }
+  return $leaves
+}
+
+set tree_roots [list $root_net]
+foreach inst [$block getInsts] {
+  if {[string match *slgcp* [[$inst getMaster] getName]]} {
+    lappend tree_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set moved 0
+foreach tree_root $tree_roots {
+  set leaves [tree_leaves $tree_root]
+  foreach sink [tree_sinks $tree_root] {
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $leaves [$driver getInst]] >= 0
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      if {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1 >= $fanout_limit
+          || [string match *_clock_buffer* [$leaf getName]]} {
+        continue
+      }
+      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 53 "[[$sink getInst] getName] stays on branch buffer [[$driver getInst] getName]: no leaf has room"
+      continue
+    }
+    $sink connect [[$best findITerm X] getNet]
+    incr moved
+    utl::info FLW 52 [format "%s moved from branch buffer %s to leaf %s %.0f um away" \
+      [[$sink getInst] getName] [[$driver getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+utl::info FLW 54 "$moved sinks moved from branch buffers to leaves"
 legalize
 
 # Port budgets follow the tree from here on

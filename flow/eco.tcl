@@ -86,6 +86,32 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Drivers of the slew and capacitance violators that repair_design leaves.
+# It reads wire load models here (EST-0027), so it passed the kernel SRAMs'
+# shared BIST and address nets, 700 um over the SRAMs from a buf_2 or buf_4
+# at up to 1.17 ns against 1.00. On the extracted parasitics a buffer that
+# drives such a net is swapped for the kit's strongest.
+proc size_up_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::redirectStringEnd]
+  set sized 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
+        replace_cell $inst sg13g2_buf_16
+        incr sized
+      }
+    }
+  }
+  utl::info FLW 76 "$sized drivers of slew or capacitance violators sized up to sg13g2_buf_16"
+}
+
 # Detailed routing. On a routed database the router can stop on a pin
 # without an access point (DRT-1231), also on a net that the ECO did not
 # touch. That net's wire is destroyed and the routing runs again.
@@ -133,18 +159,14 @@ if {$misses == 0 && $antennas == 0} {
 
 # Global routing as in the route stage, with the router's ceiling
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+set_global_routing_layer_adjustment Metal3 [expr {[info exists metal3_adjustment] ? $metal3_adjustment : 0.5}]
+set_global_routing_layer_adjustment Metal4-$top_signal_layer [expr {[info exists upper_adjustment] ? $upper_adjustment : 0.15}]
 set global_layers [list -signal $signal_layers -clock $clock_layers]
 if {[info exists router_ceiling]} {
   set global_layers [list -signal [lindex [split $signal_layers -] 0]-$router_ceiling \
     -clock [lindex [split $clock_layers -] 0]-$router_ceiling]
   set_global_routing_layer_adjustment $router_ceiling 1.0
   set_global_routing_layer_adjustment $top_signal_layer 0.0
-}
-set congestion_options {}
-if {[info exists overflow_allowed]} {
-  set congestion_options [list -allow_congestion -congestion_iterations $overflow_allowed]
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -176,6 +198,7 @@ for {set round 1} {$round <= 2 && $misses > 0} {incr round} {
   set_routing_layers {*}$global_layers
   global_route -start_incremental
   repair_design -slew_margin 35 -cap_margin 10
+  size_up_violators
   repair_timing -setup -repair_tns 100 -setup_margin 0.02
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
@@ -215,7 +238,7 @@ for {set round 1} {$round <= 2 && $misses > 0} {incr round} {
   utl::info FLW 73 "round $round: $added cells added, $rerouted nets to route again"
   # No congestion report here: with -end_incremental this build writes it
   # under a garbled name in the working folder.
-  if {[catch {global_route -end_incremental {*}$congestion_options} message]} {
+  if {[catch {global_route -end_incremental} message]} {
     stage_failed "incremental global routing failed: $message"
   }
 

@@ -58,8 +58,8 @@ if {$diodes} {
 # Global routing. Metal2 carries most pin access and slows the detailed
 # router most when crowded, so it keeps the largest reserve.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+set_global_routing_layer_adjustment Metal3 [expr {[info exists metal3_adjustment] ? $metal3_adjustment : 0.5}]
+set_global_routing_layer_adjustment Metal4-$top_signal_layer [expr {[info exists upper_adjustment] ? $upper_adjustment : 0.15}]
 
 # Over a partition the global router takes a layer for blocked where the
 # layer below is obstructed and no routing layer lies above, which at the
@@ -74,24 +74,10 @@ if {[info exists router_ceiling]} {
   set_global_routing_layer_adjustment $top_signal_layer 0.0
 }
 proc route_globally {} {
-  global build overflow_allowed
-  set options {}
-  set iterations 100
-  if {[info exists overflow_allowed]} {
-    lappend options -allow_congestion
-    set iterations $overflow_allowed
-  }
-  if {[catch {global_route -congestion_iterations $iterations -verbose {*}$options \
+  global build
+  if {[catch {global_route -congestion_iterations 100 -verbose \
       -congestion_report_file $build/reports/route_congestion.rpt} message]} {
     stage_failed "global routing overflows: $message"
-  }
-  if {[file exists $build/reports/route_congestion.rpt]} {
-    set file [open $build/reports/route_congestion.rpt]
-    set overflow [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    if {$overflow > 0} {
-      utl::warn FLW 62 "global routing leaves $overflow congested edges for the detailed router"
-    }
   }
 }
 route_globally
@@ -119,14 +105,8 @@ estimate_parasitics -global_routing
 report_timing_views groute_repaired
 report_corner_slacks groute_repaired
 
-# Antennas, by diodes on the global routes. Where congestion is left to the
-# detailed router, repair's own incremental routes stop on that congestion
-# (GRT-0232), so such a level keeps only the diodes that it placed itself,
-# and the antenna check after detailed routing reports what is left.
-set antenna_repair [expr {![info exists overflow_allowed]}]
-if {$antenna_repair} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-}
+# Antennas, by diodes on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 write_guides $build/route.guide
 write_db $build/groute.odb
@@ -145,7 +125,7 @@ detailed_route \
 
 # Antennas that detailed routing made: diodes where fill gives way, and
 # the touched nets routed again
-for {set round 1} {$antenna_repair && $round <= 2} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   if {[check_antennas -report_file $build/reports/route_antennas.txt] == 0} {
     break
   }

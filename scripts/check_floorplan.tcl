@@ -71,7 +71,7 @@ set utilization [expr {100.0 * $cell_area / $row_area}]
 set clock_port [$block findBTerm clk_core]
 set direct_sinks [llength [[$clock_port getNet] getITerms]]
 set tree_built [expr {$direct_sinks < 100}]
-set growth 1.15
+set growth $utilization_growth
 set projected [expr {$tree_built ? $utilization : $utilization * $growth}]
 set verdict [expr {abs($projected - $target_utilization) <= $utilization_tolerance ? "pass" : "FAIL"}]
 if {$tree_built} {

@@ -130,5 +130,5 @@ reason = "The chain that passes from core to fabric flops does so through a lock
 # script places and reports them.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 893.76, 557.56], ["TopMetal2", 2664.96, 557.56], ["TopMetal2", 893.76, 1357.56], ["TopMetal2", 2664.96, 1357.56], ["TopMetal2", 1776.0, 57.56], ["TopMetal2", 3780.0, 457.56]]
-sources.VSS = [["TopMetal2", 893.76, 570.56], ["TopMetal2", 2664.96, 570.56], ["TopMetal2", 893.76, 1370.56], ["TopMetal2", 2664.96, 1370.56], ["TopMetal2", 1776.0, 70.56], ["TopMetal2", 3780.0, 470.56]]
+sources.VDD = [["TopMetal2", 893.76, 457.56], ["TopMetal2", 2664.96, 457.56], ["TopMetal2", 893.76, 1257.56], ["TopMetal2", 2664.96, 1257.56], ["TopMetal2", 1776.00, 57.56], ["TopMetal2", 3799.68, 557.56]]
+sources.VSS = [["TopMetal2", 893.76, 470.56], ["TopMetal2", 2664.96, 470.56], ["TopMetal2", 893.76, 1270.56], ["TopMetal2", 2664.96, 1270.56], ["TopMetal2", 1776.00, 70.56], ["TopMetal2", 3799.68, 570.56]]

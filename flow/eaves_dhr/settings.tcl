@@ -16,18 +16,18 @@ set scan_end_lockup 0
 # Outline: an L, with the northeast notch left to the DRAM controller.
 # Corners run counter-clockwise from the origin. The core keeps 16 sites
 # and 2 rows from the outline, and the notch by the same margins.
-set die_area {0 0  4020.08 0  4020.08 945.00  3550.08 945.00  3550.08 1765.26  0 1765.26}
-set core_area {7.68 7.56  4012.40 7.56  4012.40 937.44  3542.40 937.44  3542.40 1761.48  7.68 1761.48}
-set notch {3550.08 945.00 4020.08 1765.26}
+set die_area {0 0  4039.76 0  4039.76 952.56  3550.08 952.56  3550.08 1697.22  0 1697.22}
+set core_area {7.68 7.56  4032.08 7.56  4032.08 944.40  3542.40 944.40  3542.40 1693.44  7.68 1693.44}
+set notch {3550.08 952.56 4039.76 1697.22}
 
 # Partitions: a 2 x 2 cluster in R0. Origins are multiples of 19.68 um in x
 # (sites and TopMetal1 tracks alike) and of 3.78 um in y (rows), which makes
 # the channels 23.04 um wide and 26.46 um high.
 set partitions {
-  u_recon0 {19.68 109.62}
-  u_recon1 {1790.88 109.62}
-  u_recon2 {19.68 948.78}
-  u_recon3 {1790.88 948.78}
+  u_recon0 {19.68 117.18}
+  u_recon1 {1790.88 117.18}
+  u_recon2 {19.68 918.54}
+  u_recon3 {1790.88 918.54}
 }
 set partition_halo {3.84 3.78}
 
@@ -37,16 +37,18 @@ set partition_halo {3.84 3.78}
 # registers and the east end of copy 3's channel meet. TopMetal1 over both
 # carries the wires between the two.
 set kernel_macros {
-  u_kernel_store.u_kernel0.u_macro {3585.68 117.18 R0}
-  u_kernel_store.u_kernel1.u_macro {3585.68 463.72 MX}
+  u_kernel_store.u_kernel0.u_macro {3605.36 124.74 R0}
+  u_kernel_store.u_kernel1.u_macro {3605.36 471.28 MX}
 }
 set kernel_halo 10.08
 
 # The column between u_recon1 and the kernel SRAMs, from the strip to the
 # band at the notch, carries wires only. Placed with logic, it took a 700 um
-# ribbon of the combiner (-1.56 ns at placement).
+# ribbon of the combiner (-1.56 ns at placement). At 33 um its top end,
+# where the upper SRAM's data and address turn east to the pins, kept one
+# congested edge after 100 rounds of global routing, so it is 52 um wide.
 set wire_columns {
-  {3542.88 107.10 3575.60 810.26}
+  {3542.88 114.66 3595.28 817.82}
 }
 set macro_halo $kernel_halo
 
@@ -56,7 +58,7 @@ set macro_halo $kernel_halo
 # mid-length they piled up at the boxes' edges, and 745 nets crossed the
 # strip there against about 500 elsewhere.
 set guides {
-  u_height_packer {3800.00 810.26 4002.32 937.44}
+  u_height_packer {3819.68 817.82 4022.00 944.40}
 }
 
 # Ports, each row along one straight edge: layer, edge, where the edge
@@ -66,23 +68,27 @@ set pin_rows {
   {ahb_*} {Metal4 south 0 2650.00 3300.00}
   {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00}
   {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00}
-  {height_*} {Metal4 north 945.00 3800.00 4010.00}
+  {height_*} {Metal4 north 952.56 3819.68 4029.68}
 }
 
 # Routing. Diodes for the partition pins go no higher than this row (um),
 # the top of the strip.
-set partition_pin_row 100.0
+set partition_pin_row 107.56
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
 # global routing only, with no capacity (see the route stage)
 set router_ceiling TopMetal2
-# The global router ends with 112 to 200 congested edges at the arm's west
-# edge after 100 congestion iterations (about 340 after three), where copy
-# 3's buses turn north between the cluster and the kernel SRAMs. The
-# detailed router is left to clear them, and its markers decide. The value
-# is the number of congestion iterations.
-set overflow_allowed 20
+# The strip's east-west buses fill Metal3 and Metal5 to the last track
+# where they pass the AHB pins (19 of 19 tracks used by 20 nets at the
+# stock reserve), so Metal3 keeps a smaller reserve than in the partition.
+set metal3_adjustment 0.45
+# The column beside the kernel SRAMs carries their data, address and BIST
+# nets and the combiner's crossing from the strip to the band on Metal4
+# and TopMetal1. With the stock reserve of 15% on Metal4 and above, 31
+# edges there stayed over capacity after 100 rounds of global routing;
+# with 5% none are.
+set upper_adjustment 0.05
 # repair_design on the global routes had not finished its first pass over
 # the top's 16,425 nets after 14 minutes, so the top repairs only timing
 # there. The tree stage cuts its long nets instead (um).
@@ -109,12 +115,12 @@ set top_strap_pitch 100.00
 # Supply taps on TopMetal2, six a rail: one over each partition and two
 # over the top's own logic (the strip and the arm)
 set taps {
-  u_recon0 {893.76 557.55}
-  u_recon1 {2664.96 557.55}
-  u_recon2 {893.76 1396.71}
-  u_recon3 {2664.96 1396.71}
-  strip {1776.00 76.00}
-  arm {3780.00 500.00}
+  u_recon0 {893.76 504.63}
+  u_recon1 {2664.96 504.63}
+  u_recon2 {893.76 1305.99}
+  u_recon3 {2664.96 1305.99}
+  strip {1776.00 60.48}
+  arm {3799.68 564.06}
 }
 
 # Placement
@@ -123,7 +129,9 @@ set legal_reach {1000 1000}
 
 # Targets held by scripts/check_floorplan
 set target_utilization 54.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
+# Routed over placed cell area in run top-route-5
+set utilization_growth 1.15
 set scan_chains 2
 set scan_ports {2 3}
 set scan_balance_pct 1.0

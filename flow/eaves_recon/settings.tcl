@@ -6,13 +6,14 @@ set synth_blackboxes {}
 set scan_exclude_modules {eaves_synchronizer eaves_reset_synchronizer}
 
 # Outline: four banks in one row along the north edge, each with a halo of
-# 21 sites, over a logic band of 122 rows. The core starts one site in from
+# 21 sites, over a logic band of 112 rows, which holds the routed cells at
+# 52%. The core starts one site in from
 # the side edges and one row up from the south edge, so that the rails stay
 # inside the outline and the pins have room to land.
 set bank_halo 10.08
 set macro_halo $bank_halo
-set die_area {0 0 1748.16 812.70}
-set core_area {0.48 3.78 1747.68 812.70}
+set die_area {0 0 1748.16 774.90}
+set core_area {0.48 3.78 1747.68 774.90}
 set bank_orientation R0
 
 # Ports: the middle 60% of the south edge on Metal4, west to east by
@@ -49,7 +50,9 @@ set place_density 0.60
 
 # Targets held by scripts/check_floorplan
 set target_utilization 52.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
+# Routed over placed cell area in run recon-route-7
+set utilization_growth 1.09
 set scan_chains 2
 set scan_ports {0 1}
 set scan_balance_pct 1.0
