@@ -10,7 +10,7 @@
 // +test=tap +seed=7: test port instructions, register lengths and captures
 // +test=reset_core +seed=8: core reset alone in mid-traffic, after pixel 1,000 of a tile with the stream going on, with the fabric clock or TCK stopped, and before every fabric edge of a kernel and a RATIO write
 // +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer and before every core edge of a kernel and a carrier write, test port reset mid-shift and around a BIST request with TCK running and stopped, both during traffic
-// +test=reset_all +seed=10: all three resets together in mid-traffic
+// +test=reset_all +seed=10: all three resets together in mid-traffic, then each reset twice in quick succession with a clock stopped between the two
 // +test=corners +seed=11: corners case
 // +test=stall_reset +seed=12: heights stalled until a copy waits on its own crop, then a core reset with the core clock stopped during a readout
 `timescale 1ns / 1ps
@@ -1910,6 +1910,333 @@ module eaves_dhr_tb;
     wait_drained(100000, "tiles after all resets");
   endtask
 
+  // Two resets of one domain in quick succession
+
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_FABRIC = 1;
+  localparam int CLOCK_TEST = 2;
+  localparam int WINDOW_CYCLES = 12;
+  localparam int RESTART_CYCLES = 12;
+  localparam int FIRST_DELAYS = 8;
+
+  function automatic string clock_name(int clock);
+    case (clock)
+      CLOCK_CORE: return "core clock";
+      CLOCK_FABRIC: return "fabric clock";
+      default: return "TCK";
+    endcase
+  endfunction
+
+  function automatic real clock_period(int clock);
+    case (clock)
+      CLOCK_CORE: return period_ns;
+      CLOCK_FABRIC: return hclk_period_ns;
+      default: return tck_period_ns;
+    endcase
+  endfunction
+
+  function automatic void stop_clock(int clock, logic stopped);
+    case (clock)
+      CLOCK_CORE: core_clock_stopped = stopped;
+      CLOCK_FABRIC: fabric_clock_stopped = stopped;
+      default: test_clock_stopped = stopped;
+    endcase
+  endfunction
+
+  task automatic wait_rising_edge(input int clock);
+    case (clock)
+      CLOCK_CORE: @(posedge clk_core);
+      CLOCK_FABRIC: @(posedge ahb_hclk);
+      default: @(posedge jtag_tck);
+    endcase
+  endtask
+
+  // Stops a clock after its last rising edge before the given time. With
+  // skip set, the clock also leaves out the edge before that one, as if the
+  // first stage of each of its synchronizers had resolved a cycle late.
+  task automatic stop_clock_before(input int clock, input realtime at, input logic skip);
+    real period;
+    period = clock_period(clock);
+    forever begin
+      wait_rising_edge(clock);
+      if ($realtime + period >= at) begin
+        stop_clock(clock, 1'b1);
+        return;
+      end
+      if (skip && $realtime + 2.0 * period < at && $realtime + 3.0 * period >= at) begin
+        stop_clock(clock, 1'b1);
+        #(1.5 * period + 0.01);
+        stop_clock(clock, 1'b0);
+        wait_rising_edge(clock);
+        stop_clock(clock, 1'b1);
+        return;
+      end
+    end
+  endtask
+
+  function automatic string twice_case(string reset_name, int stopped, int window_cycle, logic mid_cycle,
+                                       logic skip);
+    string what;
+    what = $sformatf("%0s twice, the second in cycle %0d.%0d of the first's window, %0s stopped before it",
+                     reset_name, window_cycle, mid_cycle ? 5 : 0, clock_name(stopped));
+    if (skip)
+      what = {what, " with one edge left out"};
+    return what;
+  endfunction
+
+  // A BIST request while the engine runs is refused and leaves the TAP's
+  // toggle moved. The engine is then held, so a request that the core took
+  // wrongly would start a run.
+  task automatic arm_refused_request(input string what);
+    logic [31:0] seen;
+    logic        active;
+    ahb_write(CONTROL, 32'h0, OKAY, what);
+    bist_request(active);
+    ahb_write(CONTROL, 32'h1, OKAY, what);
+    wait_status(32'h7, 32'h3, 1000, what, seen);
+  endtask
+
+  task automatic check_no_bist_run(input string what);
+    logic [31:0] seen;
+    repeat (4) begin
+      read_status(seen);
+      if (seen[2])
+        fail($sformatf("BIST run started after %0s", what));
+    end
+  endtask
+
+  // The first request after the resets starts one run, which a core reset
+  // then ends.
+  task automatic check_first_bist_run(input string what);
+    logic [31:0] seen;
+    logic        active;
+    bist_request(active);
+    wait_status(STATUS_BIST, STATUS_BIST, 300, $sformatf("first BIST request after %0s", what), seen);
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    wait_core_answers();
+    check_reset_values($sformatf("after the core reset that ends the run, %0s", what));
+  endtask
+
+  // Fabric reset twice. A RATIO write waits in the first cycle after the
+  // first release, so its request crosses as soon as the notice lets it. The
+  // cut write lands once or not at all, the first read after the resets
+  // returns its register, and nothing changes later.
+  task automatic fabric_reset_twice(input int stopped, input int window_cycle, input logic mid_cycle,
+                                    input logic skip, input int first_delay);
+    int          cut_id;
+    int          first_id;
+    int          resp;
+    logic [31:0] data;
+    realtime     asserted_at;
+    realtime     released_at;
+    realtime     second_at;
+    logic [31:0] ratio_before;
+    logic [31:0] ratio_cut;
+    logic [31:0] ratio_after;
+    logic [31:0] carrier;
+    logic        cut_done;
+    string       what;
+
+    what = $sformatf("%0s, first read %0d core edges after the restart",
+                     twice_case("fabric reset", stopped, window_cycle, mid_cycle, skip), first_delay);
+    ratio_before = 32'($urandom_range(32767));
+    ratio_cut = ratio_before ^ 32'h0000_2A55;
+    ratio_after = ratio_before ^ 32'h0000_1111;
+    carrier = random_carrier();
+    ahb_write(RATIO, ratio_before, OKAY, what);
+    ahb_write(CARRIER0, carrier, OKAY, what);
+
+    fabric_reset_assert(1'b0);
+    asserted_at = $realtime;
+    cut_id = u_ahb.post(RATIO, 1'b1, ratio_cut);
+    fabric_reset_release(asserted_at);
+    released_at = $realtime;
+
+    second_at = released_at + hclk_period_ns * (window_cycle + (mid_cycle ? 0.5 : 0.0));
+    fork
+      stop_clock_before(stopped, second_at, skip);
+      begin
+        #(second_at - $realtime);
+        ahb_hresetn = 1'b0;
+        u_ahb.drop_in_flight();
+        asserted_at = $realtime;
+      end
+    join
+    if (stopped == CLOCK_FABRIC) begin
+      #80.0;
+      ahb_hresetn = 1'b1;
+    end else begin
+      fabric_reset_release(asserted_at);
+    end
+    #(RESTART_CYCLES * hclk_period_ns);
+    stop_clock(stopped, 1'b0);
+    repeat (first_delay) @(posedge clk_core);
+
+    first_id = u_ahb.post(CARRIER0, 1'b0, 32'h0);
+    u_ahb.wait_done(cut_id, resp, data);
+    if (resp != OKAY && resp != DROPPED)
+      fail($sformatf("%0s: RATIO write cut by the second reset got %0s", what, response_name(resp)));
+    cut_done = (resp == OKAY);
+    u_ahb.wait_done(first_id, resp, data);
+    if (resp != OKAY || data != carrier)
+      fail($sformatf("%0s: first read after the resets got %0s %08h, expected OKAY %08h", what,
+                     response_name(resp), data, carrier));
+
+    ahb_read(RATIO, data, resp);
+    if (resp != OKAY)
+      fail($sformatf("%0s: RATIO read got %0s", what, response_name(resp)));
+    else if (data != ratio_cut && (cut_done || data != ratio_before))
+      fail($sformatf("%0s: RATIO reads %08h, expected %08h%0s", what, data, ratio_cut,
+                     cut_done ? "" : $sformatf(" or %08h", ratio_before)));
+    ahb_write(RATIO, ratio_after, OKAY, what);
+    check_register(RATIO, ratio_after, what);
+    repeat (40) @(posedge clk_core);
+    check_register(RATIO, ratio_after, $sformatf("%0s, later", what));
+    check_register(CARRIER0, carrier, $sformatf("%0s, later", what));
+  endtask
+
+  // Core reset twice. Both notices of the core reset are running, one of
+  // them towards the stopped clock when that is the fabric clock or TCK. A
+  // RATIO write is posted as the first reset ends and a refused BIST request
+  // has left the TAP's toggle moved, so neither may act after the second reset.
+  task automatic core_reset_twice(input int stopped, input int window_cycle, input logic mid_cycle,
+                                  input logic skip);
+    int          cut_id;
+    int          first_id;
+    int          resp;
+    logic [31:0] data;
+    realtime     released_at;
+    realtime     second_at;
+    real         unit;
+    string       what;
+
+    what = twice_case("core reset", stopped, window_cycle, mid_cycle, skip);
+    unit = (stopped == CLOCK_FABRIC) ? hclk_period_ns : tck_period_ns;
+    arm_refused_request(what);
+    ahb_write(RATIO, 32'h0000_0555, OKAY, what);
+
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    released_at = $realtime;
+    cut_id = u_ahb.post(RATIO, 1'b1, 32'h0000_1357);
+
+    second_at = released_at + unit * (window_cycle + (mid_cycle ? 0.5 : 0.0));
+    fork
+      stop_clock_before(stopped, second_at, skip);
+      begin
+        #(second_at - $realtime);
+        core_reset_assert();
+      end
+    join
+    #200.0;
+    rst_core_n = 1'b1;
+    #(RESTART_CYCLES * unit);
+    stop_clock(stopped, 1'b0);
+
+    first_id = u_ahb.post(CARRIER0, 1'b0, 32'h0);
+    u_ahb.wait_done(cut_id, resp, data);
+    if (resp != OKAY && resp != ERROR)
+      fail($sformatf("%0s: RATIO write around the resets got %0s", what, response_name(resp)));
+    u_ahb.wait_done(first_id, resp, data);
+    if (resp != ERROR && (resp != OKAY || data != 32'h0))
+      fail($sformatf("%0s: first read after the resets got %0s %08h, expected OKAY 00000000 or ERROR", what,
+                     response_name(resp), data));
+    wait_core_answers();
+    check_reset_values(what);
+    repeat (20) @(posedge jtag_tck);
+    check_no_bist_run(what);
+    check_register(RATIO, 32'h0, $sformatf("%0s, later", what));
+    check_first_bist_run(what);
+  endtask
+
+  // Test port reset twice, after a refused BIST request. Neither reset may
+  // start a run, and the first request after them starts one.
+  task automatic test_reset_twice(input int stopped, input int window_cycle, input logic mid_cycle,
+                                  input logic skip);
+    realtime released_at;
+    realtime second_at;
+    string   what;
+
+    what = twice_case("test port reset", stopped, window_cycle, mid_cycle, skip);
+    arm_refused_request(what);
+
+    @(negedge jtag_tck);
+    #2.0;
+    tap_reset_assert();
+    #200.0;
+    tap_reset_release();
+    released_at = $realtime;
+
+    second_at = released_at + tck_period_ns * (window_cycle + (mid_cycle ? 0.5 : 0.0));
+    fork
+      stop_clock_before(stopped, second_at, skip);
+      begin
+        #(second_at - $realtime);
+        tap_reset_assert();
+      end
+    join
+    #200.0;
+    if (stopped == CLOCK_TEST) begin
+      u_jtag.prime(1'b0);
+      jtag_trst_n = 1'b1;
+    end else begin
+      tap_reset_release();
+    end
+    if (stopped == CLOCK_TEST)
+      check_no_bist_run(what);
+    #(RESTART_CYCLES * tck_period_ns);
+    stop_clock(stopped, 1'b0);
+    @(posedge jtag_tck);
+
+    check_idcode_from_reset(what);
+    repeat (100) @(posedge clk_core);
+    check_no_bist_run(what);
+    check_first_bist_run(what);
+  endtask
+
+  // Each reset twice, the second starting in each half cycle of the slower
+  // clock over the first one's notice, with either clock of that notice
+  // stopped from the last edge before it. Where the core clock restarts
+  // behind a fabric reset, the first read goes out in each of its first
+  // eight cycles, since an answer that the core owes to nobody lands there.
+  task automatic test_resets_twice();
+    logic [31:0] seen;
+    realtime     started_at;
+
+    ahb_write(CONTROL, 32'h1, OKAY, "hold before the quick resets");
+    wait_status(32'h7, 32'h3, 60000, "idle and empty before the quick resets", seen);
+
+    started_at = $realtime;
+    for (int window_cycle = 0; window_cycle < WINDOW_CYCLES; window_cycle++)
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int first_delay = 0; first_delay < FIRST_DELAYS; first_delay++)
+          fabric_reset_twice(CLOCK_CORE, window_cycle, variant[0], variant[1], first_delay);
+        fabric_reset_twice(CLOCK_FABRIC, window_cycle, variant[0], variant[1], 0);
+      end
+    $display("fabric reset twice: %0d cases in %0.1f us", 4 * WINDOW_CYCLES * (FIRST_DELAYS + 1),
+             ($realtime - started_at) / 1000.0);
+
+    started_at = $realtime;
+    for (int window_cycle = 0; window_cycle < WINDOW_CYCLES; window_cycle++)
+      for (int variant = 0; variant < 4; variant++) begin
+        core_reset_twice(CLOCK_FABRIC, window_cycle, variant[0], variant[1]);
+        core_reset_twice(CLOCK_TEST, window_cycle, variant[0], variant[1]);
+        core_reset_twice(CLOCK_CORE, window_cycle, variant[0], variant[1]);
+      end
+    $display("core reset twice: %0d cases in %0.1f us", 12 * WINDOW_CYCLES, ($realtime - started_at) / 1000.0);
+
+    started_at = $realtime;
+    for (int window_cycle = 0; window_cycle < WINDOW_CYCLES; window_cycle++)
+      for (int variant = 0; variant < 4; variant++) begin
+        test_reset_twice(CLOCK_CORE, window_cycle, variant[0], variant[1]);
+        test_reset_twice(CLOCK_TEST, window_cycle, variant[0], variant[1]);
+      end
+    $display("test port reset twice: %0d cases in %0.1f us", 8 * WINDOW_CYCLES, ($realtime - started_at) / 1000.0);
+  endtask
+
   // Copy 2 gets tile 6 while tile 2 waits for the stalled heights, so tile 6
   // starts late and tile 10, offered behind tiles 7 to 9, loads during tile
   // 6's inverse transform. The core reset then lands with the core clock
@@ -1959,7 +2286,7 @@ module eaves_dhr_tb;
   endtask
 
   // Watchdog
-  real watchdog_ns = 4.0e6;
+  real watchdog_ns = 8.0e6;
 
   initial begin
     #(watchdog_ns);
@@ -1989,7 +2316,10 @@ module eaves_dhr_tb;
       "tap": test_tap();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
-      "reset_all": test_reset_all();
+      "reset_all": begin
+        test_reset_all();
+        test_resets_twice();
+      end
       "corners": test_corners();
       "stall_reset": test_stall_reset();
       default: fail($sformatf("unknown test %s", test));

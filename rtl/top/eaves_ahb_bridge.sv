@@ -308,4 +308,44 @@ module eaves_ahb_bridge (
     end
   end
 
+  // The core takes no request twice and none that the fabric has not
+  // issued, and the fabric ends a transfer on the core's answer only once the
+  // core has answered that transfer's request. A request issued before a
+  // fabric reset may still be taken until the core clears its side. Checks
+  // start after each reset has been held for three edges of its clock.
+`ifndef SYNTHESIS
+  logic [2:0]  fabric_reset_history = 3'b111;
+  logic [2:0]  core_reset_history = 3'b111;
+  logic        fabric_checks_armed = 1'b0;
+  logic        core_checks_armed = 1'b0;
+  int unsigned issued_serial = 0;
+  int unsigned taken_serial = 0;
+  int unsigned answered_serial = 0;
+
+  always @(posedge ahb_hclk) begin
+    fabric_reset_history <= {fabric_reset_history[1:0], ahb_hresetn};
+    if (fabric_reset_history == 3'b000)
+      fabric_checks_armed <= 1'b1;
+    if (ahb_hresetn && issuing)
+      issued_serial <= issued_serial + 1;
+  end
+
+  always @(posedge clk_core) begin
+    core_reset_history <= {core_reset_history[1:0], core_reset_n};
+    if (core_reset_history == 3'b000)
+      core_checks_armed <= 1'b1;
+    if (!core_reset_n || fabric_clear)
+      taken_serial <= issued_serial;
+    else if (new_request)
+      taken_serial <= issued_serial;
+    if (core_reset_n && !fabric_clear && register_done && access_open && acknowledge_owed)
+      answered_serial <= taken_serial;
+  end
+
+  assert property (@(posedge clk_core) disable iff (!core_reset_n || !core_checks_armed)
+    new_request |-> issued_serial > taken_serial);
+  assert property (@(posedge ahb_hclk) disable iff (!ahb_hresetn || !fabric_checks_armed)
+    (fabric_state == FABRIC_WAIT) && !core_clear && !pending |-> answered_serial == issued_serial);
+`endif
+
 endmodule
