@@ -107,4 +107,11 @@ D10  serious  The kernel SRAMs faced a band between them that   The SRAMs stand 
               filled, sat in that column, global routing left   a placement blockage. The partitions' grid halo
               186 to 270 congested edges there, and the strip's no longer covers the strip's top rows.
               top rail had no via to TopMetal1 (VSS drop 4.1%).
+D11  serious  Two fabric resets in quick succession, with the   The source of every notice waits on until the    bench run ``reset_all``: each reset twice
+              core clock stopped behind a late edge that caught acknowledge has fallen again, so no toggle moves with either clock of its notice stopped
+              the first request toggle while its acknowledge    while an acknowledge of an earlier notice can    (672 cases), and the bridge's assertions
+              was still high. The second notice ended on that   still be high.                                   on taken and answered requests
+              acknowledge, the core never cleared, took the cut
+              write twice, and the first read after the resets
+              returned 0.
 ==== ======== ================================================= ================================================ ==========================================

@@ -208,8 +208,8 @@ hold set while a tile is entering                   the tile completes, the next
 hold cleared while a BIST run is active             dispatch stays stopped until the run ends
 BIST start while not held, not idle, not empty or   ignored: no run starts and MBIST_STATUS keeps
 during a run                                        its old value
-MBIST_CONTROL or SCAN_STATUS update before a test   ignored
-or core reset has been acknowledged
+MBIST_CONTROL or SCAN_STATUS update before the      ignored
+notice of a test or core reset has ended
 core reset during a BIST run                        run ends, done and fail bits cleared
 height back-pressure while tiles arrive             copies stall at their phase output, a copy
                                                     with a tile waiting then holds
@@ -253,9 +253,8 @@ core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
 ``STATUS[2]`` within a few core cycles, since the request crosses from TCK
 through a two-stage synchronizer and one more register. A test or core reset
 reaches the other side as a notice (*eaves-dhr specification*, Resets), and
-MBIST_CONTROL and SCAN_STATUS updates are ignored until it has been
-acknowledged, about four TCK cycles after the later release with both clocks
-running. A test reset therefore starts no run and clears no mismatch flag.
+MBIST_CONTROL and SCAN_STATUS updates are ignored until the notice has ended,
+within about eight TCK cycles of the later release with both clocks running. A test reset therefore starts no run and clears no mismatch flag.
 
 Scan test
 ~~~~~~~~~

@@ -510,10 +510,24 @@ notice instead. The notice is a flop that the reset sets in its own domain. The
 other domain takes it through a two-stage synchronizer, uses it as a
 synchronous clear of its side of the handshake, and raises an acknowledge once
 the clear has acted. The acknowledge comes back through a two-stage
-synchronizer and one more register, and the notice drops one edge later. Until
-then neither side starts or takes a request on that handshake, so a stopped
-clock only delays the end of a notice, and no access is repeated or invented
-after one domain's reset whatever the other clock does.
+synchronizer and one more register, and the notice drops one edge later. The
+other domain ends its clear when it sees the notice fall and drops the
+acknowledge one edge after that, and the notice ends once that fall has come
+back through the same three registers. Until then neither side starts or takes
+a request on that handshake, so a stopped clock only delays the end of a
+notice, and no access is repeated or invented after one domain's reset
+whatever the other clock does.
+
+The wait for the falling acknowledge matters when one domain is reset twice
+in quick succession. If the other clock stops after the first notice has
+dropped but before that domain has dropped its acknowledge, the second notice
+finds the acknowledge still high and drops at once, and the other domain never
+clears for the second reset. Had the first domain moved a toggle between the
+two resets, and the other domain caught it in its synchronizer just before its
+clock stopped, it would take that request once its clock returned and take the
+reset's return of the toggle to zero as a second one. Since no toggle moves
+before the acknowledge has fallen, an acknowledge left over from an earlier
+notice never has a toggle behind it.
 
 Every toggle is received through three registers, one more than a notice, so a
 reset that moves a toggle and raises its notice at the same time is always seen
@@ -532,12 +546,13 @@ notice of       cleared on the other side                    until the notice dr
                 toggles, held at zero                        are ignored
 =============== ============================================ ===========================================
 
-With every clock running, a notice ends about four cycles of the slower clock
-after the later release. For example, if ``ahb_hresetn`` falls while the core
-drives a kernel write, the write completes and leaves the new word, and its
-answer is dropped. The fall of the request toggle reaches the core after the
-notice, so the core cannot take it for a new request, and the first transfer
-after the release waits until the core has acknowledged.
+With every clock running, a notice ends about seven cycles of its own clock
+and three of the other domain's after the later release. For example, if
+``ahb_hresetn`` falls while the core drives a kernel write, the write completes
+and leaves the new word, and its answer is dropped. The fall of the request
+toggle reaches the core after the notice, so the core cannot take it for a new
+request, and the first transfer after the release waits until the notice has
+ended.
 
 Memory BIST
 -----------

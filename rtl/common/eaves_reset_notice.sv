@@ -2,8 +2,9 @@
 // A reset of the source domain sets the notice, which the target domain sees
 // through a two-stage synchronizer and uses as a synchronous clear of its own
 // half of a handshake. The target acknowledges once the clear has acted, and
-// the notice stays up until the acknowledge has come back, so a stopped
-// target clock only delays the end of the notice.
+// the notice stays up until the acknowledge has come back. The source then
+// waits on until the acknowledge has fallen again, so a stopped target clock
+// only delays the end of the notice.
 module eaves_reset_notice (
   input  logic source_clk,
   input  logic source_reset_n,
@@ -45,7 +46,12 @@ module eaves_reset_notice (
     end
   end
 
-  assign source_waiting = notice;
+  // The source also waits for the acknowledge to fall. An acknowledge left
+  // high by an earlier notice, with the target clock stopped since, ends a
+  // new notice at once, and the target then never clears for it. Toggles
+  // that stay still until the fall leave nothing in the target's
+  // synchronizers for such a stale acknowledge to let through.
+  assign source_waiting = notice || acknowledge_seen;
 
   // target side
   eaves_synchronizer u_notice_sync (

@@ -129,8 +129,11 @@ are known:
   write-through on one bank, the second stage of the TAP's core notice
   synchronizer without a reset, and `register_request` without a reset.
 - Two resets of one domain in quick succession, with the other domain's clock
-  stopped in a one-cycle window between them, can let the notice's source take
-  a stale acknowledge. No test covers it and no fix is in.
+  stopped between them, did let the notice's source take a stale acknowledge.
+  After two fabric resets the core then took a cut write twice and the first
+  read returned 0. Each notice's source now waits for the acknowledge to fall
+  as well (review row D11), and bench run `reset_all` repeats the case for
+  every notice, with either clock stopped, in 672 variants.
 - Each flop without a reset gets its own tie cell on its reset pin (2,687 in a
   partition, about 5% of its area).
 - The kit's density rules and its stricter antenna deck were not run.
