@@ -572,3 +572,59 @@ proc report_utilization {stage} {
     $utilization $area $row_area]
   return $utilization
 }
+
+# Rectilinear spanning tree of points {x y} (microns), grown by Prim's
+# method from a root point, or from the first point where none is given.
+# Returns the order in which the points joined and each point's parent
+# index, which is -1 for a point hung on the root (or for the first point).
+proc spanning_tree {points {root {}}} {
+  set count [llength $points]
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set parent [lrepeat $count -1]
+  if {$root eq ""} {
+    set distance [lrepeat $count 1e30]
+    lset distance 0 0.0
+  } else {
+    lassign $root root_x root_y
+    set distance {}
+    foreach x $xs y $ys {
+      lappend distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    }
+  }
+  set outside {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend outside $index
+  }
+  set order {}
+  while {[llength $outside]} {
+    set best_position 0
+    set best_distance 1e31
+    set position 0
+    foreach index $outside {
+      set value [lindex $distance $index]
+      if {$value < $best_distance} {
+        set best_distance $value
+        set best_position $position
+      }
+      incr position
+    }
+    set joined [lindex $outside $best_position]
+    set outside [lreplace $outside $best_position $best_position]
+    lappend order $joined
+    set x [lindex $xs $joined]
+    set y [lindex $ys $joined]
+    foreach index $outside {
+      set value [expr {abs([lindex $xs $index] - $x) + abs([lindex $ys $index] - $y)}]
+      if {$value < [lindex $distance $index]} {
+        lset distance $index $value
+        lset parent $index $joined
+      }
+    }
+  }
+  return [list $order $parent]
+}

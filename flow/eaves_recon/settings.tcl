@@ -46,6 +46,11 @@ set bank_strap_offset 4.00
 
 # Placement
 set place_density 0.60
+# A tie cell drives up to 8 pins (the kit's fanout limit), every one within
+# 25 um of the point where it is put, before legalization moves it a few
+# microns. Its loads are static gate inputs, so only the length of its net
+# matters, and 25 um keeps a net within a box of 50 um.
+set tie_sharing {8 25.0}
 
 # Targets held by scripts/check_floorplan
 set target_utilization 52.0
