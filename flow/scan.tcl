@@ -255,6 +255,137 @@ foreach port {scan_mode scan_enable} {
   [$buffer findITerm X] connect $buffered
 }
 
+# scan_enable tree, where the settings give scan_enable_tree (fanout and
+# levels). Repair made this net a tree of 57,600 um, against 33,500 um for
+# a spanning tree of its sinks, so the tree is cut out of that spanning
+# tree instead. From the leaves up, a node's net takes in its children's
+# nets while it has no more loads than the fanout. Past that, the largest
+# child nets get a buffer each and count as one load, as long as the
+# buffers stack up no deeper than the given levels. A deeper subtree gets
+# a buffer that is left for the next round, which spans a tree over these
+# buffers alone, one level deep, and so on up to the port buffer.
+if {[info exists scan_enable_tree]} {
+  lassign $scan_enable_tree enable_fanout local_levels
+  set enable_root [[$block findInst scan_enable_buffer] findITerm X]
+  set enable_net [$enable_root getNet]
+  lassign [$enable_root getAvgXY] found x y
+  set root [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+  # Buffer sizes by the load that they drive: pins at about 5 fF and wire
+  # at the estimate's 0.17 fF/um
+  set enable_buffers {sg13g2_buf_1 40 sg13g2_buf_2 80 sg13g2_buf_4 160 sg13g2_buf_8 320 sg13g2_buf_16 1e9}
+  proc enable_buffer {loads wire x y} {
+    global enable_buffers enable_buffer_count enable_length
+    set enable_length [expr {$enable_length + $wire}]
+    set load [expr {5.0 * [llength $loads] + 0.17 * $wire}]
+    foreach {master limit} $enable_buffers {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    set buffer [add_cell scan_enable_tree$enable_buffer_count $master $x $y]
+    set net [output_net $buffer X]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr enable_buffer_count
+    return [$buffer findITerm A]
+  }
+
+  set loads {}
+  set points {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads $iterm
+      lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  set enable_buffer_count 0
+  set enable_length 0.0
+  set spanning_length 0.0
+  set levels $local_levels
+  set round 0
+  while {[llength $loads] > $enable_fanout} {
+    lassign [spanning_tree $points $root] order parent
+    array unset children
+    foreach index $order {
+      lappend children([lindex $parent $index]) $index
+    }
+    if {$round == 0} {
+      set spanning_length 0.0
+      foreach index $order {
+        set above [lindex $parent $index]
+        lassign [lindex $points $index] x y
+        lassign [expr {$above < 0 ? $root : [lindex $points $above]}] above_x above_y
+        set spanning_length [expr {$spanning_length + abs($x - $above_x) + abs($y - $above_y)}]
+      }
+    }
+
+    # Each node's open net: its loads, the buffers stacked under it and
+    # its wire along the tree
+    array unset open_loads
+    array unset open_height
+    array unset open_wire
+    set next_loads {}
+    set next_points {}
+    foreach index [lreverse $order] {
+      lassign [lindex $points $index] x y
+      set members [list [lindex $loads $index]]
+      set height 0
+      set wire 0.0
+      set total 1
+      set nearby {}
+      if {[info exists children($index)]} {
+        foreach child $children($index) {
+          incr total [llength $open_loads($child)]
+          lappend nearby [list $child [llength $open_loads($child)]]
+        }
+      }
+      foreach pair [lsort -integer -decreasing -index 1 $nearby] {
+        set child [lindex $pair 0]
+        lassign [lindex $points $child] child_x child_y
+        set edge [expr {abs($child_x - $x) + abs($child_y - $y)}]
+        set child_loads [llength $open_loads($child)]
+        if {$total <= $enable_fanout} {
+          lappend members {*}$open_loads($child)
+          set height [expr {max($height, $open_height($child))}]
+          set wire [expr {$wire + $edge + $open_wire($child)}]
+        } elseif {$open_height($child) + 1 < $levels} {
+          lappend members [enable_buffer $open_loads($child) $open_wire($child) $child_x $child_y]
+          set height [expr {max($height, $open_height($child) + 1)}]
+          set wire [expr {$wire + $edge}]
+          incr total [expr {1 - $child_loads}]
+        } else {
+          lappend next_loads [enable_buffer $open_loads($child) $open_wire($child) $child_x $child_y]
+          lappend next_points [list $child_x $child_y]
+          incr total [expr {-$child_loads}]
+        }
+      }
+      set open_loads($index) $members
+      set open_height($index) $height
+      set open_wire($index) $wire
+    }
+    foreach child $children(-1) {
+      lassign [lindex $points $child] child_x child_y
+      lappend next_loads [enable_buffer $open_loads($child) $open_wire($child) $child_x $child_y]
+      lappend next_points [list $child_x $child_y]
+    }
+    utl::info FLW 32 "scan_enable round $round: [llength $loads] loads under [llength $next_loads] nets that go on, up to $levels buffers deep"
+    set loads $next_loads
+    set points $next_points
+    set levels 1
+    incr round
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $enable_net
+  }
+  utl::info FLW 33 [format "scan_enable tree of %d buffers, %.0f um below the port buffer's net, against %.0f um for a spanning tree of its sinks" \
+    $enable_buffer_count $enable_length $spanning_length]
+}
+
 # The new nets and the two test nets, now free in the flow's constraints,
 # get their buffers before legalization
 estimate_parasitics -placement

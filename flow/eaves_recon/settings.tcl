@@ -58,3 +58,7 @@ set utilization_tolerance 3.0
 set scan_chains 2
 set scan_ports {0 1}
 set scan_balance_pct 1.0
+
+# scan_enable tree: at most 8 loads a net (the kit's fanout limit), and up
+# to 3 levels of buffers among the flops, under the buffers that gather them
+set scan_enable_tree {8 3}
