@@ -28,6 +28,12 @@ set pin_groups {scan_* bist_* config_* tile_* {clk_core rst_core_n} kernel_* pha
 # can cross the south row of partitions from east to west
 set feedthrough_band {3.78 263.78}
 
+# Clock sinks farther than this from a branch driver get their own buffer
+# after the tree (um). With the shared ties the builder left one flop of
+# the BIST slice on a branch net 380 um from its driver, at 165 ps of slew
+# against sign-off's 150 ps at the typical corner.
+set clock_sink_reach 200
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
