@@ -53,9 +53,10 @@ set bank_strap_offset 4.00
 # Placement
 set place_density 0.60
 # A tie cell drives up to 8 pins (the kit's fanout limit), every one within
-# 25 um of the point where it is put, before legalization moves it a few
-# microns. Its loads are static gate inputs, so only the length of its net
-# matters, and 25 um keeps a net within a box of 50 um.
+# 25 um of the point where it is put. Its loads are static gate inputs, so
+# only the length of its net matters, and 25 um keeps a net within a box
+# of 50 um. Legalization then moves some ties, most of all beside the
+# banks' halos, so that 9% of the pins end up 25 to 44 um from theirs.
 set tie_sharing {8 25.0}
 
 # Targets held by scripts/check_floorplan
