@@ -29,6 +29,12 @@ set pin_groups {scan_* bist_* config_* tile_* {clk_core rst_core_n} kernel_* pha
 # can cross the south row of partitions from east to west
 set feedthrough_band {3.78 263.78}
 
+# Clock sinks farther than this from a branch driver get their own buffer
+# after the tree (um). With the shared ties the builder left one flop of
+# the BIST slice on a branch net 380 um from its driver, at 165 ps of slew
+# against sign-off's 150 ps at the typical corner.
+set clock_sink_reach 200
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
@@ -47,6 +53,12 @@ set bank_strap_offset 4.00
 
 # Placement
 set place_density 0.60
+# A tie cell drives up to 8 pins (the kit's fanout limit), every one within
+# 25 um of the point where it is put. Its loads are static gate inputs, so
+# only the length of its net matters, and 25 um keeps a net within a box
+# of 50 um. Legalization then moves some ties, most of all beside the
+# banks' halos, so that 9% of the pins end up 25 to 44 um from theirs.
+set tie_sharing {8 25.0}
 
 # Targets held by scripts/check_floorplan
 set target_utilization 52.0
@@ -56,3 +68,7 @@ set utilization_growth 1.09
 set scan_chains 2
 set scan_ports {0 1}
 set scan_balance_pct 1.0
+
+# scan_enable tree: at most 8 loads a net (the kit's fanout limit), and up
+# to 3 levels of buffers among the flops, under the buffers that gather them
+set scan_enable_tree {8 3}
