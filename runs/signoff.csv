@@ -18,15 +18,15 @@ eaves_dhr,wire_length_um,1.62923e+06
 eaves_recon,bench_mbist_cycles,10278
 eaves_recon,bench_pixels_per_cycle,0.5
 eaves_recon,bench_tile_cycles,32768
-eaves_recon,cell_area_um2,400623
-eaves_recon,core_area_um2,1.41335e+06
-eaves_recon,die_area_um2,1.42073e+06
+eaves_recon,cell_area_um2,386017
+eaves_recon,core_area_um2,1.3473e+06
+eaves_recon,die_area_um2,1.35465e+06
 eaves_recon,excepted_endpoints,0
 eaves_recon,exceptions,9
-eaves_recon,hold_slack_ns,0.049212
+eaves_recon,hold_slack_ns,0.05655
 eaves_recon,period_ns,10
-eaves_recon,power_mw,15.6598
-eaves_recon,setup_slack_ns,0.301953
+eaves_recon,power_mw,15.5193
+eaves_recon,setup_slack_ns,0.313429
 eaves_recon,synth_cells,21982
 eaves_recon,timed_endpoints,22832
-eaves_recon,wire_length_um,1.10593e+06
+eaves_recon,wire_length_um,1.12666e+06
