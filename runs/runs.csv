@@ -30,3 +30,8 @@ top-groute-8,2026-12-23,998b927,eaves_dhr,groute,,,,433,,,working tree over this
 top-groute-9,2026-12-23,998b927,eaves_dhr,groute,-0.988,,-0.094,11,,,"working tree over this commit; back to back, column blocked, TDO flop fixed at its pin; kept"
 top-route-4,2026-12-23,998b927,eaves_dhr,final,-0.682,-8.687,-0.279,16,0,275687.2,"working tree over this commit; tree cuts nets at 1000 um; routed with 0 markers and 49 antennas; sign-off setup met, hold -0.26 ns at two flops that the tree left on a branch net"
 top-route-5,2026-12-23,998b927,eaves_dhr,final,-0.607,-10.077,0.012,14,0,274268.3,"working tree over this commit; stray clock sinks get their own buffer; 0 markers, 52 antennas; sign-off setup -0.348 ns at the combiner, hold met, IR 0.46%, crossings routing and clocks pass"
+top-combiner-1,2026-12-23,ceac560,eaves_dhr,place,0.347,0.000,,,,243975.0,"multiply split in two stages; guide variants in the run record"
+closure-1,2026-12-23,8041324,eaves_recon,final,0.158,0.000,0.034,0,0,386017.0,"112 rows; shared ties; clustered scan-enable tree; branch sinks on leaves; 52.2% routed"
+closure-1,2026-12-23,8041324,eaves_dhr,final,0.010,0.000,0.034,0,0,281123.0,"28-row strip, 52 um column, upper reserves 5%; global route without overflow; ECO ends with no miss and no antenna; 53.7% routed"
+signoff-closure-1,2026-12-23,8041324,eaves_recon,signoff,0.313,,0.057,,0,386017.0,"every check passes; failed only on its stale die-area pending row; figures recorded"
+signoff-closure-1,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,,0,281120.0,"port skew 0.601 ns against 0.5 at the height packer; DRC and LVS clean with the partition black-boxed; IR 0.49%; figures recorded"

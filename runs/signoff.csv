@@ -2,19 +2,19 @@ name,figure,value
 eaves_dhr,bench_mbist_cycles,10278
 eaves_dhr,bench_pixels_per_cycle,0.5
 eaves_dhr,bench_tile_cycles,32768
-eaves_dhr,cell_area_um2,260952
-eaves_dhr,core_area_um2,7.02382e+06
-eaves_dhr,die_area_um2,7.09649e+06
-eaves_dhr,excepted_endpoints,2220
+eaves_dhr,cell_area_um2,281123
+eaves_dhr,core_area_um2,6.78452e+06
+eaves_dhr,die_area_um2,6.85636e+06
+eaves_dhr,excepted_endpoints,2410
 eaves_dhr,exceptions,29
-eaves_dhr,hold_slack_ns,-1.63019
+eaves_dhr,hold_slack_ns,0.050327
 eaves_dhr,max_delays_ns,10
 eaves_dhr,period_ns,10
-eaves_dhr,power_mw,78.2062
-eaves_dhr,setup_slack_ns,-2.36167
-eaves_dhr,synth_cells,12977
-eaves_dhr,timed_endpoints,18715
-eaves_dhr,wire_length_um,1.62923e+06
+eaves_dhr,power_mw,79.0406
+eaves_dhr,setup_slack_ns,0.072407
+eaves_dhr,synth_cells,13218
+eaves_dhr,timed_endpoints,19643
+eaves_dhr,wire_length_um,1.5353e+06
 eaves_recon,bench_mbist_cycles,10278
 eaves_recon,bench_pixels_per_cycle,0.5
 eaves_recon,bench_tile_cycles,32768

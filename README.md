@@ -10,47 +10,54 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level (run `top-route-5`): the four partitions in the west,
+The routed top level (run `closure-1`): the four partitions in the west,
 the strip along the south edge, the arm with the two kernel SRAMs back to
-back, and the notch left free at the northeast corner. The top's wires cross the south row
-in the partitions' feedthrough band. The routed partition is in
-`runs/eaves_recon.png`.
+back beside a wire-only column, and the notch left free at the northeast
+corner. The top's wires cross the south row in the partitions' feedthrough
+band. The routed partition is in `runs/eaves_recon.png`.
 
-**Status: not signed off.** The partition `eaves_recon` is routed and streamed
-to GDS, and its whole sign-off run gives SIGNOFF PASS (run `recon-route-7`).
-The top `eaves_dhr` is routed with no router marker and streamed to GDS
-with the partition's layout. Its last whole sign-off run from a clean
-checkout (`runs/release-1.rst`) ended in SIGNOFF OPEN with 21 checks passed,
-on the floorplan before the arm's rework. On the reworked arm (run record
-`top-groute-4`) setup misses only at the combiner (-0.348 ns), hold, clocks,
-crossings, routing and IR drop pass, and every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** Both levels were built again from synthesis at
+commit 8041324 (run `closure-1`, `runs/closure-1.rst`). Every check of the
+partition's sign-off run passed, and the run ended in SIGNOFF FAIL only on a
+pending row that no longer failed, which is now removed. The top's sign-off
+run passed every check but one: the port skew of `clk_core` is 0.601 ns
+against 0.5 at the height packer's output registers (`eaves_dhr:clocks` in
+`signoff/pending`). Its other failures were pending rows that no longer
+failed, also removed, and the `levels` check, which read the partition's
+run. Setup, hold, slew, capacitance, antennas, DRC, LVS and IR drop pass at
+both levels, and so do flat timing in every mode at both corners, the
+targets script, and the scan and reset checks. A `make signoff` from a clean
+clone of 8041324 is recorded in `runs/release-2.rst`.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. The outlines at the freeze
-are 1,748.16 x 812.70 um for the partition (400,623 um2 of cells, 49.7% of its
-rows) and an L of 4,020.08 x 1,765.26 um with a 470 x 820 um notch for the top
-(254,473 um2 of cells after the tree, 54.1%).
+review or a failing test, written in its commit. Two such changes followed:
+the combiner's product is split into two stages (`runs/top-combiner-1.rst`),
+and each reset notice waits for its acknowledge to fall (review row D11).
+The outlines are 1,748.16 x 774.90 um for the partition (112 rows of logic)
+and an L of 4,039.76 x 1,697.22 um with a 489.68 x 744.66 um notch for the
+top, both within the specification's die-area goals.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.302 ns at sign-off; top -0.348 ns at sign-off (11 endpoints in the combiner) | `recon-route-7`; `top-route-5` |
-| hold, slow and fast corners | slack >= 0 | partition +0.049 ns at sign-off; top met in every mode (+0.033 ns) | same |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.313 ns, top +0.072 ns at sign-off; flat +0.037 ns | `signoff-closure-1`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.057 ns, top +0.050 ns at sign-off; flat +0.034 ns | same |
 | sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
 | memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
-| utilization | 52% partition, 54% top | 49.7% partition; top 57.7% routed, over its target by the tree stage's long-net buffers | `recon-route-7`, `top-route-5` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,650 um2 and 6,856,400 um2 | `signoff-closure-1` |
+| utilization | 52% partition, 54% top | 52.2% and 53.7% routed | `closure-1` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 12,950 top (with the mapper's buffers) | `runs/size.rst` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 871 and 871 (0.00%), none longer than a partition chain | `recon-route-7`, `top-cts-4` |
-| hold buffers | < 10% of cell area | partition 1.3%; top 2.3% routed | same |
-| clock skew and insertion, slow corner | within the port budgets | partition alone 1.54 to 2.10 ns, skew 0.57 ns; top's port-register skew within sign-off's 0.5 ns (flat figures not rerun) | `make check-targets`, `top-route-5` |
-| scan-only wiring | < 5% of signal wirelength | partition 6.00% counting the scan-enable tree (57,600 um), top 4.15% | `make check-targets`, `runs/checks-3.rst` |
-| static IR drop | 2% per rail at 1.25 x the larger load | partition 0.034% at the workload (its share is 0.6%); top 0.46% on each rail against its share of 1.0%; both levels not rerun at the BIST load (11.80% before the grid fix) | sign-off runs, `make check-targets` |
-| DRC and LVS | clean | partition clean; top 8,192 `metal1_pin_Offgrid` markers inside one partition's footprint, cause not found, in a run without the partition's own sign-off run | sign-off runs |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `signoff-closure-1` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `closure-1` |
+| hold buffers | < 10% of cell area | partition 1.66%, top 1.86% | `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition met; top 0.601 ns at the height packer | `signoff-closure-1` |
+| clock insertion, slow corner | within the port budgets | partition alone 1.662 to 2.161 ns (flops 1.873 to 2.161 ns); top flat 2.511 to 3.664 ns | `make check-targets`, `runs/closure-1.rst` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.97% | `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 1.476% for both levels at the BIST load (partition 0.104% against its share of 0.6%, top 1.372% against its share of 1.0%) | `make check-targets` |
+| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `signoff-closure-1` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
