@@ -7,7 +7,8 @@
 #   make eaves_dhr-eco         top on through routing and the ECO on its routed database
 #   make eaves_dhr-finish      top on through scan, tree, routing and ECO to its GDS
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
-#   make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+#   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
+#   make test-tables           scan chain tables of the test notes, from the final netlists
 #   make signoff               everything from the sources, the sign-off runs and own checks
 #   make ci                    what continuous integration runs
 #
@@ -220,12 +221,16 @@ $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 eaves_recon-finish: $(views)/views.done
 
 # Hand-off views of both levels in build/handoff: GDS, abstract LEF,
-# Liberty for each corner, netlist, parasitics for each corner and the
-# constraints of every mode
+# Liberty for each corner, netlist, parasitics for each corner, the
+# constraints of every mode as the timing tool writes them, and a manifest
 handoff := $(BUILD)/handoff
 top_views := $(BUILD)/eaves_dhr/views
+handoff_modes := func shift capture mbist
 
-$(top_views)/views.done: $(BUILD)/eaves_dhr/final.odb $(FLOW)/eaves_dhr/views.tcl
+$(BUILD)/eaves_dhr/views.inputs: FORCE
+	$(call stamp,$(FLOW)/eaves_dhr/views.tcl $(flow_common) $(FLOW)/eaves_dhr/settings.tcl $(call sdc_files,eaves_dhr) $(kit_files))
+
+$(top_views)/views.done: $(BUILD)/eaves_dhr/final.odb $(BUILD)/eaves_dhr/views.inputs
 	@mkdir -p $(top_views)
 	$(call openroad,eaves_dhr,views,$(FLOW)/eaves_dhr/views.tcl)
 	@for corner in slow fast typ; do echo "eaves_dhr: views $$corner"; \
@@ -234,17 +239,43 @@ $(top_views)/views.done: $(BUILD)/eaves_dhr/final.odb $(FLOW)/eaves_dhr/views.tc
 	  || { tail -20 $(BUILD)/eaves_dhr/logs/views_$$corner.log; exit 1; }; done
 	@touch $@
 
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/handoff.inputs: FORCE ; \
+  $$(call stamp,scripts/handoff_sdc.tcl $(flow_late) $(FLOW)/$(level)/settings.tcl $(call sdc_files,$(level)) $(kit_files))))
+
+# Each mode's constraints are written from the final database with the
+# project's files read, and read back alone in a second session; the worst
+# slacks of both sessions must agree.
 .PHONY: handoff
-handoff: $(views)/views.done $(top_views)/views.done
+handoff: $(views)/views.done $(top_views)/views.done $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff.inputs)
+	@rm -rf $(handoff)
 	@for level in $(LEVELS); do \
 	  mkdir -p $(handoff)/$$level/sdc; \
 	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(handoff)/$$level/; \
 	  for corner in slow fast typ; do cp $(BUILD)/$$level/final_$$corner.spef $(handoff)/$$level/; done; \
-	  cp constraints/$$level/*.sdc constraints/$$level/*.tcl $(handoff)/$$level/sdc/; \
 	done
 	cp $(views)/eaves_recon.lef $(views)/eaves_recon_*.lib $(handoff)/eaves_recon/
 	cp $(top_views)/eaves_dhr.lef $(top_views)/eaves_dhr_*.lib $(handoff)/eaves_dhr/
+	@for level in $(LEVELS); do for mode in $(handoff_modes); do echo $$level $$mode; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c 'log=$(BUILD)/$$0/logs/handoff_sdc_$$1; \
+	    export LEVEL=$$0 BUILD=$(BUILD)/$$0 MODE=$$1 SDC=constraints/$$0/$$1.sdc SDC_OUT=$(handoff)/$$0/sdc/$$1.sdc \
+	      PARTITION_VIEWS=$$([ $$0 = eaves_dhr ] && echo $(views)); \
+	    openroad -no_splash -exit scripts/handoff_sdc.tcl > $$log.log 2>&1 \
+	      || { tail -20 $$log.log; echo "handoff: $$0 $$1 constraints not written"; exit 1; }; \
+	    SDC_CHECK=1 openroad -no_splash -exit scripts/handoff_sdc.tcl > $$log.check.log 2>&1 \
+	      || { tail -20 $$log.check.log; echo "handoff: $$0 $$1 constraints do not read back"; exit 1; }; \
+	    grep "^SDC " $$log.log > $$log.project; grep "^SDC " $$log.check.log > $$log.written; \
+	    [ -s $$log.project ] && cmp -s $$log.project $$log.written \
+	      || { diff $$log.project $$log.written; echo "handoff: $$0 $$1 slacks differ from the written constraints"; exit 1; }; \
+	    cat $$log.written'
+	python3 scripts/handoff_manifest.py --handoff $(handoff)
 	@ls -l $(handoff)/*
+
+# Scan chain tables of both levels, traced from the final netlists and
+# committed beside the test notes
+.PHONY: test-tables
+test-tables:
+	python3 scripts/test_tables.py --partition-netlist $(BUILD)/eaves_recon/final.v \
+	  --top-netlist $(BUILD)/eaves_dhr/final.v --out doc
 
 # Sign-off: both levels from their sources to GDS, the command on each, and
 # the checks that it does not make. Every step runs even when one before it

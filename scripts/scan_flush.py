@@ -259,7 +259,7 @@ def trace_chains(module, first_chain, chain_count):
     on_chain = set()
     for chain in range(first_chain, first_chain + chain_count):
         net = f"scan_in[{chain}]"
-        flops, latches, parity = [], [], False
+        flops, latches, order, parity = [], [], [], False
         end = None
         while end is None:
             found = next_element(net)
@@ -282,7 +282,9 @@ def trace_chains(module, first_chain, chain_count):
                 parity ^= output == "Q_N"
                 net = pins[output][0]
                 (flops if kind == "flop" else latches).append((name, net))
-        chains.append({"chain": chain, "end": end, "flops": flops, "latches": latches, "inverted": parity})
+                order.append((kind, name, pins))
+        chains.append({"chain": chain, "end": end, "flops": flops, "latches": latches, "order": order,
+                       "inverted": parity})
 
     off_chain = [name for cell, name, pins in module.instances if scan_flop(cell) and name not in on_chain]
     return chains, off_chain
