@@ -8,7 +8,7 @@
 #   make eaves_dhr-finish      top on through scan, tree, routing and ECO to its GDS
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
-#   make test-tables           scan chain tables of the test notes, from the final netlists
+#   make doc-tables            tables of the test and integration notes, from the final results
 #   make signoff               everything from the sources, the sign-off runs and own checks
 #   make ci                    what continuous integration runs
 #
@@ -277,6 +277,14 @@ test-tables:
 	python3 scripts/test_tables.py --partition-netlist $(BUILD)/eaves_recon/final.v \
 	  --top-netlist $(BUILD)/eaves_dhr/final.v --out doc
 
+# Floorplan tables of the integration notes, from both final databases
+.PHONY: integration-tables doc-tables
+integration-tables:
+	TOP_BUILD=$(BUILD)/eaves_dhr PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
+	  openroad -no_splash -exit scripts/integration_tables.tcl
+
+doc-tables: test-tables integration-tables
+
 # Sign-off: both levels from their sources to GDS, the command on each, and
 # the checks that it does not make. Every step runs even when one before it
 # fails, and the target fails at the end if any did.
@@ -385,3 +393,57 @@ check-flat-placed:
 .PHONY: check-targets
 check-targets:
 	python3 scripts/check_targets.py --work $(CHECKS)/targets --flat $(CHECKS)/flat
+
+# ---------------------------------------------------------------------------
+# Final-netlist simulations of the test procedures: the routed top with its
+# four partitions, in Icarus with the kit's cell models
+#
+#   make sim-final        scan (flush of every chain, comparison patterns,
+#                         a forced chain, port capture) and memory BIST
+#                         (March C- on all 18 SRAMs, clean and with stuck
+#                         cells), without delays
+#   make sim-final-sdf    the same scan and BIST runs with each corner's
+#                         SDF from the final databases
+
+SIM_FINAL := $(BUILD)/sim_final
+SIM_TOP_NETLIST ?= $(BUILD)/eaves_dhr/final.v
+SIM_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/final.v
+SIM_CORNERS := slow fast typ
+SIM_SCAN_OPTIONS := --flush-copies 0123 --patterns 2 --flush-span 64 --jobs $(THREADS) \
+  --top-netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST)
+SIM_MBIST_OPTIONS := --jobs $(THREADS) --top-netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST)
+
+.PHONY: sim-final sim-final-scan sim-final-mbist sim-final-sdf sim-final-sdf-files
+sim-final: sim-final-scan sim-final-mbist
+
+sim-final-scan:
+	python3 scripts/scan_flush.py top --work $(SIM_FINAL)/scan $(SIM_SCAN_OPTIONS)
+
+sim-final-mbist:
+	python3 scripts/mbist_final.py --work $(SIM_FINAL)/mbist $(SIM_MBIST_OPTIONS)
+
+# One SDF a level and corner, from the final database and that corner's
+# parasitics
+sim-final-sdf-files:
+	@mkdir -p $(SIM_FINAL)/sdf
+	@for level in $(LEVELS); do for corner in $(SIM_CORNERS); do echo $$level $$corner; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c 'log=$(SIM_FINAL)/sdf/$$0_$$1.log; \
+	    LEVEL=$$0 BUILD=$(BUILD)/$$0 SDC=constraints/$$0/func.sdc CORNER=$$1 SDF_FILE=$(SIM_FINAL)/sdf/$$0_$$1.sdf \
+	    PARTITION_VIEWS=$$([ $$0 = eaves_dhr ] && echo $(views)) \
+	    openroad -no_splash -exit scripts/write_sdf.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; grep FLW- $$log'
+
+# The annotated runs compare their unloads with the zero-delay scan run,
+# which must have run first. Annotation takes most of their time (about
+# three minutes a copy), so each corner runs one scan and one BIST
+# simulation, and the corners run side by side.
+SIM_SDF_SCAN_OPTIONS := --flush-copies 0123 --patterns 1 --flush-span 64 \
+  --top-netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST)
+
+sim-final-sdf: sim-final-sdf-files
+	@for corner in $(SIM_CORNERS); do echo scan $$corner; echo mbist $$corner; done \
+	  | xargs -P 6 -n 2 sh -c 'log=$(SIM_FINAL)/$$0_$$1.log; \
+	    if [ $$0 = scan ]; then python3 scripts/scan_flush.py top --work $(SIM_FINAL)/scan_$$1 --sdf $$1 \
+	      --sdf-dir $(SIM_FINAL)/sdf --reference $(SIM_FINAL)/scan $(SIM_SDF_SCAN_OPTIONS) > $$log 2>&1; \
+	    else python3 scripts/mbist_final.py --work $(SIM_FINAL)/mbist_$$1 --sdf $$1 --sdf-dir $(SIM_FINAL)/sdf \
+	      $(SIM_MBIST_OPTIONS) > $$log 2>&1; fi; status=$$?; \
+	    grep -h "PASS\|FAIL\|unload against\|SDF messages" $$log; exit $$status'

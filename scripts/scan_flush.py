@@ -13,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from reset_x_check import ROOT, delayed_cells, kit_paths, run  # noqa: E402
+from sim_netlist import CORNER_DELAYS, SDF_DROPPED, NameMap, annotation_report, rename_sdf, write_netlists  # noqa: E402
 
 PARTITION_BENCH = ROOT / "scripts" / "scan_flush_tb.sv"
 TOP_BENCH = ROOT / "scripts" / "scan_flush_top_tb.sv"
@@ -297,11 +298,18 @@ def describe(chains, label):
               f"{', inverted' if chain['inverted'] else ''}")
 
 
+# The name map of the annotated run's netlist copies, which spell every
+# escaped name plainly
+RENAMED = None
+
+
 def reference(module, net):
     """A net as Verilog names it from outside the module."""
     match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
     if match and module.widths.get(match.group(1)) is not None:
         return net
+    if RENAMED is not None:
+        return RENAMED.known(net) + " "
     return f"\\{net} "
 
 
@@ -367,7 +375,7 @@ def check_flush(records, chains, label):
         expected = ["1" if bit == "0" else "0" for bit in stream_in] if chain["inverted"] else stream_in
         bad = [cycle for cycle in range(length, len(records)) if stream_out[cycle] != expected[cycle - length]]
         measured = None
-        for delay in range(len(records) // 2):
+        for delay in range(len(records) - 8):
             if all(stream_out[cycle] == expected[cycle - delay] for cycle in range(delay, len(records))):
                 measured = delay
                 break
@@ -677,6 +685,8 @@ def top_run(args, kit, work):
     print(f"scan_flush: {label} held at {args.stuck_value} in the stuck runs; its register {register} "
           f"is preset to send {1 - args.stuck_value}; {len(values)} nets of the top preset")
 
+    if args.sdf:
+        rename_netlists(top_path, partition_path)
     longest = max(len(chain["flops"]) for chain in copy_chains + top_chains)
     name, chain_net = copy_chains[0]["flops"][len(copy_chains[0]["flops"]) // 2]
     fault_include(work, ["task force_chain(input int copy);", "  case (copy)"] +
@@ -693,51 +703,148 @@ def top_run(args, kit, work):
     if args.plant_fault:
         print(f"scan_flush: planted fault, copy {args.forced_copy} forced in the clean run too")
 
+    annotate = ["task annotate();", "endtask"]
+    if args.sdf:
+        design, annotate = annotated_design(args, kit, work, top_path, partition_path)
+    else:
+        design = [top_path, partition_path, delayed_cells(work, kit, args.q_delay_ns), kit["primitives"],
+                  kit["sram"], kit["sram_core"]]
+    (work / "scan_flush_fault.svh").write_text(
+        (work / "scan_flush_fault.svh").read_text() + "".join(line + "\n" for line in annotate))
+
     image = work / "scan_flush_top.vvp"
-    design = [top_path, partition_path, delayed_cells(work, kit, args.q_delay_ns), kit["primitives"],
-              kit["sram"], kit["sram_core"]]
-    run(["iverilog", "-g2012", "-gsupported-assertions", "-I", str(work), "-s", "eaves_scan_flush_top_tb",
+    options = ["-gspecify", f"-T{CORNER_DELAYS[args.sdf]}"] if args.sdf else []
+    run(["iverilog", "-g2012", "-gsupported-assertions", *options, "-I", str(work), "-s", "eaves_scan_flush_top_tb",
          "-o", str(image), str(TOP_BENCH)] + [str(path) for path in design],
         work / "compile.log", args.timeout)
     common = ["vvp", "-n", str(image), f"+longest={longest}", f"+forced_copy={args.forced_copy}",
-              f"+scan_seed={args.seed}"]
-    clean = common + ["+run=clean"] + (["+force_first"] if args.plant_fault else [])
-    port_runs = {"ports": ["+run=ports"], "hold": ["+run=hold"],
-                 "ports_stuck": ["+run=ports", "+stuck_port"], "hold_stuck": ["+run=hold", "+stuck_port"]}
-    simulate([(clean, work / "clean.log"), (common + ["+run=forced"], work / "forced.log")] +
-             [(common + extra, work / f"{name}.log") for name, extra in port_runs.items()],
-             args.timeout, args.jobs)
+              f"+scan_seed={args.seed}", f"+patterns={args.patterns}"]
+    if args.flush_span:
+        common.append(f"+flush_span={args.flush_span}")
+    forced = ["+force_first"] if args.plant_fault else []
 
-    # scan_out[1:0] is copy 0's chain behind the comparator's two registers
-    records = []
-    for log in ("clean.log", "forced.log"):
-        text = (work / log).read_text()
+    # The annotated run does every copy's flush and the patterns in one
+    # simulation, since annotation takes most of its time. The others run
+    # a flush of each copy beside the forced and the port runs.
+    if args.sdf:
+        flushes = {"clean": args.flush_copies}
+    else:
+        flushes = {f"clean{copy}": copy for copy in args.flush_copies}
+    jobs = [(common + ["+run=clean", f"+flush_copies={copies}"] + forced, work / f"{name}.log")
+            for name, copies in flushes.items()]
+    port_runs = {}
+    if not args.sdf and not args.skip_port_runs:
+        port_runs = {"ports": ["+run=ports"], "hold": ["+run=hold"],
+                     "ports_stuck": ["+run=ports", "+stuck_port"], "hold_stuck": ["+run=hold", "+stuck_port"]}
+        jobs += [(common + extra, work / f"{name}.log") for name, extra in port_runs.items()]
+    if not args.sdf:
+        jobs.append((common + ["+run=forced"], work / "forced.log"))
+    started = time.monotonic()
+    simulate(jobs, args.timeout, args.jobs)
+    print(f"scan_flush: {len(jobs)} simulations in {time.monotonic() - started:.0f} s")
+
+    if args.sdf:
+        kinds = annotation_report(work / "clean.log")
+        print("scan_flush: SDF messages: " +
+              ("; ".join(f"{count} {kind}" for kind, count in kinds.most_common()) or "none"))
+        unplaced = sum(count for kind, count in kinds.items() if kind.startswith("ERROR"))
+        if unplaced:
+            problems.append(f"{unplaced} SDF entries were not annotated, see {work / 'clean.log'}")
+
+    # scan_out[1:0] is the selected copy's chain behind the comparator's two
+    # registers
+    flush_records = defaultdict(list)
+    unloads = {}
+    for name in list(flushes) + (["forced"] if not args.sdf else []):
+        log = work / f"{name}.log"
+        text = log.read_text()
         for line in text.splitlines():
             fields = line.split()
             if line.startswith("SCANTOP F "):
-                records.append(fields[3:])
+                flush_records[int(fields[2])].append(fields[4:])
+            elif line.startswith("SCANTOP C "):
+                unloads.setdefault(name, []).append(" ".join(fields[2:]))
             elif line.startswith("SCANTOP") and not line.startswith("SCANTOP DONE"):
                 print(line)
             if line.startswith("SCANTOP FAIL") or re.match(r"(ERROR|VVP error|internal error)", line):
-                problems.append(f"{log}: {line}")
+                problems.append(f"{log.name}: {line}")
         if "SCANTOP DONE" not in text:
-            problems.append(f"the bench did not finish, see {work / log}")
-    if not records:
-        problems.append("the clean run printed no flush records")
-        return problems
-    through_comparator = [dict(chain, flops=chain["flops"] + [("comparator", "")] * 2) for chain in copy_chains]
-    problems += check_flush(records, through_comparator, "eaves_dhr scan_out[1:0], copy 0")
-    if top_chains:
-        shifted = [[record[0][2:], record[1][2:]] for record in records]
-        renumbered = [dict(chain, chain=chain["chain"] - 2) for chain in top_chains]
-        problems += check_flush(shifted, renumbered, "eaves_dhr own")
+            problems.append(f"the bench did not finish, see {log}")
+    for copy in map(int, args.flush_copies):
+        records = flush_records.get(copy)
+        if not records:
+            problems.append(f"no flush records of copy {copy}")
+            continue
+        through_comparator = [dict(chain, flops=chain["flops"] + [("comparator", "")] * 2) for chain in copy_chains]
+        problems += check_flush(records, through_comparator, f"eaves_dhr scan_out[1:0], copy {copy}")
+        if top_chains:
+            shifted = [[record[0][2:], record[1][2:]] for record in records]
+            renumbered = [dict(chain, chain=chain["chain"] - 2) for chain in top_chains]
+            problems += check_flush(shifted, renumbered, f"eaves_dhr own, with copy {copy}")
 
-    try:
-        unloads = {name: read_unloads(work / f"{name}.log") for name in port_runs}
-        problems += check_ports(unloads, forced_copy, port)
-    except CheckFailed as error:
-        problems.append(str(error))
+    # Unloads of the comparison patterns: alike in every clean run, and in
+    # an annotated run alike to the zero-delay run of the same patterns
+    clean_unloads = {name: lines for name, lines in unloads.items() if name.startswith("clean")}
+    if not clean_unloads:
+        problems.append("no comparison pattern was unloaded")
+    else:
+        first = next(iter(clean_unloads.values()))
+        for name, lines in clean_unloads.items():
+            differ = sum(a != b for a, b in zip(first, lines)) + abs(len(first) - len(lines))
+            if differ:
+                problems.append(f"{name}: {differ} unload cycles differ from the other clean runs")
+        print(f"scan_flush: {args.patterns} comparison patterns, {len(first)} unload cycles in each of "
+              f"{len(clean_unloads)} runs")
+        if args.reference:
+            expected = []
+            reference_log = ROOT / args.reference / "clean0.log"
+            if reference_log.is_file():
+                expected = [" ".join(line.split()[2:]) for line in reference_log.read_text().splitlines()
+                            if line.startswith("SCANTOP C ") and int(line.split()[2]) < args.patterns]
+            if not expected:
+                problems.append(f"no zero-delay unloads in {reference_log} to compare with")
+            else:
+                differ = [index for index, (a, b) in enumerate(zip(expected, first)) if a != b]
+                differ += list(range(min(len(expected), len(first)), max(len(expected), len(first))))
+                verdict = "pass" if not differ else "FAIL"
+                print(f"scan_flush: unload against the zero-delay run: {len(differ)} of {len(expected)} cycles "
+                      f"differ, {verdict}")
+                if differ:
+                    problems.append(f"annotated unload differs from the zero-delay one in {len(differ)} cycles, "
+                                    f"first at pattern and cycle {expected[differ[0]].split()[:2] if differ[0] < len(expected) else 'end'}")
+
+    if port_runs:
+        try:
+            port_unloads = {name: read_unloads(work / f"{name}.log") for name in port_runs}
+            problems += check_ports(port_unloads, forced_copy, port)
+        except CheckFailed as error:
+            problems.append(str(error))
+    else:
+        print("scan_flush: port runs NOT RUN" + (" in the annotated simulation; see the zero-delay run"
+                                                 if args.sdf else " (--skip-port-runs)"))
     return problems
+
+
+def rename_netlists(top_path, partition_path):
+    global RENAMED
+    RENAMED = NameMap([top_path.read_text(), partition_path.read_text()])
+
+
+def annotated_design(args, kit, work, top_path, partition_path):
+    """Netlist copies with plain names, and the corner's SDF of both
+    levels, for a simulation with delays."""
+    netlists = write_netlists(RENAMED, [top_path, partition_path], work)
+    calls = ["task annotate();"]
+    for level, scopes in (("eaves_dhr", ["dut"]), ("eaves_recon", [f"dut.u_recon{copy}" for copy in range(4)])):
+        source = ROOT / args.sdf_dir / f"{level}_{args.sdf}.sdf"
+        if not source.is_file():
+            raise CheckFailed(f"SDF missing: {source}")
+        target = work / f"{level}_{args.sdf}_sim.sdf"
+        rename_sdf(RENAMED, source, target, SDF_DROPPED)
+        for scope in scopes:
+            calls.append(f'  $sdf_annotate("{target}", {scope});')
+    calls.append("endtask")
+    return netlists + [kit["cells"], kit["primitives"], kit["sram"], kit["sram_core"]], calls
 
 
 def main():
@@ -758,6 +865,14 @@ def main():
     parser.add_argument("--patterns", type=int, default=2)
     parser.add_argument("--copies", type=int, default=3, help="capture runs with different port inputs")
     parser.add_argument("--balance-pct", type=float, default=1.0)
+    parser.add_argument("--skip-port-runs", action="store_true",
+                        help="leave out the port runs, to see another part of the check fail sooner")
+    parser.add_argument("--flush-copies", default="0", help="copies whose chains the top flushes, as digits")
+    parser.add_argument("--flush-span", type=int, default=0,
+                        help="length of each run of the flush stream (default: the longest chain)")
+    parser.add_argument("--sdf", choices=["slow", "fast", "typ"], help="annotate this corner's delays")
+    parser.add_argument("--sdf-dir", default="build/sim_final/sdf")
+    parser.add_argument("--reference", help="work folder of the zero-delay run whose unloads the annotated one must match")
     parser.add_argument("--q-delay-ns", type=float, default=0.1)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default=None)
@@ -776,10 +891,12 @@ def main():
         problems = [str(error)]
     for problem in problems:
         print(f"scan_flush: FAIL {problem}")
+    label = args.level + (f" with the {args.sdf} corner's SDF" if args.sdf else "")
     if problems:
+        print(f"scan_flush: FAIL {label}")
         sys.exit(1)
     unchecked = ", top's own chains not checked" if args.level == "top" and args.top_unstitched else ""
-    print(f"scan_flush: PASS {args.level}{unchecked}")
+    print(f"scan_flush: PASS {label}{unchecked}")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,8 @@
-// Scan at the top in Icarus: the top's chains and copy 0's chains through
-// the comparator are flushed, then one pattern is captured and unloaded
-// with comparison on, and the mismatch flags are read through the TAP.
-// The port runs capture one pattern with comparison off, with or without
-// SCAN_SELECT[3], and unload each copy in turn.
+// Scan at the top in Icarus: the top's chains and the chains of each listed
+// copy through the comparator are flushed, then patterns are captured and
+// unloaded with comparison on, and the mismatch flags are read through the
+// TAP. The port runs capture one pattern with comparison off, with or
+// without SCAN_SELECT[3], and unload each copy in turn.
 `timescale 1ns / 1ps
 
 module eaves_scan_flush_top_tb;
@@ -74,13 +74,16 @@ module eaves_scan_flush_top_tb;
     .scan_out      (scan_out)
   );
 
-  // force_chain(copy), force_port, port_value, preset_top and release_top,
-  // written by scripts/scan_flush.py
+  // annotate, force_chain(copy), force_port, port_value, preset_top and
+  // release_top, written by scripts/scan_flush.py
   `include "scan_flush_fault.svh"
 
   // options
   string  run = "clean";
+  string  flush_copies = "0";
   int     longest = 0;
+  int     span = 0;
+  int     patterns = 1;
   int     forced_copy = 2;
   integer scan_state = 1;
   integer scan_seed = 1;
@@ -133,15 +136,19 @@ module eaves_scan_flush_top_tb;
     clock_on = 1'b1;
   endtask
 
-  // Flush stream as in the partition bench; chains 1 and 3 take the complement
+  // Flush stream: 0011 repeated, then ones, then zeros, each run span
+  // cycles long (the longest chain unless +flush_span says less); chains 1
+  // and 3 take the complement
   function automatic logic flush_bit(int chain, int cycle);
-    int span;
     logic value;
-    span = longest + 8;
     if (cycle < span) value = (cycle % 4) >= 2;
     else if (cycle < 2 * span) value = 1'b1;
     else value = 1'b0;
     return chain % 2 == 1 ? !value : value;
+  endfunction
+
+  function automatic int flush_cycles();
+    return (3 * span > 2 * span + longest + 8) ? 3 * span : 2 * span + longest + 8;
   endfunction
 
   task automatic shift(input int cycles, input logic record);
@@ -197,7 +204,10 @@ module eaves_scan_flush_top_tb;
   logic        tap_bit;
 
   initial begin
+    annotate();
     if (!$value$plusargs("run=%s", run)) run = "clean";
+    if (!$value$plusargs("flush_copies=%s", flush_copies)) flush_copies = "0";
+    if (!$value$plusargs("patterns=%d", patterns)) patterns = 1;
     if (!$value$plusargs("forced_copy=%d", forced_copy)) forced_copy = 2;
     if (!$value$plusargs("scan_seed=%d", scan_seed)) scan_seed = 1;
     scan_state = scan_seed;
@@ -205,6 +215,7 @@ module eaves_scan_flush_top_tb;
       $display("SCANTOP FAIL no +longest given");
       $finish;
     end
+    if (!$value$plusargs("flush_span=%d", span) || span <= 0) span = longest + 8;
 
     // resets from their ports, TRST released with TCK low
     #200;
@@ -232,18 +243,28 @@ module eaves_scan_flush_top_tb;
       $finish;
     end
 
-    // first load: the flush stream in the clean run, random in the forced one
+    // Flush of each listed copy, selected on scan_out[1:0] with comparison
+    // off; the top's chains flush with every copy
     if (run == "clean") begin
-      for (int cycle = 0; cycle < 3 * (longest + 8); cycle++) begin
-        scan_in = {flush_bit(3, cycle), flush_bit(2, cycle), flush_bit(1, cycle), flush_bit(0, cycle)};
-        @(posedge clk_core);
-        $display("SCANTOP F %0d %b%b%b%b %b%b%b%b", cycle, scan_in[0], scan_in[1], scan_in[2], scan_in[3],
-                 scan_out[0], scan_out[1], scan_out[2], scan_out[3]);
-        @(negedge clk_core);
+      for (int index = 0; index < flush_copies.len(); index++) begin
+        int copy;
+        copy = flush_copies[index] - 8'd48;
+        stop_clock();
+        tap_instruction(4'b1011);
+        tap_data(4, 32'(copy), unused_word);
+        start_clock();
+        for (int cycle = 0; cycle < flush_cycles(); cycle++) begin
+          scan_in = {flush_bit(3, cycle), flush_bit(2, cycle), flush_bit(1, cycle), flush_bit(0, cycle)};
+          @(posedge clk_core);
+          $display("SCANTOP F %0d %0d %b%b%b%b %b%b%b%b", copy, cycle, scan_in[0], scan_in[1], scan_in[2],
+                   scan_in[3], scan_out[0], scan_out[1], scan_out[2], scan_out[3]);
+          @(negedge clk_core);
+        end
       end
-    end else begin
-      shift(longest + 4, 1'b0);
     end
+
+    // first pattern, loaded before the comparison starts
+    shift(longest + 4, 1'b0);
 
     // comparison on, copy 0 on scan_out
     stop_clock();
@@ -251,12 +272,22 @@ module eaves_scan_flush_top_tb;
     tap_data(4, 32'b0100, unused_word);
     start_clock();
 
-    // capture and unload
-    @(negedge clk_core);
-    scan_enable = 1'b0;
-    @(negedge clk_core);
-    scan_enable = 1'b1;
-    shift(longest + 4, 1'b1);
+    // capture, and unload while the next pattern loads
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      @(negedge clk_core);
+      scan_enable = 1'b0;
+      @(negedge clk_core);
+      scan_enable = 1'b1;
+      for (int cycle = 0; cycle < longest + 4; cycle++) begin
+        scan_in = $random(scan_state);
+        @(posedge clk_core);
+        if ((^scan_out) === 1'bx) begin
+          $display("SCANTOP FAIL %s: scan_out %b unknown during unload", run, scan_out);
+        end
+        $display("SCANTOP C %0d %0d %b%b%b%b", pattern, cycle, scan_out[0], scan_out[1], scan_out[2], scan_out[3]);
+        @(negedge clk_core);
+      end
+    end
     scan_enable = 1'b0;
 
     // flags, after the TAP's synchronizers have settled

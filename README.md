@@ -70,10 +70,22 @@ floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
 --early` on the placed partition and on the top's netlist. It took 11
 minutes from a clean clone with an empty HOME on 15 cores.
 
+The test procedures of `doc/test.rst` are simulated on the final netlists
+of the routed top and its four partitions by `make sim-final`: a flush of
+every chain, comparison patterns, a forced chain, the port-capture patterns
+(`scripts/scan_flush.py`) and March C- on all 18 SRAMs with stuck cells
+planted (`scripts/mbist_final.py`). `make sim-final-sdf` repeats the first
+scan run and a clean and a faulty BIST run with each corner's SDF. Both read
+the netlists that the flow has written and start no stage. Their results are
+in `runs/test-final-1.rst`.
+
+`make doc-tables` writes the generated tables of the test and integration
+notes from the final netlists and databases.
+
 `make signoff` builds both levels from their sources to GDS, writes the
 hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each corner,
-netlist, parasitics for each corner and the constraints of every mode, in
-`build/handoff`), runs `signoff run` on both levels and then the project's
+netlist, parasitics for each corner, the constraints of every mode as the
+timing tool writes them, and a manifest, in `build/handoff`), runs `signoff run` on both levels and then the project's
 own checks (`make check-reset check-scan check-flat check-targets`). It takes
 hours and runs outside CI.
 
@@ -88,7 +100,7 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, test and integration notes with their generated tables |
 | `rtl/` | SystemVerilog: `common/` wrappers, `recon/` partition, `top/` top level |
 | `tb/` | self-checking top-level testbench and bus models |
 | `model/` | bit-accurate reference model and the vector generator |
