@@ -436,7 +436,7 @@ sim-final-sdf-files:
 # which must have run first. Annotation takes most of their time (about
 # three minutes a copy), so each corner runs one scan and one BIST
 # simulation, and the corners run side by side.
-SIM_SDF_SCAN_OPTIONS := --flush-copies 0123 --patterns 1 --flush-span 64 \
+SIM_SDF_SCAN_OPTIONS := --flush-copies 0123 --patterns 1 --flush-span 64 --timeout 5400 \
   --top-netlist $(SIM_TOP_NETLIST) --partition-netlist $(SIM_PARTITION_NETLIST)
 
 sim-final-sdf: sim-final-sdf-files
@@ -444,6 +444,6 @@ sim-final-sdf: sim-final-sdf-files
 	  | xargs -P 6 -n 2 sh -c 'log=$(SIM_FINAL)/$$0_$$1.log; \
 	    if [ $$0 = scan ]; then python3 scripts/scan_flush.py top --work $(SIM_FINAL)/scan_$$1 --sdf $$1 \
 	      --sdf-dir $(SIM_FINAL)/sdf --reference $(SIM_FINAL)/scan $(SIM_SDF_SCAN_OPTIONS) > $$log 2>&1; \
-	    else python3 scripts/mbist_final.py --work $(SIM_FINAL)/mbist_$$1 --sdf $$1 --sdf-dir $(SIM_FINAL)/sdf \
+	    else python3 scripts/mbist_final.py --work $(SIM_FINAL)/mbist_$$1 --sdf $$1 --sdf-dir $(SIM_FINAL)/sdf --timeout 5400 \
 	      $(SIM_MBIST_OPTIONS) > $$log 2>&1; fi; status=$$?; \
 	    grep -h "PASS\|FAIL\|unload against\|SDF messages" $$log; exit $$status'

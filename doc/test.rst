@@ -27,7 +27,8 @@ end's flops on ``ahb_hclk``, with a lockup latch where it crosses.
 
 The tables below are traced from the final netlists by
 ``scripts/test_tables.py`` (``make test-tables``). The shift order of every
-chain, flop by flop, is in ``scan_order.txt`` beside this document. Position 0
+chain, flop by flop, is in ``scan_order.txt`` beside this document, and the
+capture mask in ``scan_mask.txt``. Position 0
 is the flop next to ``scan_in``. Both files name the netlists they were traced
 from by checksum, so they must be written again whenever the netlists change.
 
@@ -54,6 +55,26 @@ chain 1 and 461 for each top chain. For example, the first flop of chain 2,
 ``u_distributor.input_data[3]$_DFF_P_`` at position 0, takes the bit applied
 in the last load cycle and reaches ``scan_out[2]`` at shift edge 871 of the
 unload.
+
+Capture masks
+~~~~~~~~~~~~~
+
+The capture pulse reaches the core and fabric flops together, and the paths
+between the two domains carry no hold check (the constraints bound them by a
+maximum delay alone, since every handshake gives its data time to settle). A flop
+at the end of such a path, or behind a synchronizer whose first stage samples
+one, may capture either the old or the new value, and a good die can unload
+either. ``scripts/test_tables.py`` finds these flops by tracing each scan
+flop's data input back to the flops that drive it, and lists them in
+``scan_mask.txt``. Their unload bits must be masked in every expected
+response. All of them are in the AHB front end, and the copies have none.
+TCK is left out of the trace, because the test port sends the core nothing
+new while the scan clock runs unless it passes Update-DR or is reset.
+
+For example, the annotated simulation at the slow corner unloaded
+``u_ahb_bridge.request_delayed`` (chain 3, position 602) and
+``u_ahb_bridge.u_core_notice.acknowledge_seen`` (position 599) unlike the
+simulation without delays, and both are on the mask.
 
 Test port
 ---------
@@ -132,8 +153,8 @@ without loading an instruction: 38 TCK cycles in all. TDO gives
 
 **BYPASS.** Load ``1111`` (10 cycles), then shift. TDO gives the captured 0
 first and then TDI one cycle late. For example, an 8-bit scan of ``0xB2``
-(TDI ``0 1 0 0 1 1 0 1``) returns ``0x64`` (TDO ``0 0 1 0 0 1 1 0``), 23
-cycles after Run-Test/Idle.
+(TDI ``0 1 0 0 1 1 0 1``) returns ``0x64`` (TDO ``0 0 1 0 0 1 1 0``), and
+the instruction and the scan take 23 cycles together.
 
 **Memory BIST run.** The engine must be held, idle and empty, which it is
 after a core reset (``CONTROL`` reads ``0x1`` and ``STATUS`` ``0x3``), with
@@ -146,9 +167,10 @@ after a core reset (``CONTROL`` reads ``0x1`` and ``STATUS`` ``0x3``), with
    through a synchronizer and the run's status comes back through another.
 #. Data scan of 1 bit with TDI 0 (6 cycles, which starts nothing) returns 1
    while the run is active.
-#. Wait. A run takes 10,261 core cycles from the update (the March C-
-   elements' 10,240 operations, 18 cycles of lead, drain and tail, and 3 of
-   synchronization), which is 102.6 us or about 2,052 cycles of a 20 MHz TCK.
+#. Wait. A run takes about 10,260 core cycles from the update (the March
+   C- elements' 10,240 operations, 18 cycles of lead, drain and tail, and
+   the request's synchronizer), which is 102.6 us or about 2,052 cycles of
+   a 20 MHz TCK.
 #. Poll with 1-bit data scans of TDI 0 until one returns 0.
 #. Load MBIST_STATUS (``1001``) and read 19 bits.
 
@@ -157,13 +179,13 @@ some read of that SRAM differed from the expected background in at least one
 of its 32 bits. For example, a cell of ``u_recon1.u_bank2`` stuck at 1 sets
 flag 6 and reads ``0x00081``, and one in kernel SRAM 1 sets flag 17 and reads
 ``0x40001``. With a 20 MHz TCK the whole sequence takes about 2,120 TCK
-cycles. A request that is refused (engine not quiet, a run active, or a reset
-not yet acknowledged) leaves done and the flags as they were, so a program
-that sees done still set from the last run after step 4 must check that the
-run was taken. A run leaves the kernel SRAMs to be loaded again.
+cycles. Step 4 shows that the run was taken. A request that is refused
+(engine not quiet, a run active, or a reset not yet acknowledged) leaves the
+active bit at 0 and MBIST_STATUS as it was, done and fail flags of the last
+run included. A run leaves the kernel SRAMs to be loaded again.
 
-**Scan status.** Load SCAN_STATUS (``1010``) and read 4 bits: 14 TCK cycles
-after the instruction, 24 with it. ``0000`` means that no copy left the
+**Scan status.** Load SCAN_STATUS (``1010``, 10 cycles) and read 4 bits
+(9 cycles). ``0000`` means that no copy left the
 majority in any compared shift cycle. For example, a chain of copy 2 with one
 flop held at 0 reads ``0100``. The read clears the flags.
 
@@ -173,8 +195,9 @@ Scan test
 A scan test holds ``scan_mode`` high from before the first pattern until after
 the last, ``rst_core_n`` and ``ahb_hresetn`` high (in scan mode every internal
 reset comes straight from its port, so a low reset clears the chains), and
-``clk_core`` and ``ahb_hclk`` on one 25 MHz source. TCK and ``jtag_trst_n``
-are free, since the test port is on no chain. The tester shifts with
+``clk_core`` and ``ahb_hclk`` on one 25 MHz source. The test port is on no
+chain. While the scan clock runs, it stays in Run-Test/Idle or TCK stops,
+and ``jtag_trst_n`` stays high. The tester shifts with
 ``scan_enable`` high, drives ``scan_in`` after the falling edge and strobes
 ``scan_out`` just before the rising edge, and captures with one clock pulse at
 speed with ``scan_enable`` low. SCAN_SELECT is written only while the scan
@@ -192,8 +215,10 @@ and compared with expected values, together with the top's chains.
 #. Load the first pattern: 1,332 shift cycles.
 #. Stop the clock, write SCAN_SELECT = ``0x4``.
 #. For each pattern: one capture pulse, then 1,332 shift cycles that unload
-   it while the next one loads. Compare ``scan_out[0]`` and ``scan_out[1]``
-   from shift edge 3 on, and ``scan_out[3:2]`` from shift edge 1.
+   it while the next one loads. Compare ``scan_out[0]`` at shift edges 3 to
+   1,331, ``scan_out[1]`` at edges 3 to 1,332 and ``scan_out[3:2]`` at edges
+   1 to 871, leaving out the masked flops. The other strobes show the
+   comparator's registers or bits of the next load falling through.
 #. Stop the clock and read SCAN_STATUS. Any flag set fails the die and names
    the copy.
 
@@ -226,9 +251,10 @@ Expected values and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No ATPG tool is installed, so no pattern set with computed expected values
-exists yet and no fault coverage is claimed. The simulations below use random
-patterns. Their expected unloads come from the same netlists simulated without
-delays, and the checks are the ones that need no fault model: every chain
+exists yet and no fault coverage is claimed. The final-netlist simulations
+use random patterns. Their expected unloads come from the same netlists simulated without
+delays, with the capture mask applied, and the checks are the ones that need
+no fault model: every chain
 flushes with the length in the table, good copies raise no flag, a forced
 chain raises its own copy's flag alone, and a held port wire shows in its own
 copy alone.

@@ -796,22 +796,7 @@ def top_run(args, kit, work):
         print(f"scan_flush: {args.patterns} comparison patterns, {len(first)} unload cycles in each of "
               f"{len(clean_unloads)} runs")
         if args.reference:
-            expected = []
-            reference_log = ROOT / args.reference / "clean0.log"
-            if reference_log.is_file():
-                expected = [" ".join(line.split()[2:]) for line in reference_log.read_text().splitlines()
-                            if line.startswith("SCANTOP C ") and int(line.split()[2]) < args.patterns]
-            if not expected:
-                problems.append(f"no zero-delay unloads in {reference_log} to compare with")
-            else:
-                differ = [index for index, (a, b) in enumerate(zip(expected, first)) if a != b]
-                differ += list(range(min(len(expected), len(first)), max(len(expected), len(first))))
-                verdict = "pass" if not differ else "FAIL"
-                print(f"scan_flush: unload against the zero-delay run: {len(differ)} of {len(expected)} cycles "
-                      f"differ, {verdict}")
-                if differ:
-                    problems.append(f"annotated unload differs from the zero-delay one in {len(differ)} cycles, "
-                                    f"first at pattern and cycle {expected[differ[0]].split()[:2] if differ[0] < len(expected) else 'end'}")
+            problems += compare_unloads(args, first, top, top_chains)
 
     if port_runs:
         try:
@@ -823,6 +808,42 @@ def top_run(args, kit, work):
         print("scan_flush: port runs NOT RUN" + (" in the annotated simulation; see the zero-delay run"
                                                  if args.sdf else " (--skip-port-runs)"))
     return problems
+
+
+def compare_unloads(args, unloads, top, top_chains):
+    """The annotated run's unloads against the zero-delay run's, bit by bit.
+    A bit of a top chain may differ where its flop is on the capture mask
+    (the order of the two clocks' edges decides it); any other may not."""
+    from test_tables import capture_mask
+
+    reference_log = ROOT / args.reference / "clean0.log"
+    expected = []
+    if reference_log.is_file():
+        expected = [line.split()[2:] for line in reference_log.read_text().splitlines()
+                    if line.startswith("SCANTOP C ") and int(line.split()[2]) < args.patterns]
+    if not expected:
+        return [f"no zero-delay unloads in {reference_log} to compare with"]
+    got = [line.split() for line in unloads]
+    if len(got) != len(expected):
+        return [f"the annotated run unloaded {len(got)} cycles, the zero-delay run {len(expected)}"]
+    masked = {(chain, position) for chain, position, _, _ in capture_mask(top, kit_drivers(top), top_chains)}
+    length = {chain["chain"]: len(chain["flops"]) for chain in top_chains}
+    real, on_mask = [], []
+    for (pattern, cycle, bits), (_, _, wanted) in zip(got, expected):
+        for index, (bit, want) in enumerate(zip(bits, wanted)):
+            if bit == want:
+                continue
+            position = length.get(index, 0) - 1 - int(cycle)
+            place = (index, position)
+            (on_mask if index >= 2 and place in masked else real).append((pattern, cycle, index, position))
+    print(f"scan_flush: unload against the zero-delay run: {len(real)} bits differ off the capture mask, "
+          f"{len(on_mask)} on it ({', '.join(f'chain {item[2]} position {item[3]}' for item in on_mask[:6])}), "
+          f"{'pass' if not real else 'FAIL'}")
+    if real:
+        pattern, cycle, index, position = real[0]
+        return [f"annotated unload differs from the zero-delay one in {len(real)} bits off the capture mask, "
+                f"first at pattern {pattern}, unload cycle {cycle}, scan_out[{index}]"]
+    return []
 
 
 def rename_netlists(top_path, partition_path):
