@@ -59,9 +59,14 @@ Layers, blockages and the feedthrough band
 ------------------------------------------
 
 The top routes its signals on Metal2 to TopMetal1 and its clocks on Metal3 to
-TopMetal1 (``signal_layers``, ``clock_layers``). TopMetal2 carries only the
-supply straps, so the chip may route over the block on TopMetal2 between the
-straps and not at all below it. The partitions route on Metal2 to Metal5.
+TopMetal1 (``signal_layers``, ``clock_layers``), and TopMetal2 carries only
+the supply straps, which run east and west. The partitions route on Metal2 to
+Metal5. The top's abstract LEF is written with every occupied layer
+obstructed over the block's bounding box, Metal1 to TopMetal2, so the chip
+cannot route over the block. Note that the bounding box includes the notch.
+The abstract therefore obstructs the notch on every layer too, and until it
+is written with the notch cut out, the neighbouring block must be placed and
+routed in the notch against the GDS outline rather than the LEF.
 
 The abstract of ``eaves_recon`` closes Metal1 to Metal5 over the whole
 partition except a window of one pitch around each pin, so the top reaches

@@ -263,6 +263,27 @@ Results
 -------
 
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
-with delays) run these procedures on the routed top with its four partitions.
-Their results and what each left out are recorded in run record
-``test-final-1``.
+with each corner's SDF) run these procedures on the routed top with its four
+partitions. Run record ``test-final-1`` gives what each annotated and left
+out.
+
+======================================== ================ ============================================ ================
+test                                     delays           result                                       run
+======================================== ================ ============================================ ================
+flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 871, 871;     ``test-final-1``
+                                         fast, typ        no bad cycle
+comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-1``
+                                         fast, typ        equal the zero-delay ones off the mask
+one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-1``
+port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-1``
+``u_recon2`` held                                         with SCAN_SELECT[3] clear, none
+IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-1``
+                                         fast, typ
+March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-1``
+                                         fast, typ
+March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-1``
+                                         fast, typ for    ``00011``, ``00201``, ``40001``)
+                                         ``00081``
+======================================== ================ ============================================ ================
+
+No ATPG tool is installed, so no fault coverage is given.
