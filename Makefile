@@ -9,6 +9,8 @@
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
 #   make doc-tables            tables of the test and integration notes, from the final results
+#   make sim-final             scan and memory BIST simulations of the final netlists
+#   make sim-final-sdf         the same with each corner's SDF (after sim-final)
 #   make signoff               everything from the sources, the sign-off runs and own checks
 #   make ci                    what continuous integration runs
 #
