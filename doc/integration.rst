@@ -19,7 +19,7 @@ setting and nowhere else.
 Outline and floorplan
 ---------------------
 
-The top is an L of 4,020.08 x 1,765.26 um whose notch, 470.08 x 820.26 um at
+The top is an L of 4,039.76 x 1,697.22 um whose notch, 489.68 x 744.66 um at
 the northeast corner, belongs to the chip (``die_area`` and ``notch``). The
 core keeps 16 sites (7.68 um) and 2 rows (7.56 um) from every edge of the
 outline, the notch's too (``core_area``). No row, strap, pin or wire of the
@@ -99,11 +99,11 @@ TopMetal2 straps at or near these points.
 ================= =================================== ======================================
 level             static drop allowed a rail          last figure
 ================= =================================== ======================================
-``eaves_recon``   0.6% of the supply                  0.034% at the workload (``recon-route-7``)
-``eaves_dhr``     1.0% of the supply                  0.46% at the workload (``top-route-5``)
-both levels       2% together, at 1.25 times the      11.80% before the top's grid was fixed
-                  larger of the workload and a BIST   (``checks-3``), not rerun since
-                  run
+``eaves_recon``   0.6% of the supply                  0.035% at the workload (``closure-1``)
+``eaves_dhr``     1.0% of the supply                  0.49% at the workload (``closure-1``)
+both levels       2% together, at 1.25 times the      1.476% at the BIST load (``closure-1``),
+                  larger of the workload and a BIST   of which the top's 1.372% is over its
+                  run                                 1.0% share
 ================= =================================== ======================================
 
 Each level's limit is the specification's and stands in its sign-off

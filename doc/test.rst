@@ -40,8 +40,8 @@ pins           chain        shift cycles from pin to pin      flop at position `
 ============== ============ ================================= ============================
 ``scan_*[0]``  copy chain 0 1,329 + 2 = 1,331                 ``1,331 - p``
 ``scan_*[1]``  copy chain 1 1,330 + 2 = 1,332                 ``1,332 - p``
-``scan_*[2]``  top chain 2  871                               ``871 - p``
-``scan_*[3]``  top chain 3  871                               ``871 - p``
+``scan_*[2]``  top chain 2  929                               ``929 - p``
+``scan_*[3]``  top chain 3  929                               ``929 - p``
 ============== ============ ================================= ============================
 
 Shift edge ``k`` is the ``k``-th rising edge of the scan clock after the
@@ -51,9 +51,9 @@ comparator's registers held and are not compared. A pattern is therefore
 1,332 shift cycles long for every chain, numbered 0 to 1,331. The bit for the
 flop at position ``p`` is applied to ``scan_in`` in cycle ``1,331 - p``, so
 the first bits of each load fall through: 3 for chain 0, 2 for
-chain 1 and 461 for each top chain. For example, the first flop of chain 2,
-``u_distributor.input_data[3]$_DFF_P_`` at position 0, takes the bit applied
-in the last load cycle and reaches ``scan_out[2]`` at shift edge 871 of the
+chain 1 and 403 for each top chain. For example, the first flop of chain 2,
+``u_distributor.input_data[8]$_DFF_P_`` at position 0, takes the bit applied
+in the last load cycle and reaches ``scan_out[2]`` at shift edge 929 of the
 unload.
 
 Capture masks
@@ -217,7 +217,7 @@ and compared with expected values, together with the top's chains.
 #. For each pattern: one capture pulse, then 1,332 shift cycles that unload
    it while the next one loads. Compare ``scan_out[0]`` at shift edges 3 to
    1,331, ``scan_out[1]`` at edges 3 to 1,332 and ``scan_out[3:2]`` at edges
-   1 to 871, leaving out the masked flops. The other strobes show the
+   1 to 929, leaving out the masked flops. The other strobes show the
    comparator's registers or bits of the next load falling through.
 #. Stop the clock and read SCAN_STATUS. Any flag set fails the die and names
    the copy.
@@ -265,7 +265,9 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out.
+out. Those runs were made on the netlists of runs ``top-route-5`` and
+``recon-route-7``, whose top chains held 871 flops each; they were not
+repeated on the netlists of run ``closure-1``.
 
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run
