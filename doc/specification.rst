@@ -355,6 +355,24 @@ buses cross up to 4.5 mm, so every signal to and from those copies passes one
 register stage in the strip at mid-length. A valid/ready stream keeps a skid
 buffer at every register stage, so no beat is lost when ``ready`` falls.
 
+Size
+----
+
+The plan's 17,000 cells a partition and 14,000 at the top (82,000 in all, at
+12 CORDIC iterations) were estimates. At the design's 10 iterations the
+synthesized netlists, with the mapper's buffers, hold about 22,000 cells a
+partition and 13,000 at the top, about 101,000 in all. Routed, the tree,
+repair and hold buffers add about 10% to a partition's cell area and 15% to
+the top's.
+
+=============== ==================== =========================== ============
+level           cells at synthesis   cell area routed (mm2)      run
+=============== ==================== =========================== ============
+``eaves_recon`` 21,982               0.386                       ``closure-1``
+``eaves_dhr``   13,218               0.281                       ``closure-1``
+whole           101,146              1.825                       ``closure-1``
+=============== ==================== =========================== ============
+
 Floorplan
 ---------
 

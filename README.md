@@ -123,24 +123,28 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 The open items of sign-off stand in `signoff/pending`. Beyond those, these
 are known:
 
-- `make signoff` was run once from a clean checkout, of the design before the
-  arm's new floorplan (`runs/release-1.rst`): partition SIGNOFF PASS, top
-  SIGNOFF OPEN, reset and scan checks passing, flat timing and targets
-  failing.
-- The top's global route ends with about 14 congested edges, which the
-  detailed router clears (`overflow_allowed` in the top's settings). With
-  it the top skips antenna repair on its global routes, and 52 antenna
-  misses remain. No ECO stage fixes them or the last setup, slew and
-  capacitance misses yet.
-- `make signoff`, flat timing and the targets script were not run on the
-  reworked arm, and its sign-off figures are not recorded in
-  `runs/signoff.csv` (a pending row each).
+- The top's port skew at the height packer (0.601 ns against 0.5): the leaf
+  buffer of the packer's output registers was legalized 130 to 180 um from
+  its sinks in the full band under the height pins. No fix is in yet.
+- The partition's routed flop-to-flop skew is 0.288 ns (1.873 to 2.161 ns at
+  the slow corner), down from 0.382 ns, but over the 0.25 ns that the tree is
+  meant to hold. The latest flops hang on a leaf buffer of 0.265 ns, against
+  about 0.17 ns for most leaves (`runs/closure-1.rst`).
+- The clean `make signoff` of `runs/release-2.rst` was cloned before the
+  figures of this round were recorded and its stale pending rows removed,
+  so its `record`, `goals` and pending-row items fail there although the
+  design's figures are the same.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
   TopMetal2 with no capacity there, and the detailed router stops at
   TopMetal1 (run record `top-groute-1`).
-- Flat timing over the hierarchy misses in every mode (`runs/checks-3.rst`).
+- The top still gives each flop without a reset its own tie cell (1,645
+  tie cells, about 11,900 um2); only the partition shares them (541).
+- The final-netlist simulations of `runs/test-final-1.rst` ran on the
+  netlists before this round and were not repeated.
+- The top's abstract LEF obstructs every layer over its whole bounding box,
+  the notch included.
 - Mutant survivors that were each traced and found invisible at the ports:
   lost resets that the reset synchronizer's two edges cover, a clock-gate
   enable, read data that is zero either way, two schedule cases that never
@@ -153,6 +157,4 @@ are known:
   read returned 0. Each notice's source now waits for the acknowledge to fall
   as well (review row D11), and bench run `reset_all` repeats the case for
   every notice, with either clock stopped, in 672 variants.
-- Each flop without a reset gets its own tie cell on its reset pin (2,687 in a
-  partition, about 5% of its area).
 - The kit's density rules and its stricter antenna deck were not run.
