@@ -58,7 +58,13 @@ every sink that sits on a branch buffer to the nearest leaf of its own tree
 with room (six in the partition), which took the free branch's earliest
 arrival from 1.606 to 1.738 ns at the tree stage and the routed flop skew to
 0.261 ns (1.865 to 2.125 ns, the latest now ``u_control`` flops at x 276 to
-360 um, y 158 to 178 um).
+360 um, y 158 to 178 um). On the final partition, with the shared ties and
+the stray-sink rule, the routed flops span 1.873 to 2.161 ns (0.288 ns,
+over the 0.25 ns aimed at) and the banks 1.905 to 2.054 ns. The latest
+flops (``u_control.issue[30]``, ``u_control.kernel_request``,
+``u_load.tile_loaded``, at x 276 to 360 um, y 159 to 177 um) hang on
+``clkbuf_leaf_14_clk_core_regs``, whose 0.265 ns is the slowest leaf; most
+leaves take about 0.17 ns. Smaller leaf clusters were not tried.
 
 Top: global routing
 -------------------
@@ -99,3 +105,57 @@ against 1.00). ``repair_design`` in the ECO reads wire load models
 (EST-0027) and passed them. The ECO now swaps a buffer that drives a slew
 or capacitance violator on the extracted parasitics for ``sg13g2_buf_16``,
 which cleared all seven in a trial on that database.
+
+Whole build and sign-off
+------------------------
+
+Both levels were built from synthesis at commit 8041324 with 4 threads:
+partition to GDS in about 20 minutes, the top in about 27 (route 16, ECO
+9). The top's global route ended with no overflow, antenna repair ran on it,
+and the detailed router left no marker and one antenna violation, which the
+ECO mended::
+
+  [INFO FLW-0070] routed database: 81 setup and 0 hold endpoints, 40 slew and 4 capacitance violators, 1 antenna violations, router markers 0
+  [INFO FLW-0076] 23 drivers of slew or capacitance violators sized up to sg13g2_buf_16
+  [INFO FLW-0070] after the ECO: 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violators, 0 antenna violations, router markers 0
+
+The ECO's setup endpoints are the partitions' ``scan_enable`` pins, which the
+flow times with the test pins free; sign-off holds them by case analysis.
+
+=========================== ======================= =======================
+figure                      ``top-route-5``         ``closure-1``
+=========================== ======================= =======================
+top setup at sign-off       -0.348 ns               +0.072 ns
+top hold at sign-off        +0.033 ns               +0.050 ns
+partition setup / hold      +0.302 / +0.049 ns      +0.313 / +0.057 ns
+top antenna violations      52                      0
+top slew / cap violators    12 / 5                  0 / 0
+top DRC                     8,192 markers           clean
+top utilization             57.7%                   53.7%
+partition utilization       49.7%                   52.2%
+top port skew (clk_core)    within 0.5 ns           0.601 ns
+flat timing, worst setup    -2.246 ns (release-1)   +0.037 ns
+IR, both levels, BIST load  11.80% (release-1)      1.476%
+=========================== ======================= =======================
+
+The 8,192 ``metal1_pin_Offgrid`` markers of the earlier top run were the
+deck's cap on one rule's markers, all inside the kit's SRAM layout within
+``u_recon3`` (metal1 pin shapes at 1 nm), which that run read flat because
+no passing run of the partition was beside it. With the partition's run in
+place, the partition is a black box and the top's DRC is clean::
+
+  PASS  drc ... black boxes, not checked inside: eaves_recon (passed in build/signoff/eaves_recon/report.json)
+
+The top's sign-off run failed one check of its own, ``clocks``::
+
+  fail port_skew/func/slow_1p08V_125C/clk_core: 0.60107 ns (at most 0.5), u_height_packer.u_output_stage.skid_data[1]$_DFFE_PP_/CLK at 3.442, mean 2.841; 22 of 88 port registers over
+
+The packer's output registers hang on ``clkbuf_leaf_21_clk_core_regs``,
+0.719 ns, which legalization left at the band's east end, 130 to 180 um from
+its eight sinks. Its other failures were pending rows that no longer
+failed, and ``levels``, which read the partition's run (failed on its own
+stale row). ``make check-flat`` passed in every mode at both corners (setup
++0.037 ns, hold +0.034 ns), ``make check-targets`` passed (scan-only wiring
+4.64% and 3.97%, hold buffers 1.66% and 1.86%, IR 1.476%), and so did
+``make check-scan``. The kit's density rules and stricter antenna deck were
+not run.
