@@ -35,3 +35,4 @@ closure-1,2026-12-23,8041324,eaves_recon,final,0.158,0.000,0.034,0,0,386017.0,"1
 closure-1,2026-12-23,8041324,eaves_dhr,final,0.010,0.000,0.034,0,0,281123.0,"28-row strip, 52 um column, upper reserves 5%; global route without overflow; ECO ends with no miss and no antenna; 53.7% routed"
 signoff-closure-1,2026-12-23,8041324,eaves_recon,signoff,0.313,,0.057,,0,386017.0,"every check passes; failed only on its stale die-area pending row; figures recorded"
 signoff-closure-1,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,,0,281120.0,"port skew 0.601 ns against 0.5 at the height packer; DRC and LVS clean with the partition black-boxed; IR 0.49%; figures recorded"
+release-2,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,0,0,281120.0,"make signoff from a clean clone in 1 h 58 min at 4 threads; figures equal to signoff-closure-1; top port skew 0.601 ns; own checks pass"
