@@ -289,13 +289,15 @@ doc-tables: test-tables integration-tables
 
 # Sign-off: both levels from their sources to GDS, the command on each, and
 # the checks that it does not make. Every step runs even when one before it
-# fails, and the target fails at the end if any did.
+# fails, and the target fails at the end if any did. SIGNOFF_FLAGS=--record
+# renews the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) eaves_recon-finish eaves_dhr-finish handoff || status=1; \
-	signoff run signoff/eaves_recon.toml || status=1; \
-	signoff run signoff/eaves_dhr.toml || status=1; \
+	signoff run signoff/eaves_recon.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eaves_dhr.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-reset check-scan check-flat check-targets; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status

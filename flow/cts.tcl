@@ -50,9 +50,14 @@ foreach inst [$block getInsts] {
 # Tree. The kit's Liberty allows a fanout of 8, clock nets included, so no
 # cluster of sinks is larger. The builder finds no layout for its dummy
 # loads in this kit and stops, so it balances without them.
+set leaf_diameter 60
+set tree_options {}
+if {[info exists tree_over_blocks] && $tree_over_blocks} {
+  lappend tree_options -no_obstruction_aware
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_diameter \
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 # Each bank gets a buffer of its own beside its clock pins, driven from the
 # parent of the nearest leaf buffer of the free branch, so the bank is
@@ -167,9 +172,13 @@ if {[info exists clock_sink_reach]} {
   }
 }
 # Sinks that the builder hung on a branch buffer, ahead of the leaves, are
-# clocked up to 0.25 ns early (the partition's free branch reached 1.61 ns
-# against 1.80 ns on average). Each moves to the nearest leaf net of its own
-# tree that has room.
+# clocked one buffer early (the partition's free branch reached 1.61 ns
+# against 1.80 ns on average). Moved onto the nearest leaf with room, they
+# made that leaf the slowest of the tree (0.265 ns against about 0.17, and
+# 0.288 ns of flop skew in the routed partition). Each group of them within
+# the cluster diameter gets a leaf buffer of its own on the same branch
+# net instead, at the group's centre, so the branch's fanout does not grow.
+# A clock gate stays where the builder put it, ahead of its own subtree.
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -207,42 +216,161 @@ foreach inst [$block getInsts] {
     lappend tree_roots [[$inst findITerm GCLK] getNet]
   }
 }
-set moved 0
+set radius [ord::microns_to_dbu [expr {$leaf_diameter / 2.0}]]
+set added 0
+set regrouped 0
 foreach tree_root $tree_roots {
   set leaves [tree_leaves $tree_root]
+  set masters {}
+  foreach leaf $leaves {
+    if {![string match *_clock_buffer* [$leaf getName]]} {
+      dict incr masters [[$leaf getMaster] getName]
+    }
+  }
+  if {![dict size $masters]} {
+    continue
+  }
+  set leaf_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]]
+
+  set branch_sinks {}
   foreach sink [tree_sinks $tree_root] {
     set driver [[$sink getNet] getFirstOutput]
     if {$driver eq "NULL" || [lsearch -exact $leaves [$driver getInst]] >= 0
-        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [string match *slgcp* [[[$sink getInst] getMaster] getName]]} {
       continue
     }
-    lassign [$sink getAvgXY] found x y
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaves {
-      if {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1 >= $fanout_limit
-          || [string match *_clock_buffer* [$leaf getName]]} {
-        continue
+    dict lappend branch_sinks [[$sink getNet] getName] $sink
+  }
+
+  dict for {net_name sinks} $branch_sinks {
+    set branch_net [$block findNet $net_name]
+    while {[llength $sinks]} {
+      lassign [[lindex $sinks 0] getAvgXY] found seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        if {[llength $group] < $fanout_limit && abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
       }
-      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      set sinks $rest
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign [$sink getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
       }
+      set count [llength $group]
+      set buffer [odb::dbInst_create $block $leaf_master branch_leaf_buffer$added]
+      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block branch_leaf$added]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $branch_net
+      [$buffer findITerm X] connect $net
+      foreach sink $group {
+        $sink connect $net
+      }
+      utl::info FLW 52 [format "%d sinks of branch net %s clocked by branch_leaf_buffer%d (%s)" \
+        $count $net_name $added [$leaf_master getName]]
+      incr added
+      incr regrouped $count
     }
-    if {$best eq ""} {
-      utl::warn FLW 53 "[[$sink getInst] getName] stays on branch buffer [[$driver getInst] getName]: no leaf has room"
-      continue
-    }
-    $sink connect [[$best findITerm X] getNet]
-    incr moved
-    utl::info FLW 52 [format "%s moved from branch buffer %s to leaf %s %.0f um away" \
-      [[$sink getInst] getName] [[$driver getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }
-utl::info FLW 54 "$moved sinks moved from branch buffers to leaves"
+utl::info FLW 54 "$regrouped sinks on branch buffers clocked by $added leaf buffers of their own"
 legalize
+
+# Leaf buffers that legalization left farther than the settings' leaf_reach
+# from the centre of their sinks go back to the nearest site there, held
+# while the cells around them are legalized again. Where the rows near the
+# sinks are full or missing, legalization took some of the top's leaves 80
+# to 450 um away.
+if {[info exists leaf_reach]} {
+  set reach [ord::microns_to_dbu $leaf_reach]
+  set held {}
+  set held_boxes {}
+  foreach tree_root $tree_roots {
+    foreach leaf [tree_leaves $tree_root] {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {$count == 0} {
+        continue
+      }
+      set centre_x [expr {$sum_x / $count}]
+      set centre_y [expr {$sum_y / $count}]
+      set bounds [$leaf getBBox]
+      set width [$bounds getDX]
+      set leaf_x [expr {[$bounds xMin] + $width / 2}]
+      set leaf_y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+      set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
+      if {$distance <= $reach} {
+        continue
+      }
+
+      # the row nearest the centre, and the site in it
+      set best_row ""
+      set best_gap 1e12
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$centre_x < [$row_box xMin] + $width || $centre_x > [$row_box xMax] - $width} {
+          continue
+        }
+        set gap [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $centre_y)}]
+        if {$gap < $best_gap} {
+          set best_row $row
+          set best_gap $gap
+        }
+      }
+      if {$best_row eq ""} {
+        continue
+      }
+      set row_box [$best_row getBBox]
+      set site_width [[$best_row getSite] getWidth]
+      set x [expr {[$row_box xMin] + (($centre_x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+      set y [$row_box yMin]
+      set box [list $x $y [expr {$x + $width}] [$row_box yMax]]
+      set clash 0
+      foreach other $held_boxes {
+        lassign $other left bottom right top
+        if {[lindex $box 0] < $right && [lindex $box 2] > $left && [lindex $box 1] < $top && [lindex $box 3] > $bottom} {
+          set clash 1
+        }
+      }
+      if {$clash} {
+        continue
+      }
+      lappend held_boxes $box
+      $leaf setOrient [$best_row getOrient]
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus FIRM
+      lappend held $leaf
+      utl::info FLW 55 [format "%s moved back to its %d sinks from %.0f um away" \
+        [$leaf getName] $count [ord::dbu_to_microns $distance]]
+    }
+  }
+  if {[llength $held]} {
+    legalize
+    foreach leaf $held {
+      $leaf setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 56 "[llength $held] leaf buffers moved back to their sinks"
+}
 
 # Port budgets follow the tree from here on
 estimate_parasitics -placement

@@ -98,6 +98,17 @@ set repair_wire_length 1000
 # after the tree (um)
 set clock_sink_reach 200
 
+# The register tree's branch points over the partition cluster are left
+# where the builder plans them, and legalization takes each to the nearest
+# row. Kept off the cluster by the builder itself, every branch point there
+# went to the strip, and the band under the height pins hung on branch
+# buffers 1.6 to 2.7 mm away in the strip (height registers 0.62 ns after
+# the mean of the port registers at the tree stage, against 0.15 ns this way).
+set tree_over_blocks 1
+# Leaf buffers more than this from the centre of their sinks after
+# legalization are put back there (um)
+set leaf_reach 50
+
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die
 set rail_width 0.44
