@@ -173,8 +173,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repair rounds. Repair sees the extracted parasitics on the nets that it
 # leaves alone and none on the nets that it makes (EST-0027, wire load
 # models), so each round is routed and extracted before the next one
-# judges it.
-for {set round 1} {$round <= 2 && $misses > 0} {incr round} {
+# judges it. The last round only sizes up the drivers of what is left:
+# on the top, the second round's repair_design put a sg13g2_buf_1 in the
+# strip to drive three of the upper kernel SRAM's address pins 700 um
+# away (1.42 ns against 0.595), which looked sound until it was routed.
+set rounds 3
+for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   array unset pins_before
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -197,10 +201,14 @@ for {set round 1} {$round <= 2 && $misses > 0} {incr round} {
   # the routed top it buffered 689 bus nets again that missed nothing.
   set_routing_layers {*}$global_layers
   global_route -start_incremental
-  repair_design -slew_margin 35 -cap_margin 10
+  if {$round < $rounds} {
+    repair_design -slew_margin 35 -cap_margin 10
+  }
   size_up_violators
-  repair_timing -setup -repair_tns 100 -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+  if {$round < $rounds} {
+    repair_timing -setup -repair_tns 100 -setup_margin 0.02
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+  }
 
   # Only new and resized cells move
   set locked {}
