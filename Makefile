@@ -9,6 +9,7 @@
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
 #   make doc-tables            tables of the test and integration notes, from the final results
+#   make results-tables RUN=.. timing, clock, power and IR tables from both sign-off runs
 #   make sim-final             scan and memory BIST simulations of the final netlists
 #   make sim-final-sdf         the same with each corner's SDF (after sim-final)
 #   make signoff               everything from the sources, the sign-off runs and own checks
@@ -286,6 +287,13 @@ integration-tables:
 	  openroad -no_splash -exit scripts/integration_tables.tcl
 
 doc-tables: test-tables integration-tables
+
+# Timing by mode and corner, clocks, power and IR of both levels, from their
+# sign-off reports (RUN names the run in runs/runs.csv)
+.PHONY: results-tables
+results-tables:
+	@[ -n "$(RUN)" ] || { echo "results-tables: name the run, RUN=..."; exit 1; }
+	python3 scripts/results_tables.py --signoff $(BUILD)/signoff --run $(RUN) --out doc/results_tables.rst
 
 # Sign-off: both levels from their sources to GDS, the command on each, and
 # the checks that it does not make. Every step runs even when one before it

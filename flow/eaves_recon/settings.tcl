@@ -35,9 +35,7 @@ set feedthrough_band {3.78 263.78}
 # against sign-off's 150 ps at the typical corner.
 set clock_sink_reach 200
 
-# Routing. Every input pin gets a diode beside it inside the partition,
-# since the top's wires reach the north row's pins over the channel.
-set input_diodes 1
+# Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set top_signal_layer Metal5
