@@ -62,11 +62,11 @@ The top routes its signals on Metal2 to TopMetal1 and its clocks on Metal3 to
 TopMetal1 (``signal_layers``, ``clock_layers``), and TopMetal2 carries only
 the supply straps, which run east and west. The partitions route on Metal2 to
 Metal5. The top's abstract LEF is written with every occupied layer
-obstructed over the block's bounding box, Metal1 to TopMetal2, so the chip
-cannot route over the block. Note that the bounding box includes the notch.
-The abstract therefore obstructs the notch on every layer too, and until it
-is written with the notch cut out, the neighbouring block must be placed and
-routed in the notch against the GDS outline rather than the LEF.
+obstructed over the L, Metal1 to TopMetal2, so the chip cannot route over
+the block. Its ``SIZE`` is the bounding box, notch included, so the L is
+also given as a polygon on the ``OVERLAP`` layer, and no obstruction enters
+the notch. A placer that reads the overlap layer can then put the DRAM
+controller's block into the notch, and a router can use every layer there.
 
 The abstract of ``eaves_recon`` closes Metal1 to Metal5 over the whole
 partition except a window of one pitch around each pin, so the top reaches
@@ -99,10 +99,10 @@ TopMetal2 straps at or near these points.
 ================= =================================== ======================================
 level             static drop allowed a rail          last figure
 ================= =================================== ======================================
-``eaves_recon``   0.6% of the supply                  0.035% at the workload (``closure-1``)
-``eaves_dhr``     1.0% of the supply                  0.49% at the workload (``closure-1``)
-both levels       2% together, at 1.25 times the      1.476% at the BIST load (``closure-1``),
-                  larger of the workload and a BIST   of which the top's 1.372% is over its
+``eaves_recon``   0.6% of the supply                  0.035% at the workload (``release-5``)
+``eaves_dhr``     1.0% of the supply                  0.482% at the workload (``release-5``)
+both levels       2% together, at 1.25 times the      1.463% at the BIST load (``release-5``),
+                  larger of the workload and a BIST   of which the top's 1.359% is over its
                   run                                 1.0% share
 ================= =================================== ======================================
 

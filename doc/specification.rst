@@ -368,9 +368,9 @@ the top's.
 =============== ==================== =========================== ============
 level           cells at synthesis   cell area routed (mm2)      run
 =============== ==================== =========================== ============
-``eaves_recon`` 21,982               0.386                       ``closure-1``
-``eaves_dhr``   13,218               0.281                       ``closure-1``
-whole           101,146              1.825                       ``closure-1``
+``eaves_recon`` 21,982               0.386                       ``release-5``
+``eaves_dhr``   13,218               0.279                       ``release-5``
+whole           101,146              1.823                       ``release-5``
 =============== ==================== =========================== ============
 
 Floorplan
@@ -483,6 +483,35 @@ back from every macro and partition by its halo. The first placement gives
 0.34 mm2. The top's free area is set by the strip's tracks and the arm's
 SRAMs rather than by its cells, and the outline is fixed from these
 measurements at RTL freeze.
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees with OpenROAD's builder from ``sg13g2_buf_8``
+and ``sg13g2_buf_4`` under a ``sg13g2_buf_16`` root. The kit's fanout limit
+of 8 holds on clock nets too, so a leaf drives at most 8 sinks within 60 um.
+The SRAMs are taken off the tree while it is built, because the builder
+would clock them from a macro tree of their own well ahead of the flops.
+Each then gets a buffer beside its clock pins, driven from the parent of the
+nearest leaf, so it is clocked like that leaf's flops. Sinks that the builder
+leaves on a branch buffer would be clocked one buffer early, so each group
+of them gets a leaf buffer of its own on that branch.
+
+The partition's tree has four branches, the free one and one under each
+clock gate (CORDIC, butterfly pipeline and bank read). Routed, its flops are
+clocked 1.77 to 2.03 ns after ``clk_core`` at the slow corner and its banks
+1.83 to 1.95 ns after it. The partition's timing views carry this insertion
+delay, and the top's builder balances the partitions' clock pins against its
+own flops with it.
+
+The top's register sinks lie in the strip and the arm, around the partition
+cluster, while its tree is an H-tree over the whole L. Its builder may
+therefore plan branch points over the partitions, and legalization takes each
+to the nearest row. Kept off the partitions by the builder, every such branch
+point went to the strip, and the band under the height pins was clocked from
+the strip over 2 mm of unbuffered wire, 0.6 ns after the other port
+registers. Leaf buffers that legalization leaves more than 50 um from the
+centre of their sinks are put back there before the rest is legalized again.
 
 Resets
 ------

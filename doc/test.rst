@@ -71,10 +71,11 @@ response. All of them are in the AHB front end, and the copies have none.
 TCK is left out of the trace, because the test port sends the core nothing
 new while the scan clock runs unless it passes Update-DR or is reset.
 
-For example, the annotated simulation at the slow corner unloaded
-``u_ahb_bridge.request_delayed`` (chain 3, position 602) and
-``u_ahb_bridge.u_core_notice.acknowledge_seen`` (position 599) unlike the
-simulation without delays, and both are on the mask.
+For example, the annotated simulation at the slow corner of run
+``test-final-1`` unloaded ``u_ahb_bridge.request_delayed`` and
+``u_ahb_bridge.u_core_notice.acknowledge_seen`` unlike the simulation
+without delays, and both are on the mask (chain 3, positions 720 and 732 in
+the release netlist).
 
 Test port
 ---------

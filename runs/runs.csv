@@ -36,3 +36,9 @@ closure-1,2026-12-23,8041324,eaves_dhr,final,0.010,0.000,0.034,0,0,281123.0,"28-
 signoff-closure-1,2026-12-23,8041324,eaves_recon,signoff,0.313,,0.057,,0,386017.0,"every check passes; failed only on its stale die-area pending row; figures recorded"
 signoff-closure-1,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,,0,281120.0,"port skew 0.601 ns against 0.5 at the height packer; DRC and LVS clean with the partition black-boxed; IR 0.49%; figures recorded"
 release-2,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,0,0,281120.0,"make signoff from a clean clone in 1 h 58 min at 4 threads; figures equal to signoff-closure-1; top port skew 0.601 ns; own checks pass"
+release-3,2026-12-23,5fc57a9,eaves_recon,signoff,0.282,,0.050,0,0,386024.0,"make signoff from a clean clone; branch sinks on leaves of their own; flop skew 0.257 ns (was 0.288); SIGNOFF PASS"
+release-3,2026-12-23,5fc57a9,eaves_dhr,signoff,0.155,,0.067,0,0,278646.0,"tree planned over the partitions; clk_core port skew 0.099 ns (was 0.601); failed electrical on 3 address pins of the upper kernel SRAM (1.42 ns slew); own checks pass"
+release-4,2026-12-23,bccea63,eaves_recon,signoff,0.329,,0.067,0,1,386376.0,"diodes beside the input pins; one M2.b marker (5 nm jog of _09899_); diodes withdrawn"
+release-4,2026-12-24,bccea63,eaves_dhr,eco,0.125,,0.037,0,,278877.0,"third ECO round clears the slews (electrical passed); stricter antenna deck clean; run stopped during DRC once the partition failed"
+release-5,2026-12-24,497f79c,eaves_recon,signoff,0.282,,0.050,0,0,386024.0,"make signoff from a clean clone with --record; partition as in release-3; SIGNOFF PASS"
+release-5,2026-12-24,497f79c,eaves_dhr,signoff,0.156,,0.067,0,0,278761.0,"make signoff from a clean clone with --record; SIGNOFF PASS; clk_core port skew 0.099 ns; 53.2% routed"

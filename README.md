@@ -10,24 +10,22 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level (run `closure-1`): the four partitions in the west,
-the strip along the south edge, the arm with the two kernel SRAMs back to
-back beside a wire-only column, and the notch left free at the northeast
-corner. The top's wires cross the south row in the partitions' feedthrough
-band. The routed partition is in `runs/eaves_recon.png`.
+The routed top level of release 1.0 (run `release-5`): the four partitions
+in the west, the strip along the south edge, the arm with the two kernel
+SRAMs back to back beside a wire-only column, and the notch left free at the
+northeast corner. The top's wires cross the south row in the partitions'
+feedthrough band. The routed partition is in `runs/eaves_recon.png`.
 
-**Status: not signed off.** Both levels were built again from synthesis at
-commit 8041324 (run `closure-1`, `runs/closure-1.rst`). Every check of the
-partition's sign-off run passed, and the run ended in SIGNOFF FAIL only on a
-pending row that no longer failed, which is now removed. The top's sign-off
-run passed every check but one: the port skew of `clk_core` is 0.601 ns
-against 0.5 at the height packer's output registers (`eaves_dhr:clocks` in
-`signoff/pending`). Its other failures were pending rows that no longer
-failed, also removed, and the `levels` check, which read the partition's
-run. Setup, hold, slew, capacitance, antennas, DRC, LVS and IR drop pass at
-both levels, and so do flat timing in every mode at both corners, the
-targets script, and the scan and reset checks. A `make signoff` from a clean
-clone of 8041324 is recorded in `runs/release-2.rst`.
+**Status: signed off, release 1.0 at commit 497f79c.** One `make signoff`
+from a clean clone of 497f79c (run `release-5`, `runs/release-5.rst`) gave
+SIGNOFF PASS at `eaves_recon` and `eaves_dhr`, and every own check passed:
+the four-state reset check, the scan flush and capture of every chain, flat
+timing over the hierarchy in every mode at both corners, and the targets
+script. `signoff run --release` then passed at both levels on the same build.
+`signoff/pending` is empty. The figures below come from that run, and the
+final-netlist simulations of the test procedures from `runs/test-final-2.rst`
+on its netlists. The timing of each level by mode and corner is in
+`doc/results.rst`.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -42,22 +40,22 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.313 ns, top +0.072 ns at sign-off; flat +0.037 ns | `signoff-closure-1`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.057 ns, top +0.050 ns at sign-off; flat +0.034 ns | same |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | bench `workload` |
-| time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | bench `workload` |
-| memory BIST run | < 12,000 core cycles | 10,278 | bench `mbist` |
-| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,650 um2 and 6,856,400 um2 | `signoff-closure-1` |
-| utilization | 52% partition, 54% top | 52.2% and 53.7% routed | `closure-1` |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.282 ns, top +0.156 ns at sign-off; flat +0.124 ns | `release-5`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.050 ns, top +0.067 ns at sign-off; flat +0.049 ns | same |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-5`, bench `workload` |
+| time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
+| memory BIST run | < 12,000 core cycles | 10,278 | `release-5`, bench `mbist` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,650 um2 and 6,856,361 um2 | `release-5` |
+| utilization | 52% partition, 54% top | 52.2% and 53.2% routed | `release-5` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `signoff-closure-1` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `closure-1` |
-| hold buffers | < 10% of cell area | partition 1.66%, top 1.86% | `make check-targets` |
-| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition met; top 0.601 ns at the height packer | `signoff-closure-1` |
-| clock insertion, slow corner | within the port budgets | partition alone 1.662 to 2.161 ns (flops 1.873 to 2.161 ns); top flat 2.511 to 3.664 ns | `make check-targets`, `runs/closure-1.rst` |
-| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.97% | `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | 1.476% for both levels at the BIST load (partition 0.104% against its share of 0.6%, top 1.372% against its share of 1.0%) | `make check-targets` |
-| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `signoff-closure-1` |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-5` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-5` |
+| hold buffers | < 10% of cell area | partition 1.62%, top 1.08% | `release-5`, `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.136 ns, top 0.099 ns for `clk_core` | `release-5` |
+| clock insertion, slow corner | within the port budgets | partition alone 1.657 to 2.151 ns (flops 1.769 to 2.026 ns); top flat 2.466 to 3.223 ns | `release-5`, `runs/closure-2.rst` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.84% | `release-5`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 1.463% for both levels at the BIST load (partition 0.104% against its share of 0.6%, top 1.359% against its share of 1.0%) | `release-5`, `make check-targets` |
+| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `release-5` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -84,17 +82,21 @@ every chain, comparison patterns, a forced chain, the port-capture patterns
 planted (`scripts/mbist_final.py`). `make sim-final-sdf` repeats the first
 scan run and a clean and a faulty BIST run with each corner's SDF. Both read
 the netlists that the flow has written and start no stage. Their results are
-in `runs/test-final-1.rst`.
+in `runs/test-final-1.rst` and, for the release netlists, in
+`runs/test-final-2.rst`.
 
 `make doc-tables` writes the generated tables of the test and integration
-notes from the final netlists and databases.
+notes from the final netlists and databases, and `make results-tables
+RUN=name` the timing, clock, power and IR tables of `doc/results.rst` from
+both sign-off reports.
 
 `make signoff` builds both levels from their sources to GDS, writes the
 hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each corner,
 netlist, parasitics for each corner, the constraints of every mode as the
 timing tool writes them, and a manifest, in `build/handoff`), runs `signoff run` on both levels and then the project's
 own checks (`make check-reset check-scan check-flat check-targets`). It takes
-hours and runs outside CI.
+hours and runs outside CI. `SIGNOFF_FLAGS=--record` writes the sign-off
+figures to `runs/signoff.csv`.
 
 ## Tools
 
@@ -107,33 +109,36 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, test and integration notes with their generated tables |
+| `doc/` | specification, interface, design review, results, test and integration notes with their generated tables |
 | `rtl/` | SystemVerilog: `common/` wrappers, `recon/` partition, `top/` top level |
 | `tb/` | self-checking top-level testbench and bus models |
 | `model/` | bit-accurate reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `constraints/` | SDC of each level and timing mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the generators of the documents' tables |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Open items
 
-The open items of sign-off stand in `signoff/pending`. Beyond those, these
-are known:
+Nothing is pending at sign-off. These are known:
 
-- The top's port skew at the height packer (0.601 ns against 0.5): the leaf
-  buffer of the packer's output registers was legalized 130 to 180 um from
-  its sinks in the full band under the height pins. No fix is in yet.
-- The partition's routed flop-to-flop skew is 0.288 ns (1.873 to 2.161 ns at
-  the slow corner), down from 0.382 ns, but over the 0.25 ns that the tree is
-  meant to hold. The latest flops hang on a leaf buffer of 0.265 ns, against
-  about 0.17 ns for most leaves (`runs/closure-1.rst`).
-- The clean `make signoff` of `runs/release-2.rst` was cloned before the
-  figures of this round were recorded and its stale pending rows removed,
-  so its `record`, `goals` and pending-row items fail there although the
-  design's figures are the same.
+- The top's part of the IR drop is 1.359% at the scaled BIST load, over the
+  1.0% that the specification gives it; the sum of both levels (1.463%)
+  passes against 2%.
+- The partition's routed flop skew is 0.257 ns (1.769 to 2.026 ns at the
+  slow corner), 7 ps over the 0.25 ns that the tree is meant to hold. What
+  is left is the difference between the CORDIC gate's tree and the
+  butterfly pipeline gate's (`runs/closure-2.rst`).
+- The kit's antenna deck, with no credit for a diode that a later metal
+  joins, finds 25 gates behind the north row's input pins at ratios of 201
+  to 337 against 200: the top's diodes for those pins stand in the strip and
+  join on TopMetal1. Diodes beside the partition's input pins cleared them,
+  but the partition's routing then left one Metal2 notch marker, so they were
+  withdrawn for the release (`runs/closure-2.rst`).
+- The kit's density rules were not run, since neither block carries metal
+  fill.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
@@ -141,10 +146,6 @@ are known:
   TopMetal1 (run record `top-groute-1`).
 - The top still gives each flop without a reset its own tie cell (1,645
   tie cells, about 11,900 um2); only the partition shares them (541).
-- The final-netlist simulations of `runs/test-final-1.rst` ran on the
-  netlists before this round and were not repeated.
-- The top's abstract LEF obstructs every layer over its whole bounding box,
-  the notch included.
 - Mutant survivors that were each traced and found invisible at the ports:
   lost resets that the reset synchronizer's two edges cover, a clock-gate
   enable, read data that is zero either way, two schedule cases that never
@@ -157,4 +158,4 @@ are known:
   read returned 0. Each notice's source now waits for the acknowledge to fall
   as well (review row D11), and bench run `reset_all` repeats the case for
   every notice, with either clock stopped, in 672 variants.
-- The kit's density rules and its stricter antenna deck were not run.
+- No ATPG tool is installed, so no fault coverage is claimed.
