@@ -266,25 +266,24 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out. Those runs were made on the netlists of runs ``top-route-5`` and
-``recon-route-7``, whose top chains held 871 flops each; they were not
-repeated on the netlists of run ``closure-1``.
+out, and run record ``test-final-2`` the runs on the release netlists
+(``release-5``), whose results these are.
 
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run
 ======================================== ================ ============================================ ================
-flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 871, 871;     ``test-final-1``
+flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-2``
                                          fast, typ        no bad cycle
-comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-1``
-                                         fast, typ        equal the zero-delay ones off the mask
-one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-1``
-port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-1``
+comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-2``
+                                         fast, typ        equal the zero-delay ones
+one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-2``
+port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-2``
 ``u_recon2`` held                                         with SCAN_SELECT[3] clear, none
-IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-1``
+IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-2``
                                          fast, typ
-March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-1``
+March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-2``
                                          fast, typ
-March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-1``
+March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-2``
                                          fast, typ for    ``00011``, ``00201``, ``40001``)
                                          ``00081``
 ======================================== ================ ============================================ ================

@@ -72,8 +72,8 @@ and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
 floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
---early` on the placed partition and on the top's netlist. It took 12.5
-minutes from a clean clone of 93c88b9 with an empty HOME on 15 cores.
+--early` on the placed partition and on the top's netlist. It took 11
+minutes from a clean clone of 79b791c with an empty HOME on 15 cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
