@@ -83,7 +83,7 @@ Power
 
 The partition's supply pins are its TopMetal1 straps, 4.92 um wide, one VDD
 and VSS pair every 98.40 um (``strap_width``, ``strap_pitch``). The top's
-supply pins are its TopMetal2 straps, 8 um wide with 5 um between the pair, a
+supply pins are its TopMetal2 straps, 30 um wide with 5 um between the pair, a
 pair every 100 um across the whole block except the notch (``top_strap_*``).
 TopVia2 joins them to the copies' TopMetal1 straps wherever they cross, and
 TopMetal1 straps over the strip and the arm (and one pair in the vertical

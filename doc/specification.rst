@@ -471,7 +471,7 @@ connections to the core put it.
 
 Signals route up to TopMetal1. TopMetal1 straps lie over the strip and the arm,
 with one pair in the vertical channel that joins the two rows, and TopMetal2
-straps (8 um wide, a pair every 100 um) cover the whole die except the notch.
+straps (30 um wide, a pair every 100 um) cover the whole die except the notch.
 The copies join TopMetal2 through TopVia2 where it crosses their TopMetal1
 pins. The grid is fed from six taps a rail on TopMetal2, one over each copy,
 one over the strip and one over the arm.

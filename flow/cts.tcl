@@ -284,6 +284,19 @@ foreach tree_root $tree_roots {
   }
 }
 utl::info FLW 54 "$regrouped sinks on branch buffers clocked by $added leaf buffers of their own"
+
+# A clock gate that the settings name gets a buffer ahead of its clock
+# input, placed beside it. Routing stretches the gated trees by different
+# amounts, so the builder's balance at placement does not hold for them all.
+if {[info exists gate_delay]} {
+  foreach {gate master} $gate_delay {
+    lassign [[$block findInst $gate] getLocation] x y
+    insert_buffer -buffer_cell $master -load_pins [list $gate/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_delay_buffer -net_name "[string map {. _} $gate]_clock"
+    utl::info FLW 57 "$gate clocked through a $master"
+  }
+}
 legalize
 
 # Leaf buffers that legalization left farther than the settings' leaf_reach
@@ -418,6 +431,29 @@ proc report_branches {stage} {
   set file [open $build/reports/${stage}_branches.txt]
   puts [read $file]
   close $file
+}
+# Tree buffers whose nets the estimate puts over the settings' slew go up
+# one size. These are the tree's longest nets, and routing stretches them
+# most: the free branch's level-4 net at 0.18 ns of slew came out at 0.25
+# ns, and the flops under it 0.16 ns later than estimated.
+if {[info exists tree_slew_limit]} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > $tree_slew_limit} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      incr upsized
+    }
+  }
+  utl::info FLW 58 "$upsized tree buffers over $tree_slew_limit ns of slew sized up to sg13g2_buf_16"
+  legalize
+  estimate_parasitics -placement
 }
 report_branches cts_tree
 

@@ -49,8 +49,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Diodes at a partition's own inputs, where the settings ask for them. The
+# top's diode for a north-row input stands in the strip and joins the net
+# only on TopMetal1, so the kit's antenna deck, with no credit for a diode
+# that a later metal joins, found 25 gates behind those inputs at ratios of
+# 201 to 337 against 200 on the top's wires up to Metal5. A diode beside
+# each input pin, inside the partition, joins below the pin's own layer.
+if {[info exists input_diodes] && $input_diodes} {
+  set inputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      add_diode diode_input$inputs $net [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]
+      incr inputs
+    }
+  }
+  utl::info FLW 62 "$inputs diodes beside the input pins"
+  incr diodes $inputs
+}
 if {$diodes} {
-  utl::info FLW 61 "$diodes diodes at the partitions' edges"
+  utl::info FLW 61 "$diodes diodes at the partitions' edges and inputs"
   global_connect
   legalize
 }

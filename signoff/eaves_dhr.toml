@@ -131,4 +131,4 @@ reason = "The chain that passes from core to fabric flops does so through a lock
 [power]
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 893.76, 457.56], ["TopMetal2", 2664.96, 457.56], ["TopMetal2", 893.76, 1257.56], ["TopMetal2", 2664.96, 1257.56], ["TopMetal2", 1776.00, 57.56], ["TopMetal2", 3799.68, 557.56]]
-sources.VSS = [["TopMetal2", 893.76, 470.56], ["TopMetal2", 2664.96, 470.56], ["TopMetal2", 893.76, 1270.56], ["TopMetal2", 2664.96, 1270.56], ["TopMetal2", 1776.00, 70.56], ["TopMetal2", 3799.68, 570.56]]
+sources.VSS = [["TopMetal2", 893.76, 492.56], ["TopMetal2", 2664.96, 492.56], ["TopMetal2", 893.76, 1292.56], ["TopMetal2", 2664.96, 1292.56], ["TopMetal2", 1776.00, 92.56], ["TopMetal2", 3799.68, 592.56]]

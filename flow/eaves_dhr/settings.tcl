@@ -119,7 +119,10 @@ set kernel_strap_width 1.80
 set kernel_strap_spacing 6.60
 set kernel_strap_pitch 16.80
 set kernel_strap_offset 4.00
-set top_strap_width 8.00
+# TopMetal2 carries no signals here, so its straps are 30 um wide, under the
+# 35 um plate from which the kit asks for slits. With 8 um straps the strip's
+# west end, 1.77 mm along one strap from the strip's tap, dropped 5.7 mV.
+set top_strap_width 30.00
 set top_strap_spacing 5.00
 set top_strap_pitch 100.00
 

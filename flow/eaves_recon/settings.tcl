@@ -35,7 +35,20 @@ set feedthrough_band {3.78 263.78}
 # against sign-off's 150 ps at the typical corner.
 set clock_sink_reach 200
 
-# Routing
+# The CORDIC's clock gate is clocked through one more buffer. At placement
+# the builder balanced its tree within 0.06 ns of the butterfly
+# pipeline's, but routed it came out 0.17 ns earlier (flops at 1.769 to
+# 1.803 ns against 1.911 to 2.026 ns), because routing stretched every other
+# tree by 0.07 to 0.13 ns and not the CORDIC's. A sg13g2_buf_8 adds the
+# least delay of the kit's buffers here (0.10 ns at placement).
+set gate_delay {u_cordic_gate.u_cell sg13g2_buf_8}
+
+# Tree buffers over this slew at the slow corner after the tree (ns)
+set tree_slew_limit 0.12
+
+# Routing. Every input pin gets a diode beside it inside the partition,
+# since the top's wires reach the north row's pins over the channel.
+set input_diodes 1
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set top_signal_layer Metal5
