@@ -42,3 +42,8 @@ release-4,2026-12-23,bccea63,eaves_recon,signoff,0.329,,0.067,0,1,386376.0,"diod
 release-4,2026-12-24,bccea63,eaves_dhr,eco,0.125,,0.037,0,,278877.0,"third ECO round clears the slews (electrical passed); stricter antenna deck clean; run stopped during DRC once the partition failed"
 release-5,2026-12-24,497f79c,eaves_recon,signoff,0.282,,0.050,0,0,386024.0,"make signoff from a clean clone with --record; partition as in release-3; SIGNOFF PASS"
 release-5,2026-12-24,497f79c,eaves_dhr,signoff,0.156,,0.067,0,0,278761.0,"make signoff from a clean clone with --record; SIGNOFF PASS; clk_core port skew 0.099 ns; 53.2% routed"
+closure-3A,2026-12-24,05c4cb1,eaves_recon,signoff timing,0.135,,0.028,0,,,"working tree over this commit; trial on release-5's scan database: CORDIC gate clocked through a sg13g2_buf_8; clock skew 0.243 ns; DRC not run"
+closure-3D,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.241,,0.060,0,0,386736.0,"working tree over this commit; trial A with a diode beside each input pin; clock skew 0.252 ns; DRC, LVS, antenna and routing pass"
+closure-3E,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.280,,0.040,0,0,386812.0,"working tree over this commit; trial D with tree buffers over 0.12 ns of slew sized up (7); clock skew 0.229 ns, port skew 0.104 ns; DRC, LVS, antenna and routing pass"
+closure-3T,2026-12-24,05c4cb1,eaves_dhr,signoff subset,,,,0,0,277249.0,"working tree over this commit; release-5's top with 30 um TopMetal2 straps; IR 0.20% VDD and 0.16% VSS at the workload (0.48% before); grid, routing, power, IR, DRC and LVS pass"
+closure-3TD,2026-12-24,05c4cb1,eaves_dhr,signoff timing,0.087,,0.090,0,,,"working tree over this commit; top of trial T on trial D's partition views; netlist equal to trial T's"
