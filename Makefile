@@ -168,7 +168,8 @@ sdc_late_eaves_dhr := constraints/eaves_dhr/flow.sdc
 late_inputs = $(flow_late) $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) \
   $(sdc_late_$(1)) $(kit_files)
 gds_macros_eaves_dhr = --macro $(views)/eaves_recon.lef $(BUILD)/eaves_recon/final.gds
-picture_lefs_eaves_dhr = -rd lefs=$(views)/eaves_recon.lef
+# The top's TopMetal2 straps, 30 um wide, would hide the rest of its picture
+picture_options_eaves_dhr = -rd lefs=$(views)/eaves_recon.lef -rd hide=TopMetal2
 
 define late_rules
 $(BUILD)/$(1)/scan.inputs: FORCE
@@ -209,7 +210,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/eco.odb
 	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/logs/gds.log
 	@klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/$(1)/final.def \
-	  -rd png=$(BUILD)/$(1)/$(1).png $(picture_lefs_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  -rd png=$(BUILD)/$(1)/$(1).png $(picture_options_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
 .PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-eco $(1)-finish

@@ -99,11 +99,11 @@ TopMetal2 straps at or near these points.
 ================= =================================== ======================================
 level             static drop allowed a rail          last figure
 ================= =================================== ======================================
-``eaves_recon``   0.6% of the supply                  0.035% at the workload (``release-5``)
-``eaves_dhr``     1.0% of the supply                  0.482% at the workload (``release-5``)
-both levels       2% together, at 1.25 times the      1.463% at the BIST load (``release-5``),
-                  larger of the workload and a BIST   of which the top's 1.359% is over its
-                  run                                 1.0% share
+``eaves_recon``   0.6% of the supply                  0.037% at the workload (``release-6``)
+``eaves_dhr``     1.0% of the supply                  0.162% at the workload (``release-6``)
+both levels       2% together, at 1.25 times the      0.568% at the BIST load (``release-6``):
+                  larger of the workload and a BIST   the partition's 0.112% and the top's
+                  run                                 0.456%
 ================= =================================== ======================================
 
 Each level's limit is the specification's and stands in its sign-off

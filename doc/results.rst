@@ -1,12 +1,12 @@
 eaves-dhr results
 =================
 
-These are the results of release 1.0, run ``release-5`` in the table of runs:
-one ``make signoff`` from a clean clone of commit 497f79c, which built both
+These are the results of release 1.1, run ``release-6`` in the table of runs:
+one ``make signoff`` from a clean clone of commit db408c0, which built both
 levels from their sources to GDS at 4 threads and ran ``signoff run`` on each
 level and the project's own checks. The final-netlist simulations of the test
 procedures ran on the netlists of the same build (run record
-``test-final-2``).
+``test-final-3``).
 
 Timing
 ------
@@ -25,15 +25,17 @@ is what the views stand in for.
 ======= ========================= =========================
 mode    slow corner, setup / hold fast corner, setup / hold
 ======= ========================= =========================
-func    +0.124 / +0.187 ns        +0.577 / +0.049 ns
-shift   +0.177 / +0.271 ns        +0.577 / +0.069 ns
-capture +0.177 / +0.271 ns        +0.577 / +0.069 ns
-mbist   +0.124 / +0.187 ns        +0.577 / +0.049 ns
+func    +0.020 / +0.159 ns        +0.615 / +0.022 ns
+shift   +0.236 / +0.228 ns        +0.615 / +0.067 ns
+capture +0.236 / +0.227 ns        +0.615 / +0.067 ns
+mbist   +0.020 / +0.159 ns        +0.615 / +0.022 ns
 ======= ========================= =========================
 
-In the flat session ``clk_core`` reaches its sinks 2.466 to 3.223 ns after
-the port at the slow corner (1.020 to 1.357 ns at the fast corner), the
-partitions' flops included.
+In the flat session ``clk_core`` reaches its sinks 2.457 to 3.188 ns after
+the port at the slow corner (1.014 to 1.326 ns at the fast corner), the
+partitions' flops included. The worst setup path in func and mbist is the
+upper kernel SRAM's read into ``u_kernel_store.read_data1[4]``, which the
+flat session clocks 0.44 ns later at the SRAM than at the register.
 
 Static IR drop
 --------------
@@ -48,14 +50,16 @@ pins and the top's cells).
 =============== ============== ============ ============== ============ ==========
 level           workload power BIST power   drop, workload scaled drop  share
 =============== ============== ============ ============== ============ ==========
-``eaves_recon`` 15.5 mW        37.2 mW      0.035%         0.104%       0.6%
-``eaves_dhr``   78.4 mW        176.9 mW     0.482%         1.359%       1.0%
-both                                                       1.463%       2.0%
+``eaves_recon`` 15.6 mW        37.3 mW      0.037%         0.112%       0.6%
+``eaves_dhr``   78.6 mW        177.1 mW     0.162%         0.456%       1.0%
+both                                                       0.568%       2.0%
 =============== ============== ============ ============== ============ ==========
 
 The scaled drop is the workload's drop times 1.25 times the ratio of the
-BIST power to the workload's. The sum passes, but the top's own part is
-over its 1.0% share, which is listed as open.
+BIST power to the workload's. Each level is within its share. The top's
+worst point is still the strip's west end, 1.77 mm from the strip's tap, but
+with TopMetal2 straps 30 um wide it drops 1.94 mV at the workload, where
+release 1.0's 8 um straps gave 5.73 mV.
 
 Test
 ----
@@ -85,4 +89,4 @@ a stuck cell planted in one of four macros      none, and     the planted macro'
 =============================================== ============= ==========================================
 
 The runs, the annotation and what it leaves out are in the run records
-``test-final-1`` and ``test-final-2``.
+``test-final-1`` and ``test-final-3``.

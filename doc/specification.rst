@@ -368,9 +368,9 @@ the top's.
 =============== ==================== =========================== ============
 level           cells at synthesis   cell area routed (mm2)      run
 =============== ==================== =========================== ============
-``eaves_recon`` 21,982               0.386                       ``release-5``
-``eaves_dhr``   13,218               0.279                       ``release-5``
-whole           101,146              1.823                       ``release-5``
+``eaves_recon`` 21,982               0.387                       ``release-6``
+``eaves_dhr``   13,218               0.279                       ``release-6``
+whole           101,146              1.826                       ``release-6``
 =============== ==================== =========================== ============
 
 Floorplan
@@ -498,11 +498,16 @@ leaves on a branch buffer would be clocked one buffer early, so each group
 of them gets a leaf buffer of its own on that branch.
 
 The partition's tree has four branches, the free one and one under each
-clock gate (CORDIC, butterfly pipeline and bank read). Routed, its flops are
-clocked 1.77 to 2.03 ns after ``clk_core`` at the slow corner and its banks
-1.83 to 1.95 ns after it. The partition's timing views carry this insertion
-delay, and the top's builder balances the partitions' clock pins against its
-own flops with it.
+clock gate (CORDIC, butterfly pipeline and bank read). The builder balances
+them with the placement estimate, but routing does not stretch them alike.
+The CORDIC's tree came out 0.17 ns ahead of the pipeline's, so its gate is
+clocked through one more buffer. The free branch's longest nets, from its
+fourth level to the leaves, went from about 0.18 to 0.25 ns of slew once
+routed, so every tree buffer whose net the estimate puts over 0.12 ns of slew
+is the next size up. Routed, the partition's flops are clocked 1.77 to 2.00
+ns after ``clk_core`` at the slow corner and its banks 1.80 to 1.87 ns after
+it. The partition's timing views carry this insertion delay, and the top's
+builder balances the partitions' clock pins against its own flops with it.
 
 The top's register sinks lie in the strip and the arm, around the partition
 cluster, while its tree is an H-tree over the whole L. Its builder may

@@ -52,7 +52,7 @@ comparator's registers held and are not compared. A pattern is therefore
 flop at position ``p`` is applied to ``scan_in`` in cycle ``1,331 - p``, so
 the first bits of each load fall through: 3 for chain 0, 2 for
 chain 1 and 403 for each top chain. For example, the first flop of chain 2,
-``u_distributor.input_data[8]$_DFF_P_`` at position 0, takes the bit applied
+``u_distributor.accepted_pixel[3]$_DFFE_PP_`` at position 0, takes the bit applied
 in the last load cycle and reaches ``scan_out[2]`` at shift edge 929 of the
 unload.
 
@@ -74,7 +74,7 @@ new while the scan clock runs unless it passes Update-DR or is reset.
 For example, the annotated simulation at the slow corner of run
 ``test-final-1`` unloaded ``u_ahb_bridge.request_delayed`` and
 ``u_ahb_bridge.u_core_notice.acknowledge_seen`` unlike the simulation
-without delays, and both are on the mask (chain 3, positions 720 and 732 in
+without delays, and both are on the mask (chain 3, positions 735 and 734 in
 the release netlist).
 
 Test port
@@ -266,24 +266,24 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out, and run record ``test-final-2`` the runs on the release netlists
-(``release-5``), whose results these are.
+out, and run record ``test-final-3`` the runs on the release netlists
+(``release-6``), whose results these are.
 
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run
 ======================================== ================ ============================================ ================
-flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-2``
+flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-3``
                                          fast, typ        no bad cycle
-comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-2``
+comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-3``
                                          fast, typ        equal the zero-delay ones
-one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-2``
-port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-2``
+one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-3``
+port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-3``
 ``u_recon2`` held                                         with SCAN_SELECT[3] clear, none
-IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-2``
+IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-3``
                                          fast, typ
-March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-2``
+March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-3``
                                          fast, typ
-March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-2``
+March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-3``
                                          fast, typ for    ``00011``, ``00201``, ``40001``)
                                          ``00081``
 ======================================== ================ ============================================ ================

@@ -47,3 +47,5 @@ closure-3D,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.241,,0.060,0,0,386736
 closure-3E,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.280,,0.040,0,0,386812.0,"working tree over this commit; trial D with tree buffers over 0.12 ns of slew sized up (7); clock skew 0.229 ns, port skew 0.104 ns; DRC, LVS, antenna and routing pass"
 closure-3T,2026-12-24,05c4cb1,eaves_dhr,signoff subset,,,,0,0,277249.0,"working tree over this commit; release-5's top with 30 um TopMetal2 straps; IR 0.20% VDD and 0.16% VSS at the workload (0.48% before); grid, routing, power, IR, DRC and LVS pass"
 closure-3TD,2026-12-24,05c4cb1,eaves_dhr,signoff timing,0.087,,0.090,0,,,"working tree over this commit; top of trial T on trial D's partition views; netlist equal to trial T's"
+release-6,2026-12-24,db408c0,eaves_recon,signoff,0.280,,0.040,0,0,386812.0,"make signoff from a clean clone with --record; SIGNOFF PASS; clock skew 0.229 ns; input diodes; --release PASS"
+release-6,2026-12-24,db408c0,eaves_dhr,signoff,0.049,,0.065,0,0,279254.0,"make signoff from a clean clone with --record; SIGNOFF PASS; IR 0.162% at the workload, 0.568% both levels at the BIST load; flat setup +0.020 ns; stricter antenna deck clean; --release PASS"

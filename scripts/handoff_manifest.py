@@ -88,6 +88,10 @@ def stage_commit(stamp, history):
             relative = source.resolve().relative_to(ROOT)
         except ValueError:
             continue
+        # Another stage's product, such as the partition's GDS in the top's
+        # finish stamp, has a row of its own and no commit
+        if relative.parts[0] == "build":
+            continue
         commit = history.introduced(str(relative), digest)
         if commit is None:
             uncommitted = True

@@ -1,5 +1,6 @@
 # Layout picture of a placed or routed DEF, for the README and the run records.
 # klayout -zz -r scripts/layout_picture.py -rd layout=FILE.def -rd png=FILE.png [-rd lefs="A.lef B.lef"] [-rd width=800]
+#   [-rd hide="TopMetal2"]
 import os
 import pya
 
@@ -11,6 +12,7 @@ lef_files = [
 ]
 lef_files += [os.path.abspath(path) for path in globals().get("lefs", "").split()]
 image_width = int(globals().get("width", "800"))
+hidden = globals().get("hide", "").split()
 
 # LEF views of the cells and macros
 options = pya.LoadLayoutOptions()
@@ -32,6 +34,8 @@ for index, layer in enumerate(view.each_layer()):
     layer.fill_color = palette[index % len(palette)]
     layer.frame_color = palette[index % len(palette)]
     layer.dither_pattern = 5
+    if any(layer.source_name.startswith(name) or layer.name.startswith(name) for name in hidden):
+        layer.visible = False
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)

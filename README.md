@@ -10,22 +10,25 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level of release 1.0 (run `release-5`): the four partitions
-in the west, the strip along the south edge, the arm with the two kernel
-SRAMs back to back beside a wire-only column, and the notch left free at the
-northeast corner. The top's wires cross the south row in the partitions'
-feedthrough band. The routed partition is in `runs/eaves_recon.png`.
+The routed top level of release 1.1 (run `release-6`), drawn without its
+TopMetal2 power straps: the four partitions in the west, the strip along the
+south edge, the arm with the two kernel SRAMs back to back beside a wire-only
+column, and the notch left free at the northeast corner. The top's wires
+cross the south row in the partitions' feedthrough band. The routed
+partition is in `runs/eaves_recon.png`.
 
-**Status: signed off, release 1.0 at commit 497f79c.** One `make signoff`
-from a clean clone of 497f79c (run `release-5`, `runs/release-5.rst`) gave
+**Status: signed off, release 1.1 at commit db408c0.** One `make signoff`
+from a clean clone of db408c0 (run `release-6`, `runs/release-6.rst`) gave
 SIGNOFF PASS at `eaves_recon` and `eaves_dhr`, and every own check passed:
 the four-state reset check, the scan flush and capture of every chain, flat
 timing over the hierarchy in every mode at both corners, and the targets
 script. `signoff run --release` then passed at both levels on the same build.
 `signoff/pending` is empty. The figures below come from that run, and the
-final-netlist simulations of the test procedures from `runs/test-final-2.rst`
+final-netlist simulations of the test procedures from `runs/test-final-3.rst`
 on its netlists. The timing of each level by mode and corner is in
-`doc/results.rst`.
+`doc/results.rst`. Release 1.1 differs from release 1.0 (commit 497f79c, run
+`release-5`) in the partition's clock tree and input diodes and in the top's
+TopMetal2 straps (`runs/closure-3.rst`).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -40,22 +43,22 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.282 ns, top +0.156 ns at sign-off; flat +0.124 ns | `release-5`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.050 ns, top +0.067 ns at sign-off; flat +0.049 ns | same |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-5`, bench `workload` |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.280 ns, top +0.049 ns at sign-off; flat +0.020 ns | `release-6`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.040 ns, top +0.065 ns at sign-off; flat +0.022 ns | same |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-6`, bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
-| memory BIST run | < 12,000 core cycles | 10,278 | `release-5`, bench `mbist` |
-| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,650 um2 and 6,856,361 um2 | `release-5` |
-| utilization | 52% partition, 54% top | 52.2% and 53.2% routed | `release-5` |
+| memory BIST run | < 12,000 core cycles | 10,278 | `release-6`, bench `mbist` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-6` |
+| utilization | 52% partition, 54% top | 52.3% and 53.3% routed | `release-6` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-5` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-5` |
-| hold buffers | < 10% of cell area | partition 1.62%, top 1.08% | `release-5`, `make check-targets` |
-| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.136 ns, top 0.099 ns for `clk_core` | `release-5` |
-| clock insertion, slow corner | within the port budgets | partition alone 1.657 to 2.151 ns (flops 1.769 to 2.026 ns); top flat 2.466 to 3.223 ns | `release-5`, `runs/closure-2.rst` |
-| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.84% | `release-5`, `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | 1.463% for both levels at the BIST load (partition 0.104% against its share of 0.6%, top 1.359% against its share of 1.0%) | `release-5`, `make check-targets` |
-| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `release-5` |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-6` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-6` |
+| hold buffers | < 10% of cell area | partition 1.66%, top 1.16% | `release-6`, `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.104 ns, top 0.154 ns for `clk_core` | `release-6` |
+| clock insertion, slow corner | within the port budgets | partition alone 1.664 to 2.122 ns (flops 1.769 to 1.998 ns, 0.229 ns of skew; banks 1.800 to 1.869 ns); top flat 2.457 to 3.188 ns | `release-6`, `runs/closure-3.rst` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.90% | `release-6`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 0.568% for both levels at the BIST load (partition 0.112% against its share of 0.6%, top 0.456% against its share of 1.0%) | `release-6`, `make check-targets` |
+| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run; the kit's antenna deck without credit for a diode that a later metal joins finds nothing in the top's GDS | `release-6` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -72,8 +75,8 @@ and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
 floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
---early` on the placed partition and on the top's netlist. It took 11
-minutes from a clean clone of 79b791c with an empty HOME on 15 cores.
+--early` on the placed partition and on the top's netlist. It took 12
+minutes from a clean clone of db408c0 with an empty HOME on 15 cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
@@ -83,7 +86,7 @@ planted (`scripts/mbist_final.py`). `make sim-final-sdf` repeats the first
 scan run and a clean and a faulty BIST run with each corner's SDF. Both read
 the netlists that the flow has written and start no stage. Their results are
 in `runs/test-final-1.rst` and, for the release netlists, in
-`runs/test-final-2.rst`.
+`runs/test-final-3.rst`.
 
 `make doc-tables` writes the generated tables of the test and integration
 notes from the final netlists and databases, and `make results-tables
@@ -124,19 +127,10 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 Nothing is pending at sign-off. These are known:
 
-- The top's part of the IR drop is 1.359% at the scaled BIST load, over the
-  1.0% that the specification gives it; the sum of both levels (1.463%)
-  passes against 2%.
-- The partition's routed flop skew is 0.257 ns (1.769 to 2.026 ns at the
-  slow corner), 7 ps over the 0.25 ns that the tree is meant to hold. What
-  is left is the difference between the CORDIC gate's tree and the
-  butterfly pipeline gate's (`runs/closure-2.rst`).
-- The kit's antenna deck, with no credit for a diode that a later metal
-  joins, finds 25 gates behind the north row's input pins at ratios of 201
-  to 337 against 200: the top's diodes for those pins stand in the strip and
-  join on TopMetal1. Diodes beside the partition's input pins cleared them,
-  but the partition's routing then left one Metal2 notch marker, so they were
-  withdrawn for the release (`runs/closure-2.rst`).
+- The thinnest margin is the upper kernel SRAM's read into
+  `u_kernel_store.read_data1`: +0.049 ns of setup at the top's sign-off and
+  +0.020 ns in flat timing, where the SRAM is clocked 0.44 ns after the
+  register and its data leaves on a `sg13g2_inv_1` (`runs/release-6.rst`).
 - The kit's density rules were not run, since neither block carries metal
   fill.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
