@@ -6,6 +6,7 @@
 #   make eaves_dhr-place       top through placement, on the partition's views
 #   make eaves_dhr-eco         top on through routing and the ECO on its routed database
 #   make eaves_dhr-finish      top on through scan, tree, routing and ECO to its GDS
+#   make eaves_dhr-kernel-eco  kernel SRAM read ECO on the top's routed database
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
 #   make doc-tables            tables of the test and integration notes, from the final results
@@ -224,23 +225,68 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 eaves_recon-finish: $(views)/views.done
 
+# Kernel SRAM read ECO on the top's routed database (release 1.1), in a
+# build folder of its own. It starts from sign-off's parasitics of that
+# database and writes its products under the finish stage's names, so the
+# views, hand-off and checks read them as they read the top's.
+eco_build := $(BUILD)/eaves_dhr_eco
+eco_start := $(BUILD)/eaves_dhr/final.odb
+
+$(eco_build)/eco.inputs: FORCE
+	$(call stamp,eco/kernel_read.tcl signoff/eaves_dhr.toml signoff/eaves_dhr.common.toml $(flow_late) \
+	  $(FLOW)/eaves_dhr/settings.tcl $(call sdc_files,eaves_dhr) $(kit_files) $(FLOW)/stream_gds.py scripts/layout_picture.py \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
+
+$(eco_build)/final.odb: $(eco_build)/eco.inputs $(eco_start) $(BUILD)/eaves_recon/final.gds
+	@mkdir -p $(eco_build)/logs $(eco_build)/reports
+	@echo "eaves_dhr: sign-off parasitics of the start"
+	@signoff run signoff/eaves_dhr.toml --only parasitics --out $(eco_build)/start > $(eco_build)/logs/start_parasitics.log 2>&1 \
+	  || { tail -20 $(eco_build)/logs/start_parasitics.log; exit 1; }
+	@grep -q "^PASS  parasitics" $(eco_build)/logs/start_parasitics.log \
+	  || { cat $(eco_build)/logs/start_parasitics.log; echo "no sign-off parasitics of the start"; exit 1; }
+	@echo "eaves_dhr: kernel read ECO"
+	@LEVEL=eaves_dhr BUILD=$(eco_build) SDC=constraints/eaves_dhr/func.sdc PARTITION_VIEWS=$(views) \
+	  ECO_START=$(eco_start) ECO_PARASITICS=$(eco_build)/start/parasitics \
+	  $(call timed,eco,$(eco_build)/logs/eco.time) \
+	  openroad -no_splash -exit eco/kernel_read.tcl > $(eco_build)/logs/eco.log 2>&1 \
+	  || { rm -f $@; tail -40 $(eco_build)/logs/eco.log; exit 1; }
+	@grep -h "FLW-008[0-9]" $(eco_build)/logs/eco.log | cut -c1-240 || true
+	@cat $(eco_build)/logs/eco.time 2>/dev/null || true
+	@echo "eaves_dhr: ECO gds"
+	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $(eco_build)/final.def $(eco_build)/final.gds $(gds_macros_eaves_dhr) \
+	  > $(eco_build)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(eco_build)/logs/gds.log; exit 1; }
+	@tail -3 $(eco_build)/logs/gds.log
+	@klayout -zz -r scripts/layout_picture.py -rd layout=$(eco_build)/final.def \
+	  -rd png=$(eco_build)/eaves_dhr.png $(picture_options_eaves_dhr) > $(eco_build)/logs/picture.log 2>&1 \
+	  || { rm -f $@; tail -20 $(eco_build)/logs/picture.log; exit 1; }
+
+.PHONY: eaves_dhr-kernel-eco
+eaves_dhr-kernel-eco: $(eco_build)/final.odb
+
+# The top's hand-off and checks take the ECO's databases
+top_final := $(eco_build)
+top_signoff := eaves_dhr-eco
+
 # Hand-off views of both levels in build/handoff: GDS, abstract LEF,
 # Liberty for each corner, netlist, parasitics for each corner, the
 # constraints of every mode as the timing tool writes them, and a manifest
 handoff := $(BUILD)/handoff
-top_views := $(BUILD)/eaves_dhr/views
+top_views := $(top_final)/views
 handoff_modes := func shift capture mbist
+final_eaves_recon := $(BUILD)/eaves_recon
+final_eaves_dhr := $(top_final)
+# A level's folder of final products, in a shell loop over LEVEL
+final_of = $$([ $(1) = eaves_dhr ] && echo $(top_final) || echo $(BUILD)/$(1))
 
-$(BUILD)/eaves_dhr/views.inputs: FORCE
+$(top_final)/views.inputs: FORCE
 	$(call stamp,$(FLOW)/eaves_dhr/views.tcl $(flow_common) $(FLOW)/eaves_dhr/settings.tcl $(call sdc_files,eaves_dhr) $(kit_files))
 
-$(top_views)/views.done: $(BUILD)/eaves_dhr/final.odb $(BUILD)/eaves_dhr/views.inputs
-	@mkdir -p $(top_views)
-	$(call openroad,eaves_dhr,views,$(FLOW)/eaves_dhr/views.tcl)
-	@for corner in slow fast typ; do echo "eaves_dhr: views $$corner"; \
-	  CORNER=$$corner LEVEL=eaves_dhr BUILD=$(BUILD)/eaves_dhr SDC=$(sdc_eaves_dhr) PARTITION_VIEWS=$(views) \
-	  openroad -no_splash -exit $(FLOW)/eaves_dhr/views.tcl > $(BUILD)/eaves_dhr/logs/views_$$corner.log 2>&1 \
-	  || { tail -20 $(BUILD)/eaves_dhr/logs/views_$$corner.log; exit 1; }; done
+$(top_views)/views.done: $(top_final)/final.odb $(top_final)/views.inputs
+	@mkdir -p $(top_views) $(top_final)/logs
+	@for view in abstract slow fast typ; do echo "eaves_dhr: views $$view"; \
+	  env $$([ $$view = abstract ] || echo CORNER=$$view) LEVEL=eaves_dhr BUILD=$(top_final) SDC=$(sdc_eaves_dhr) \
+	    PARTITION_VIEWS=$(views) openroad -no_splash -exit $(FLOW)/eaves_dhr/views.tcl > $(top_final)/logs/views_$$view.log 2>&1 \
+	  || { tail -20 $(top_final)/logs/views_$$view.log; exit 1; }; done
 	@touch $@
 
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/handoff.inputs: FORCE ; \
@@ -252,16 +298,14 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/handoff.inputs: FORCE ; \
 .PHONY: handoff
 handoff: $(views)/views.done $(top_views)/views.done $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff.inputs)
 	@rm -rf $(handoff)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(handoff)/$$level/sdc; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(handoff)/$$level/; \
-	  for corner in slow fast typ; do cp $(BUILD)/$$level/final_$$corner.spef $(handoff)/$$level/; done; \
-	done
+	@$(foreach level,$(LEVELS),mkdir -p $(handoff)/$(level)/sdc; \
+	  cp $(final_$(level))/final.gds $(final_$(level))/final.v $(handoff)/$(level)/; \
+	  for corner in slow fast typ; do cp $(final_$(level))/final_$$corner.spef $(handoff)/$(level)/; done;)
 	cp $(views)/eaves_recon.lef $(views)/eaves_recon_*.lib $(handoff)/eaves_recon/
 	cp $(top_views)/eaves_dhr.lef $(top_views)/eaves_dhr_*.lib $(handoff)/eaves_dhr/
 	@for level in $(LEVELS); do for mode in $(handoff_modes); do echo $$level $$mode; done; done \
 	  | xargs -P $(THREADS) -n 2 sh -c 'log=$(BUILD)/$$0/logs/handoff_sdc_$$1; \
-	    export LEVEL=$$0 BUILD=$(BUILD)/$$0 MODE=$$1 SDC=constraints/$$0/$$1.sdc SDC_OUT=$(handoff)/$$0/sdc/$$1.sdc \
+	    export LEVEL=$$0 BUILD=$(call final_of,$$0) MODE=$$1 SDC=constraints/$$0/$$1.sdc SDC_OUT=$(handoff)/$$0/sdc/$$1.sdc \
 	      PARTITION_VIEWS=$$([ $$0 = eaves_dhr ] && echo $(views)); \
 	    openroad -no_splash -exit scripts/handoff_sdc.tcl > $$log.log 2>&1 \
 	      || { tail -20 $$log.log; echo "handoff: $$0 $$1 constraints not written"; exit 1; }; \
@@ -271,7 +315,7 @@ handoff: $(views)/views.done $(top_views)/views.done $(foreach level,$(LEVELS),$
 	    [ -s $$log.project ] && cmp -s $$log.project $$log.written \
 	      || { diff $$log.project $$log.written; echo "handoff: $$0 $$1 slacks differ from the written constraints"; exit 1; }; \
 	    cat $$log.written'
-	python3 scripts/handoff_manifest.py --handoff $(handoff)
+	python3 scripts/handoff_manifest.py --handoff $(handoff) --top-build $(top_final)
 	@ls -l $(handoff)/*
 
 # Scan chain tables of both levels, traced from the final netlists and
@@ -279,12 +323,12 @@ handoff: $(views)/views.done $(top_views)/views.done $(foreach level,$(LEVELS),$
 .PHONY: test-tables
 test-tables:
 	python3 scripts/test_tables.py --partition-netlist $(BUILD)/eaves_recon/final.v \
-	  --top-netlist $(BUILD)/eaves_dhr/final.v --out doc
+	  --top-netlist $(top_final)/final.v --out doc
 
 # Floorplan tables of the integration notes, from both final databases
 .PHONY: integration-tables doc-tables
 integration-tables:
-	TOP_BUILD=$(BUILD)/eaves_dhr PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
+	TOP_BUILD=$(top_final) PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
 	  openroad -no_splash -exit scripts/integration_tables.tcl
 
 doc-tables: test-tables integration-tables
@@ -294,19 +338,27 @@ doc-tables: test-tables integration-tables
 .PHONY: results-tables
 results-tables:
 	@[ -n "$(RUN)" ] || { echo "results-tables: name the run, RUN=..."; exit 1; }
-	python3 scripts/results_tables.py --signoff $(BUILD)/signoff --run $(RUN) --out doc/results_tables.rst
+	python3 scripts/results_tables.py --signoff $(BUILD)/signoff --run $(RUN) --top-run $(top_signoff) --out doc/results_tables.rst
 
-# Sign-off: both levels from their sources to GDS, the command on each, and
-# the checks that it does not make. Every step runs even when one before it
-# fails, and the target fails at the end if any did. SIGNOFF_FLAGS=--record
-# renews the figures in runs/signoff.csv.
+# Sign-off: both levels from their sources to GDS, the kernel read ECO on
+# the top, the command on the partition, the top and the ECO's top, and the
+# checks that it does not make, on the ECO's databases. The top's own run
+# shows that the ECO started from a signed-off database. It runs beside the
+# ECO and writes no record, since the ECO's run records the top. Every step
+# runs even when one before it fails, and the target fails at the end if
+# any did. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) eaves_recon-finish eaves_dhr-finish handoff || status=1; \
+	$(MAKE) eaves_recon-finish eaves_dhr-finish || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/eaves_dhr.toml > $(BUILD)/signoff/eaves_dhr.log 2>&1 & start_run=$$!; \
+	$(MAKE) eaves_dhr-kernel-eco handoff || status=1; \
 	signoff run signoff/eaves_recon.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/eaves_dhr.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eaves_dhr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$start_run || status=1; \
+	grep -h "^SIGNOFF\|^FAIL" $(BUILD)/signoff/eaves_dhr.log || echo "no verdict from the top's run"; \
 	for check in check-reset check-scan check-flat check-targets; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status
@@ -320,6 +372,7 @@ ci:
 	$(MAKE) check-reset-rtl
 	signoff run signoff/eaves_dhr.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/eaves_recon.toml --only lock,design,bench,mutants,coverage
+	signoff validate signoff/eaves_dhr_eco.toml
 	$(MAKE) eaves_recon-place
 	$(MAKE) check-eaves_recon
 	signoff run signoff/eaves_recon.toml --early $(BUILD)/eaves_recon/place.odb
@@ -359,7 +412,7 @@ check-reset-netlist:
 # Scan flush of the partition's chains, and the copies' comparison through
 # the TAP at the top, on the hand-off netlists
 SCAN_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/eaves_dhr/final.v
+SCAN_TOP_NETLIST ?= $(top_final)/final.v
 
 .PHONY: check-scan check-scan-partition check-scan-top
 check-scan: check-scan-partition check-scan-top
@@ -376,7 +429,15 @@ check-scan-top:
 # and parasitics of the sign-off runs unless these name others
 FLAT_MODES := func shift capture mbist
 FLAT_CORNERS := slow fast
-export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_IDEAL_CLOCKS
+# The top is the ECO's, and the ECO's own targets hold: setup at least
+# 0.150 ns, and hold as in release 1.1, whose worst path lies inside the
+# partition
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(top_signoff)/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(top_signoff)/parasitics/*CORNER*.spef
+FLAT_SETUP_MIN ?= 0.150
+FLAT_HOLD_MIN ?= 0.022
+export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_IDEAL_CLOCKS \
+  FLAT_SETUP_MIN FLAT_HOLD_MIN
 
 .PHONY: check-flat check-flat-placed
 check-flat:
@@ -396,7 +457,7 @@ check-flat-placed:
 	  | LEVEL=$$level BUILD=$(BUILD)/$$level SDC=constraints/$$level/func.sdc \
 	    PARTITION_VIEWS=$$([ $$level = eaves_dhr ] && echo $(views)) openroad -no_splash > $(CHECKS)/flat_placed/$$level.log 2>&1 \
 	  || { tail -20 $(CHECKS)/flat_placed/$$level.log; exit 1; }; done
-	$(MAKE) check-flat CHECKS=$(CHECKS)/flat_placed/run FLAT_IDEAL_CLOCKS=1 \
+	$(MAKE) check-flat CHECKS=$(CHECKS)/flat_placed/run FLAT_IDEAL_CLOCKS=1 FLAT_SETUP_MIN=0 FLAT_HOLD_MIN=0 \
 	  FLAT_TOP_NETLIST=$(BUILD)/eaves_dhr/place.v FLAT_PARTITION_NETLIST=$(BUILD)/eaves_recon/place.v \
 	  FLAT_TOP_SPEF=$(CHECKS)/flat_placed/eaves_dhr_CORNER.spef FLAT_PARTITION_SPEF=$(CHECKS)/flat_placed/eaves_recon_CORNER.spef
 
@@ -405,7 +466,8 @@ check-flat-placed:
 # check-flat
 .PHONY: check-targets
 check-targets:
-	python3 scripts/check_targets.py --work $(CHECKS)/targets --flat $(CHECKS)/flat
+	python3 scripts/check_targets.py --work $(CHECKS)/targets --flat $(CHECKS)/flat \
+	  --top-build $(top_final) --top-signoff $(top_signoff)
 
 # ---------------------------------------------------------------------------
 # Final-netlist simulations of the test procedures: the routed top with its
@@ -419,7 +481,7 @@ check-targets:
 #                         SDF from the final databases
 
 SIM_FINAL := $(BUILD)/sim_final
-SIM_TOP_NETLIST ?= $(BUILD)/eaves_dhr/final.v
+SIM_TOP_NETLIST ?= $(top_final)/final.v
 SIM_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/final.v
 SIM_CORNERS := slow fast typ
 SIM_SCAN_OPTIONS := --flush-copies 0123 --patterns 2 --flush-span 64 --jobs $(THREADS) \
@@ -441,7 +503,7 @@ sim-final-sdf-files:
 	@mkdir -p $(SIM_FINAL)/sdf
 	@for level in $(LEVELS); do for corner in $(SIM_CORNERS); do echo $$level $$corner; done; done \
 	  | xargs -P $(THREADS) -n 2 sh -c 'log=$(SIM_FINAL)/sdf/$$0_$$1.log; \
-	    LEVEL=$$0 BUILD=$(BUILD)/$$0 SDC=constraints/$$0/func.sdc CORNER=$$1 SDF_FILE=$(SIM_FINAL)/sdf/$$0_$$1.sdf \
+	    LEVEL=$$0 BUILD=$(call final_of,$$0) SDC=constraints/$$0/func.sdc CORNER=$$1 SDF_FILE=$(SIM_FINAL)/sdf/$$0_$$1.sdf \
 	    PARTITION_VIEWS=$$([ $$0 = eaves_dhr ] && echo $(views)) \
 	    openroad -no_splash -exit scripts/write_sdf.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; grep FLW- $$log'
 

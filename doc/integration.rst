@@ -29,9 +29,11 @@ the notch is a placement blockage in the block's own database as well.
 The four copies stand in a 2 x 2 cluster in the west, ``u_recon0`` and
 ``u_recon1`` in the south row (``partitions``). Their origins are multiples of
 19.68 um in x and 3.78 um in y, which leaves channels of 23.04 um between the
-columns and 26.46 um between the rows. The channels and a 33 um column east of
-``u_recon1`` (``wire_columns``) carry wires only. The strip, 26 rows along the
-south edge under the cluster, holds the register stages for the far copies,
+columns and 26.46 um between the rows. The channels and a 52.40 um column east
+of ``u_recon1`` (``wire_columns``, the last placement blockage in the table
+below) carry wires only. The strip, the 28 rows (105.84 um) between the core's
+south edge and the cluster's placement blockage, runs along the south edge
+under the cluster and holds the register stages for the far copies,
 and the arm east of the cluster holds the kernel SRAMs back to back
 (``kernel_macros``), with the combiner and the height packer in the band at
 the notch's corner.

@@ -10,42 +10,42 @@ recon-route-4,2026-12-22,864de7c,eaves_recon,final,0.290,0.000,-0.022,0,0,398558
 recon-route-5,2026-12-22,864de7c,eaves_recon,final,0.268,0.000,0.014,0,0,398868.6,working tree over this commit; extracted; hold margin 0.1 ns on the global routes too; hold buffers 5225 um2 (1.3% of area); the hand-off database
 top-cts-1,2026-12-23,6128f87,eaves_dhr,cts,-1.288,-7.885,0.097,,,251895.0,working tree over this commit; first top chains (a TCK flop in chain 3) and tree; worst path scan_out[2] timed at 10 ns with the shift share
 top-cts-2,2026-12-23,6128f87,eaves_dhr,cts,-0.044,-0.166,-0.253,,,251127.0,working tree over this commit; TCK flops off the chains (864 and 865 flops); misses only on the AHB bridge's reset crossing; 53.4% utilization
-top-groute-1,2026-12-23,6128f87,eaves_dhr,groute,,,,58937,,251127.0,working tree over this commit; 98 um strip; partitions closed below TopMetal1; overflow in the strip and over the partitions
-top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,,,23189,,250650.0,working tree over this commit; 140 um strip and a Metal5 feedthrough band along the partitions' pin edge; TopMetal1 overflow 14011 remains
-top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
+top-groute-1,2026-12-23,6128f87,eaves_dhr,groute,,not measured,,58937,,251127.0,working tree over this commit; 98 um strip; partitions closed below TopMetal1; overflow in the strip and over the partitions
+top-groute-2,2026-12-23,6128f87,eaves_dhr,groute,,not measured,,23189,,250650.0,working tree over this commit; 140 um strip and a Metal5 feedthrough band along the partitions' pin edge; TopMetal1 overflow 14011 remains
+top-groute-3,2026-12-23,6128f87,eaves_dhr,groute,,not measured,,34689,,251311.0,working tree over this commit; 98 um strip and the same band; TopMetal1 overflow 13962; outline kept
 recon-route-6,2026-12-23,115052a,eaves_recon,final,0.028,0.000,0.034,0,0,400116.9,working tree over this commit; scan_capture_ports; Metal5 feedthrough band 3.78 to 183.78 um; routed clean
 recon-route-7,2026-12-23,30d2124,eaves_recon,final,0.041,0.000,0.034,0,0,400623.0,pins along the middle 60% of the south edge and a 260 um feedthrough band; sign-off +0.302/+0.049 ns; SIGNOFF PASS
 top-cts-3,2026-12-23,f03ba6c,eaves_dhr,cts,0.018,0.000,0.099,,,252305.0,reset notices and port capture in; pins spread on the partition; AHB and test pins moved east; strip stages placed freely; 53.7% utilization
 top-cts-4,2026-12-23,76f3ea0,eaves_dhr,cts,0.015,0.000,0.099,,,254473.0,scan comparator off the chains (871 and 871 flops); 54.1% utilization
 top-route-1,2026-12-23,76f3ea0,eaves_dhr,groute,-0.825,-1.064,-0.091,112,,,feedthrough band and router ceiling; 200 then 112 congested edges at the arm's west edge; antenna rounds each route the whole top again; detailed route not reached at the time of the record
-top-route-2,2026-12-23,aa14222,eaves_dhr,groute,-0.548,,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
+top-route-2,2026-12-23,aa14222,eaves_dhr,groute,-0.548,not measured,-0.051,270,,,20 congestion iterations and one antenna round; antenna repair stopped in its incremental route on the congestion (GRT-0232)
 top-route-3,2026-12-23,b21b30b,eaves_dhr,final,-0.893,-4.285,-0.019,,20,260952.5,antenna repair skipped at the top; detailed router bounded by set_routing_layers; 452 violations down to 20 markers; 66 antenna violations; extracted; GDS streamed with the partition's layout
-signoff-top-1,2026-12-23,0008246,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
-release-1,2026-12-23,4665a41,eaves_dhr,signoff,-2.362,,-1.630,,20,260952.5,make signoff from a clean clone in 2 h 21 min at 4 threads; partition SIGNOFF PASS; top SIGNOFF OPEN with 21 passed; check-reset and check-scan pass; check-flat and check-targets fail
-top-groute-4,2026-12-23,998b927,eaves_dhr,place,-1.557,,,,,243627.0,"working tree over this commit; kernel SRAMs back to back, column open, TAP guided to its pins; combiner strung along the column; stopped at the tree"
-top-groute-5,2026-12-23,998b927,eaves_dhr,groute,,,,12745,,,"working tree over this commit; back to back, column blocked, TAP guided; HPWL 1.640 mm; stopped"
-top-groute-6,2026-12-23,998b927,eaves_dhr,groute,,,,1161,,,"working tree over this commit; middle band, upper SRAM 58 um lower; stopped"
-top-groute-7,2026-12-23,998b927,eaves_dhr,groute,,,,684,,,working tree over this commit; middle band with the height registers in it; stopped
-top-groute-8,2026-12-23,998b927,eaves_dhr,groute,,,,433,,,working tree over this commit; as top-groute-7 with the height pins at the notch's east end; stopped
-top-groute-9,2026-12-23,998b927,eaves_dhr,groute,-0.988,,-0.094,11,,,"working tree over this commit; back to back, column blocked, TDO flop fixed at its pin; kept"
+signoff-top-1,2026-12-23,0008246,eaves_dhr,signoff,-2.362,not measured,-1.630,,20,260952.5,whole sign-off run of the routed top with --record; SIGNOFF OPEN with 21 checks passed; misses listed in signoff/pending
+release-1,2026-12-23,4665a41,eaves_dhr,signoff,-2.362,not measured,-1.630,,20,260952.5,make signoff from a clean clone in 2 h 21 min at 4 threads; partition SIGNOFF PASS; top SIGNOFF OPEN with 21 passed; check-reset and check-scan pass; check-flat and check-targets fail
+top-groute-4,2026-12-23,998b927,eaves_dhr,place,-1.557,not measured,,,,243627.0,"working tree over this commit; kernel SRAMs back to back, column open, TAP guided to its pins; combiner strung along the column; stopped at the tree"
+top-groute-5,2026-12-23,998b927,eaves_dhr,groute,,not measured,,12745,,,"working tree over this commit; back to back, column blocked, TAP guided; HPWL 1.640 mm; stopped"
+top-groute-6,2026-12-23,998b927,eaves_dhr,groute,,not measured,,1161,,,"working tree over this commit; middle band, upper SRAM 58 um lower; stopped"
+top-groute-7,2026-12-23,998b927,eaves_dhr,groute,,not measured,,684,,,working tree over this commit; middle band with the height registers in it; stopped
+top-groute-8,2026-12-23,998b927,eaves_dhr,groute,,not measured,,433,,,working tree over this commit; as top-groute-7 with the height pins at the notch's east end; stopped
+top-groute-9,2026-12-23,998b927,eaves_dhr,groute,-0.988,not measured,-0.094,11,,,"working tree over this commit; back to back, column blocked, TDO flop fixed at its pin; kept"
 top-route-4,2026-12-23,998b927,eaves_dhr,final,-0.682,-8.687,-0.279,16,0,275687.2,"working tree over this commit; tree cuts nets at 1000 um; routed with 0 markers and 49 antennas; sign-off setup met, hold -0.26 ns at two flops that the tree left on a branch net"
 top-route-5,2026-12-23,998b927,eaves_dhr,final,-0.607,-10.077,0.012,14,0,274268.3,"working tree over this commit; stray clock sinks get their own buffer; 0 markers, 52 antennas; sign-off setup -0.348 ns at the combiner, hold met, IR 0.46%, crossings routing and clocks pass"
-top-combiner-1,2026-12-23,ceac560,eaves_dhr,place,0.347,0.000,,,,243975.0,"multiply split in two stages; guide variants in the run record"
-closure-1,2026-12-23,8041324,eaves_recon,final,0.158,0.000,0.034,0,0,386017.0,"112 rows; shared ties; clustered scan-enable tree; branch sinks on leaves; 52.2% routed"
+top-combiner-1,2026-12-23,ceac560,eaves_dhr,place,0.347,0.000,,,,243975.0,multiply split in two stages; guide variants in the run record
+closure-1,2026-12-23,8041324,eaves_recon,final,0.158,0.000,0.034,0,0,386017.0,112 rows; shared ties; clustered scan-enable tree; branch sinks on leaves; 52.2% routed
 closure-1,2026-12-23,8041324,eaves_dhr,final,0.010,0.000,0.034,0,0,281123.0,"28-row strip, 52 um column, upper reserves 5%; global route without overflow; ECO ends with no miss and no antenna; 53.7% routed"
-signoff-closure-1,2026-12-23,8041324,eaves_recon,signoff,0.313,,0.057,,0,386017.0,"every check passes; failed only on its stale die-area pending row; figures recorded"
-signoff-closure-1,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,,0,281120.0,"port skew 0.601 ns against 0.5 at the height packer; DRC and LVS clean with the partition black-boxed; IR 0.49%; figures recorded"
-release-2,2026-12-23,8041324,eaves_dhr,signoff,0.072,,0.050,0,0,281120.0,"make signoff from a clean clone in 1 h 58 min at 4 threads; figures equal to signoff-closure-1; top port skew 0.601 ns; own checks pass"
-release-3,2026-12-23,5fc57a9,eaves_recon,signoff,0.282,,0.050,0,0,386024.0,"make signoff from a clean clone; branch sinks on leaves of their own; flop skew 0.257 ns (was 0.288); SIGNOFF PASS"
-release-3,2026-12-23,5fc57a9,eaves_dhr,signoff,0.155,,0.067,0,0,278646.0,"tree planned over the partitions; clk_core port skew 0.099 ns (was 0.601); failed electrical on 3 address pins of the upper kernel SRAM (1.42 ns slew); own checks pass"
-release-4,2026-12-23,bccea63,eaves_recon,signoff,0.329,,0.067,0,1,386376.0,"diodes beside the input pins; one M2.b marker (5 nm jog of _09899_); diodes withdrawn"
-release-4,2026-12-24,bccea63,eaves_dhr,eco,0.125,,0.037,0,,278877.0,"third ECO round clears the slews (electrical passed); stricter antenna deck clean; run stopped during DRC once the partition failed"
-release-5,2026-12-24,497f79c,eaves_recon,signoff,0.282,,0.050,0,0,386024.0,"make signoff from a clean clone with --record; partition as in release-3; SIGNOFF PASS"
-release-5,2026-12-24,497f79c,eaves_dhr,signoff,0.156,,0.067,0,0,278761.0,"make signoff from a clean clone with --record; SIGNOFF PASS; clk_core port skew 0.099 ns; 53.2% routed"
-closure-3A,2026-12-24,05c4cb1,eaves_recon,signoff timing,0.135,,0.028,0,,,"working tree over this commit; trial on release-5's scan database: CORDIC gate clocked through a sg13g2_buf_8; clock skew 0.243 ns; DRC not run"
-closure-3D,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.241,,0.060,0,0,386736.0,"working tree over this commit; trial A with a diode beside each input pin; clock skew 0.252 ns; DRC, LVS, antenna and routing pass"
-closure-3E,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.280,,0.040,0,0,386812.0,"working tree over this commit; trial D with tree buffers over 0.12 ns of slew sized up (7); clock skew 0.229 ns, port skew 0.104 ns; DRC, LVS, antenna and routing pass"
-closure-3T,2026-12-24,05c4cb1,eaves_dhr,signoff subset,,,,0,0,277249.0,"working tree over this commit; release-5's top with 30 um TopMetal2 straps; IR 0.20% VDD and 0.16% VSS at the workload (0.48% before); grid, routing, power, IR, DRC and LVS pass"
-closure-3TD,2026-12-24,05c4cb1,eaves_dhr,signoff timing,0.087,,0.090,0,,,"working tree over this commit; top of trial T on trial D's partition views; netlist equal to trial T's"
-release-6,2026-12-24,db408c0,eaves_recon,signoff,0.280,,0.040,0,0,386812.0,"make signoff from a clean clone with --record; SIGNOFF PASS; clock skew 0.229 ns; input diodes; --release PASS"
-release-6,2026-12-24,db408c0,eaves_dhr,signoff,0.049,,0.065,0,0,279254.0,"make signoff from a clean clone with --record; SIGNOFF PASS; IR 0.162% at the workload, 0.568% both levels at the BIST load; flat setup +0.020 ns; stricter antenna deck clean; --release PASS"
+signoff-closure-1,2026-12-23,8041324,eaves_recon,signoff,0.313,0.000,0.057,,0,386017.0,every check passes; failed only on its stale die-area pending row; figures recorded
+signoff-closure-1,2026-12-23,8041324,eaves_dhr,signoff,0.072,0.000,0.050,,0,281120.0,port skew 0.601 ns against 0.5 at the height packer; DRC and LVS clean with the partition black-boxed; IR 0.49%; figures recorded
+release-2,2026-12-23,8041324,eaves_dhr,signoff,0.072,0.000,0.050,0,0,281120.0,make signoff from a clean clone in 1 h 58 min at 4 threads; figures equal to signoff-closure-1; top port skew 0.601 ns; own checks pass
+release-3,2026-12-23,5fc57a9,eaves_recon,signoff,0.282,0.000,0.050,0,0,386024.0,make signoff from a clean clone; branch sinks on leaves of their own; flop skew 0.257 ns (was 0.288); SIGNOFF PASS
+release-3,2026-12-23,5fc57a9,eaves_dhr,signoff,0.155,0.000,0.067,0,0,278646.0,tree planned over the partitions; clk_core port skew 0.099 ns (was 0.601); failed electrical on 3 address pins of the upper kernel SRAM (1.42 ns slew); own checks pass
+release-4,2026-12-23,bccea63,eaves_recon,signoff,0.329,0.000,0.067,0,1,386376.0,diodes beside the input pins; one M2.b marker (5 nm jog of _09899_); diodes withdrawn
+release-4,2026-12-24,bccea63,eaves_dhr,eco,0.125,0.000,0.037,0,,278877.0,third ECO round clears the slews (electrical passed); stricter antenna deck clean; run stopped during DRC once the partition failed
+release-5,2026-12-24,497f79c,eaves_recon,signoff,0.282,0.000,0.050,0,0,386024.0,make signoff from a clean clone with --record; partition as in release-3; SIGNOFF PASS
+release-5,2026-12-24,497f79c,eaves_dhr,signoff,0.156,0.000,0.067,0,0,278761.0,make signoff from a clean clone with --record; SIGNOFF PASS; clk_core port skew 0.099 ns; 53.2% routed
+closure-3A,2026-12-24,05c4cb1,eaves_recon,signoff timing,0.135,0.000,0.028,0,,,working tree over this commit; trial on release-5's scan database: CORDIC gate clocked through a sg13g2_buf_8; clock skew 0.243 ns; DRC not run
+closure-3D,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.241,0.000,0.060,0,0,386736.0,"working tree over this commit; trial A with a diode beside each input pin; clock skew 0.252 ns; DRC, LVS, antenna and routing pass"
+closure-3E,2026-12-24,05c4cb1,eaves_recon,signoff subset,0.280,0.000,0.040,0,0,386812.0,"working tree over this commit; trial D with tree buffers over 0.12 ns of slew sized up (7); clock skew 0.229 ns, port skew 0.104 ns; DRC, LVS, antenna and routing pass"
+closure-3T,2026-12-24,05c4cb1,eaves_dhr,signoff subset,,not measured,,0,0,277249.0,"working tree over this commit; release-5's top with 30 um TopMetal2 straps; IR 0.20% VDD and 0.16% VSS at the workload (0.48% before); grid, routing, power, IR, DRC and LVS pass"
+closure-3TD,2026-12-24,05c4cb1,eaves_dhr,signoff timing,0.087,0.000,0.090,0,,,working tree over this commit; top of trial T on trial D's partition views; netlist equal to trial T's
+release-6,2026-12-24,db408c0,eaves_recon,signoff,0.280,0.000,0.040,0,0,386812.0,make signoff from a clean clone with --record; SIGNOFF PASS; clock skew 0.229 ns; input diodes; --release PASS
+release-6,2026-12-24,db408c0,eaves_dhr,signoff,0.049,0.000,0.065,0,0,279254.0,"make signoff from a clean clone with --record; SIGNOFF PASS; IR 0.162% at the workload, 0.568% both levels at the BIST load; flat setup +0.020 ns; stricter antenna deck clean; --release PASS"

@@ -240,6 +240,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--flat", default="build/checks/flat", help="logs of scripts/flat_timing.tcl")
     parser.add_argument("--work", default="build/checks/targets")
+    parser.add_argument("--top-build", default="build/eaves_dhr", help="folder of the top's final database")
+    parser.add_argument("--top-signoff", default="eaves_dhr", help="name of the top's sign-off run")
     parser.add_argument("--plant-power-mw", type=float, default=0.0,
                         help="add this much to each level's BIST power, to see the IR check fail")
     parser.add_argument("--hold-pattern", default=r"hold\d+",
@@ -258,10 +260,12 @@ def main():
     inputs = {}
     missing = []
     for level in LEVELS:
-        inputs[level, "odb"] = ROOT / args.build / level / "final.odb"
-        inputs[level, "report"] = ROOT / args.signoff / level / "report.json"
-        spefs = glob.glob(str(ROOT / args.signoff / level / "parasitics" / "*slow*.spef"))
-        inputs[level, "spef"] = Path(spefs[0]) if len(spefs) == 1 else ROOT / args.signoff / level / "parasitics" / "slow.spef"
+        build = ROOT / args.top_build if level == "eaves_dhr" else ROOT / args.build / level
+        run = ROOT / args.signoff / (args.top_signoff if level == "eaves_dhr" else level)
+        inputs[level, "odb"] = build / "final.odb"
+        inputs[level, "report"] = run / "report.json"
+        spefs = glob.glob(str(run / "parasitics" / "*slow*.spef"))
+        inputs[level, "spef"] = Path(spefs[0]) if len(spefs) == 1 else run / "parasitics" / "slow.spef"
         inputs[level, "limits"] = ROOT / "signoff" / f"{level}.limits.toml"
     for corner in ("slow", "fast"):
         inputs["flat", corner] = ROOT / args.flat / f"func_{corner}.log"

@@ -123,15 +123,18 @@ puts "FLAT clock latency begin"
 report_clock_latency -include_internal_latency -digits 3
 puts "FLAT clock latency end"
 
+# Bounds of a run's own targets (ns, taken to the picosecond), 0 by default
+set bounds [dict create setup [setting FLAT_SETUP_MIN 0.0] hold [setting FLAT_HOLD_MIN 0.0]]
 set verdict PASS
 set notes {}
 foreach {kind slack} [list setup $setup hold $hold] {
+  set bound [dict get $bounds $kind]
   if {$slack > 1e20} {
     set verdict FAIL
     lappend notes "no $kind path was timed"
-  } elseif {$slack < 0.0} {
+  } elseif {round($slack * 1e12) < round($bound * 1e3)} {
     set verdict FAIL
-    lappend notes "negative $kind slack"
+    lappend notes [format "%s slack under %.3f ns" $kind $bound]
   }
 }
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]

@@ -29,17 +29,22 @@ def sha256(data):
     return hashlib.sha256(data).hexdigest()
 
 
-def expected_files():
-    """Each hand-off file with the stage that made it and that stage's stamp."""
+def expected_files(top_build):
+    """Each hand-off file with the stage that made it and that stage's stamp.
+    A top built by the kernel read ECO in its own folder gives its products
+    and views from there."""
+    top_eco = Path(top_build).name != "eaves_dhr"
     files = {}
     for level in ("eaves_recon", "eaves_dhr"):
-        finish = f"build/{level}/finish.inputs"
+        stage = ("finish", f"build/{level}/finish.inputs")
+        if level == "eaves_dhr" and top_eco:
+            stage = ("kernel read ECO", f"{top_build}/eco.inputs")
         for name in ["final.gds", "final.v"] + [f"final_{corner}.spef" for corner in CORNERS]:
-            files[f"{level}/{name}"] = ("finish", finish)
+            files[f"{level}/{name}"] = stage
         for mode in MODES:
             files[f"{level}/sdc/{mode}.sdc"] = ("handoff", f"build/{level}/handoff.inputs")
     views = {"eaves_recon": ("abstract", "build/eaves_recon/abstract.inputs"),
-             "eaves_dhr": ("views", "build/eaves_dhr/views.inputs")}
+             "eaves_dhr": ("views", f"{top_build}/views.inputs")}
     for level, stage in views.items():
         files[f"{level}/{level}.lef"] = stage
         for corner in CORNERS:
@@ -107,6 +112,7 @@ def stage_commit(stamp, history):
 def main():
     parser = argparse.ArgumentParser(description="Manifest of the hand-off folder")
     parser.add_argument("--handoff", default="build/handoff")
+    parser.add_argument("--top-build", default="build/eaves_dhr", help="folder of the top's final products")
     args = parser.parse_args()
 
     folder = ROOT / args.handoff
@@ -114,7 +120,7 @@ def main():
     try:
         head = git("rev-parse", "HEAD").strip()
         dirty = bool(git("status", "--porcelain", "--untracked-files=no").strip())
-        files = expected_files()
+        files = expected_files(args.top_build)
         present = {str(path.relative_to(folder)) for path in folder.rglob("*")
                    if path.is_file() and path != output}
         missing = sorted(set(files) - present)

@@ -35,11 +35,13 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--run", required=True, help="name of the run in runs/runs.csv")
     parser.add_argument("--out", default="doc/results_tables.rst")
+    parser.add_argument("--top-run", default="eaves_dhr", help="name of the top's sign-off run, such as an ECO's")
     args = parser.parse_args()
 
+    names = {"eaves_recon": "eaves_recon", "eaves_dhr": args.top_run}
     reports = {}
     for level in LEVELS:
-        path = Path(args.signoff) / level / "report.json"
+        path = Path(args.signoff) / names[level] / "report.json"
         try:
             reports[level] = json.loads(path.read_text())
         except (OSError, ValueError) as error:
@@ -52,7 +54,7 @@ def main():
             report = reports[level]
             figures = report["figures"]
             digest = hashlib.sha256(json.dumps(report, sort_keys=True).encode()).hexdigest()[:12]
-            out += [f".. section timing_{level}", "", f"``{level}``, verdict {report['verdict']} (report {digest})",
+            out += [f".. section timing_{level}", "", f"``{names[level]}``, verdict {report['verdict']} (report {digest})",
                     "~" * 60, ""]
             rows = []
             for mode in MODES:
