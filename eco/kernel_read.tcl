@@ -35,6 +35,7 @@ set strong_driver sg13g2_buf_8
 # An SRAM clocked later than the mean of its capture registers by more than
 # this takes its clock from earlier in the tree (ns)
 set clock_late_limit 0.10
+set tree_driver sg13g2_buf_16
 set report_setup_below 0.150
 set report_hold_below 0.050
 
@@ -299,7 +300,9 @@ utl::info FLW 81 "read drivers: $sized buffers sized up to $strong_driver, $inse
 # passing it. The leaf moves beside that net's driver, so that the net
 # gains one input pin and no wire, and the leaf's own net runs to the SRAM.
 # Left in place, its 170 um input wire delayed the other sinks of that net
-# by 31 ps.
+# by 31 ps. Even beside it, the pin delayed them by 9 ps, among them the
+# height registers, which are the tree's latest sinks, so that net's driver
+# goes up to the tree's larger buffer.
 set reconnected {}
 foreach sram $srams {
   set clock [$sram findITerm A_CLK]
@@ -351,6 +354,11 @@ foreach sram $srams {
   lassign [$parent getLocation] x y
   $leaf_inst setLocation [expr {$x + [[$parent getMaster] getWidth]}] $y
   lappend eco_cells [$leaf_inst getName]
+  if {[[$parent getMaster] getName] ne $tree_driver} {
+    replace_cell [$parent getName] $tree_driver
+    lappend eco_cells [$parent getName]
+    utl::info FLW 90 "[$parent getName], which drives [$net getName], sized up to $tree_driver"
+  }
   lappend reconnected [$leaf_inst getName]
   utl::info FLW 83 [format "%s: clock %.3f ns against its capture registers' %.3f ns, leaf %s moved from %s to %s (%.3f ns estimated)" \
     [$sram getName] $arrival $target [$leaf_inst getName] $old_net [$net getName] $estimate]

@@ -17,14 +17,16 @@ gds = "build/eaves_dhr_eco/final.gds"
 # across both SRAMs. Each is sized up to sg13g2_buf_8 and moved by
 # legalization to make room for its wider cell (wire5994 to wire6000 are sized
 # in place). bank_clock_buffer1, the upper SRAM's clock leaf, is fed from
-# higher up the tree and moved beside its new driver.
+# higher up the tree and moved beside its new driver,
+# clkbuf_5_30_1_clk_core_regs, which is sized up to sg13g2_buf_16 for the
+# added load and moved by legalization to fit.
 [frozen]
 start = "build/eaves_dhr/final.odb"
 keep = ["logic", "pins", "outline", "placement"]
-except = ["bank_clock_buffer1", "place5193", "place5196", "place5200", "place5202", "place5203", "place5204",
+except = ["bank_clock_buffer1", "clkbuf_5_30_1_clk_core_regs", "place5193", "place5196", "place5200", "place5202", "place5203", "place5204",
   "place5205", "place5206", "place5207", "place5208", "place5209", "place5210", "place5211",
   "place5212", "wire6002", "wire6004"]
-reason = "the kernel read ECO sizes up the upper SRAM's read drivers, which legalization moves to fit, and moves that SRAM's clock leaf to its new driver"
+reason = "the kernel read ECO sizes up the upper SRAM's read drivers, which legalization moves to fit, and moves that SRAM's clock leaf to its new driver, sized up with it"
 
 # The ECO's own targets. Setup at least 0.150 ns in every mode and corner,
 # hold at least 0.050 ns.
