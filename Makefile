@@ -328,7 +328,7 @@ test-tables:
 # Floorplan tables of the integration notes, from both final databases
 .PHONY: integration-tables doc-tables
 integration-tables:
-	TOP_BUILD=$(top_final) PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
+	TOP_BUILD=$(top_final) TAPS_BUILD=$(BUILD)/eaves_dhr PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
 	  openroad -no_splash -exit scripts/integration_tables.tcl
 
 doc-tables: test-tables integration-tables

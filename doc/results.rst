@@ -1,12 +1,16 @@
 eaves-dhr results
 =================
 
-These are the results of release 1.1, run ``release-6`` in the table of runs:
-one ``make signoff`` from a clean clone of commit db408c0, which built both
-levels from their sources to GDS at 4 threads and ran ``signoff run`` on each
-level and the project's own checks. The final-netlist simulations of the test
-procedures ran on the netlists of the same build (run record
-``test-final-3``).
+These are the results of release 1.2, run ``release-7`` in the table of runs:
+one ``make signoff`` from a clean clone of commit 7ac284e, which built both
+levels from their sources to GDS at 4 threads, ran the kernel SRAM read ECO
+on the top's routed database, and ran ``signoff run`` on the partition, on
+the top as built and on the ECO's top, and the project's own checks on the
+ECO's databases. The final-netlist simulations of the test procedures ran on
+netlists equal to that build's (run record ``test-final-4``). The top's
+figures below are those of the ECO's top, ``eaves_dhr-eco``. Release 1.1's
+are in run record ``release-6``, and the ECO's effect is in run record
+``eco-kernel-read-1``.
 
 Timing
 ------
@@ -25,17 +29,26 @@ is what the views stand in for.
 ======= ========================= =========================
 mode    slow corner, setup / hold fast corner, setup / hold
 ======= ========================= =========================
-func    +0.020 / +0.159 ns        +0.615 / +0.022 ns
-shift   +0.236 / +0.228 ns        +0.615 / +0.067 ns
-capture +0.236 / +0.227 ns        +0.615 / +0.067 ns
-mbist   +0.020 / +0.159 ns        +0.615 / +0.022 ns
+func    +0.236 / +0.227 ns        +0.615 / +0.022 ns
+shift   +0.236 / +0.228 ns        +0.615 / +0.062 ns
+capture +0.236 / +0.227 ns        +0.615 / +0.062 ns
+mbist   +0.236 / +0.227 ns        +0.615 / +0.022 ns
 ======= ========================= =========================
 
-In the flat session ``clk_core`` reaches its sinks 2.457 to 3.188 ns after
-the port at the slow corner (1.014 to 1.326 ns at the fast corner), the
-partitions' flops included. The worst setup path in func and mbist is the
-upper kernel SRAM's read into ``u_kernel_store.read_data1[4]``, which the
-flat session clocks 0.44 ns later at the SRAM than at the register.
+``make check-flat`` holds these to the ECO's own bounds, setup at least
++0.150 ns and hold at least release 1.1's +0.022 ns. In the flat session
+``clk_core`` reaches its sinks 2.457 to 3.188 ns after the port at the slow
+corner (1.014 to 1.326 ns at the fast corner), the partitions' flops
+included. The worst setup path in every mode is now the TAP's output to
+``jtag_tdo``, timed against the test port's budget. The worst hold path in
+func and mbist lies inside each partition, from a queue register to its
+bank's data pin, as in release 1.1. In shift and capture it is a scan hop in
+the combiner's product stage (+0.062 ns, +0.067 ns in release 1.1). The ECO
+changed neither its cells nor their clock buffers, but they stand in the rows
+beside the upper SRAM's pins, where the router also moved neighbouring wires
+(sign-off counts 83 nets routed again, against the 68 that the ECO released).
+That cause was not traced further. The upper kernel
+SRAM's reads, +0.020 ns in release 1.1, are no longer among the worst paths.
 
 Static IR drop
 --------------

@@ -368,9 +368,9 @@ the top's.
 =============== ==================== =========================== ============
 level           cells at synthesis   cell area routed (mm2)      run
 =============== ==================== =========================== ============
-``eaves_recon`` 21,982               0.387                       ``release-6``
-``eaves_dhr``   13,218               0.279                       ``release-6``
-whole           101,146              1.826                       ``release-6``
+``eaves_recon`` 21,982               0.387                       ``release-7``
+``eaves_dhr``   13,218               0.280                       ``release-7``
+whole           101,146              1.827                       ``release-7``
 =============== ==================== =========================== ============
 
 Floorplan
@@ -434,7 +434,12 @@ edge. The lower one faces the strip, which runs on under it and holds the
 kernel store, and the upper one is mirrored to face a 127 um band at the
 notch's corner, which holds the height packer under the height pins and
 whatever part of the combiner the placer puts there. TopMetal1 over both
-SRAMs carries the wires between the two.
+SRAMs carries the wires between the two. The upper SRAM's read data takes
+that way too, about 720 um from its pins to the kernel store's read registers
+in the strip, so every one of its 32 read bits leaves the pin's first cell on
+a ``sg13g2_buf_8`` beside the pin. Release 1.1 had minimum-size inverters and
+buffers there, which left the design's thinnest setup margin, and release 1.2
+adds the strong buffers by an ECO on its routed database (``eco/kernel_read.tcl``).
 
 The combiner (about 0.057 mm2 of cells at synthesis) is larger than the band
 and than the free rows at the strip's east end, so the placer spreads it
@@ -517,6 +522,14 @@ point went to the strip, and the band under the height pins was clocked from
 the strip over 2 mm of unbuffered wire, 0.6 ns after the other port
 registers. Leaf buffers that legalization leaves more than 50 um from the
 centre of their sinks are put back there before the rest is legalized again.
+
+The upper kernel SRAM hangs on the north end of the trunk that climbs the
+wire column, and the registers that take its read data sit in the strip, so
+its own buffer clocked it 0.15 ns after their mean at the slow corner (3.03
+against 2.87 ns). The kernel read ECO of release 1.2 feeds that buffer from
+one tree level higher and moves it beside its new driver, which is sized up
+to ``sg13g2_buf_16`` so that the added pin does not delay its other sinks,
+the height registers among them. The SRAM is then clocked at 2.83 ns.
 
 Resets
 ------

@@ -266,24 +266,25 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out, and run record ``test-final-3`` the runs on the release netlists
-(``release-6``), whose results these are.
+out, and run record ``test-final-4`` the runs on the netlists of release 1.2
+(``release-7``), whose results these are. Release 1.1's (``test-final-3``)
+were the same.
 
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run
 ======================================== ================ ============================================ ================
-flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-3``
+flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-4``
                                          fast, typ        no bad cycle
-comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-3``
+comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-4``
                                          fast, typ        equal the zero-delay ones
-one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-3``
-port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-3``
+one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-4``
+port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-4``
 ``u_recon2`` held                                         with SCAN_SELECT[3] clear, none
-IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-3``
+IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-4``
                                          fast, typ
-March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-3``
+March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-4``
                                          fast, typ
-March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-3``
+March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-4``
                                          fast, typ for    ``00011``, ``00201``, ``40001``)
                                          ``00081``
 ======================================== ================ ============================================ ================

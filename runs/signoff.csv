@@ -15,6 +15,22 @@ eaves_dhr,setup_slack_ns,0.049286
 eaves_dhr,synth_cells,13218
 eaves_dhr,timed_endpoints,19643
 eaves_dhr,wire_length_um,1.49648e+06
+eaves_dhr-eco,bench_mbist_cycles,10278
+eaves_dhr-eco,bench_pixels_per_cycle,0.5
+eaves_dhr-eco,bench_tile_cycles,32768
+eaves_dhr-eco,cell_area_um2,279833
+eaves_dhr-eco,core_area_um2,6.78452e+06
+eaves_dhr-eco,die_area_um2,6.85636e+06
+eaves_dhr-eco,excepted_endpoints,2410
+eaves_dhr-eco,exceptions,29
+eaves_dhr-eco,hold_slack_ns,0.075625
+eaves_dhr-eco,max_delays_ns,10
+eaves_dhr-eco,period_ns,10
+eaves_dhr-eco,power_mw,78.6072
+eaves_dhr-eco,setup_slack_ns,0.238842
+eaves_dhr-eco,synth_cells,13218
+eaves_dhr-eco,timed_endpoints,19643
+eaves_dhr-eco,wire_length_um,1.49584e+06
 eaves_recon,bench_mbist_cycles,10278
 eaves_recon,bench_pixels_per_cycle,0.5
 eaves_recon,bench_tile_cycles,32768

@@ -38,7 +38,7 @@ def expected_files(top_build):
     for level in ("eaves_recon", "eaves_dhr"):
         stage = ("finish", f"build/{level}/finish.inputs")
         if level == "eaves_dhr" and top_eco:
-            stage = ("kernel read ECO", f"{top_build}/eco.inputs")
+            stage = ("kernel-read-eco", f"{top_build}/eco.inputs")
         for name in ["final.gds", "final.v"] + [f"final_{corner}.spef" for corner in CORNERS]:
             files[f"{level}/{name}"] = stage
         for mode in MODES:

@@ -10,25 +10,37 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level of release 1.1 (run `release-6`), drawn without its
+The routed top level of release 1.2 (run `release-7`), drawn without its
 TopMetal2 power straps: the four partitions in the west, the strip along the
 south edge, the arm with the two kernel SRAMs back to back beside a wire-only
 column, and the notch left free at the northeast corner. The top's wires
 cross the south row in the partitions' feedthrough band. The routed
 partition is in `runs/eaves_recon.png`.
 
-**Status: signed off, release 1.1 at commit db408c0.** One `make signoff`
-from a clean clone of db408c0 (run `release-6`, `runs/release-6.rst`) gave
-SIGNOFF PASS at `eaves_recon` and `eaves_dhr`, and every own check passed:
-the four-state reset check, the scan flush and capture of every chain, flat
-timing over the hierarchy in every mode at both corners, and the targets
-script. `signoff run --release` then passed at both levels on the same build.
-`signoff/pending` is empty. The figures below come from that run, and the
-final-netlist simulations of the test procedures from `runs/test-final-3.rst`
-on its netlists. The timing of each level by mode and corner is in
-`doc/results.rst`. Release 1.1 differs from release 1.0 (commit 497f79c, run
-`release-5`) in the partition's clock tree and input diodes and in the top's
-TopMetal2 straps (`runs/closure-3.rst`).
+**Status: signed off, release 1.2 at commit 7ac284e.** One `make signoff`
+from a clean clone of 7ac284e (run `release-7`, `runs/release-7.rst`) built
+release 1.1's databases again from the sources, ran the kernel SRAM read ECO
+on the top's routed database and gave SIGNOFF PASS at `eaves_recon`,
+`eaves_dhr` (the top as built) and `eaves_dhr-eco` (the top after the ECO),
+and every own check passed on the ECO's databases: the four-state reset
+check, the scan flush and capture of every chain, flat timing over the
+hierarchy in every mode at both corners with the ECO's bounds, and the
+targets script. `signoff run --release` then passed on `eaves_recon` and
+`eaves_dhr-eco` in the same build. `signoff/pending` is empty. The figures
+below come from that run, and the final-netlist simulations of the test
+procedures from `runs/test-final-4.rst` on its netlists. The timing of each
+level by mode and corner is in `doc/results.rst`.
+
+Release 1.2 is release 1.1 (commit db408c0, run `release-6`) with one ECO on
+the top (`runs/eco-kernel-read-1.rst`). The upper kernel SRAM's 32 read bits
+cross both SRAMs to their registers and left their pins on minimum-size
+cells, and the SRAM was clocked 0.15 ns after those registers. Strong
+buffers beside the pins and the SRAM's clock taken from one tree level
+higher raised its worst bit from +0.020 to +0.625 ns in the ECO's own
+timing session. The top's setup
+margin at sign-off went from +0.049 to +0.239 ns and its hold from +0.065 to
++0.076 ns, and flat setup from +0.020 to +0.236 ns. The partition is as
+released.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -43,22 +55,22 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.280 ns, top +0.049 ns at sign-off; flat +0.020 ns | `release-6`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.040 ns, top +0.065 ns at sign-off; flat +0.022 ns | same |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-6`, bench `workload` |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.280 ns, top +0.239 ns at sign-off (ECO's bound +0.150); flat +0.236 ns | `release-7`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.040 ns, top +0.076 ns at sign-off (ECO's bound +0.050); flat +0.022 ns, inside the partition | same |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-7`, bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
-| memory BIST run | < 12,000 core cycles | 10,278 | `release-6`, bench `mbist` |
-| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-6` |
-| utilization | 52% partition, 54% top | 52.3% and 53.3% routed | `release-6` |
+| memory BIST run | < 12,000 core cycles | 10,278 | `release-7`, bench `mbist` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-7` |
+| utilization | 52% partition, 54% top | 52.3% and 53.4% routed | `release-7` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-6` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-6` |
-| hold buffers | < 10% of cell area | partition 1.66%, top 1.16% | `release-6`, `make check-targets` |
-| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.104 ns, top 0.154 ns for `clk_core` | `release-6` |
-| clock insertion, slow corner | within the port budgets | partition alone 1.664 to 2.122 ns (flops 1.769 to 1.998 ns, 0.229 ns of skew; banks 1.800 to 1.869 ns); top flat 2.457 to 3.188 ns | `release-6`, `runs/closure-3.rst` |
-| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.90% | `release-6`, `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | 0.568% for both levels at the BIST load (partition 0.112% against its share of 0.6%, top 0.456% against its share of 1.0%) | `release-6`, `make check-targets` |
-| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run; the kit's antenna deck without credit for a diode that a later metal joins finds nothing in the top's GDS | `release-6` |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-7` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-7` |
+| hold buffers | < 10% of cell area | partition 1.66%, top 1.16% | `release-7`, `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.104 ns, top 0.153 ns for `clk_core` | `release-7` |
+| clock insertion, slow corner | within the port budgets | partition alone 1.664 to 2.122 ns (flops 1.769 to 1.998 ns, 0.229 ns of skew; banks 1.800 to 1.869 ns); top flat 2.457 to 3.188 ns | `release-7`, `runs/closure-3.rst` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.90% | `release-7`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 0.568% for both levels at the BIST load (partition 0.112% against its share of 0.6%, top 0.456% against its share of 1.0%) | `release-7`, `make check-targets` |
+| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `release-7` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -74,8 +86,9 @@ make ci
 and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
-floorplan targets with `scripts/check_floorplan.tcl`, and runs `signoff
---early` on the placed partition and on the top's netlist. It took 12
+floorplan targets with `scripts/check_floorplan.tcl`, reads the ECO's sign-off
+configuration with `signoff validate`, and runs `signoff --early` on the
+placed partition and on the top's netlist. It took 12
 minutes from a clean clone of db408c0 with an empty HOME on 15 cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
@@ -93,12 +106,18 @@ notes from the final netlists and databases, and `make results-tables
 RUN=name` the timing, clock, power and IR tables of `doc/results.rst` from
 both sign-off reports.
 
-`make signoff` builds both levels from their sources to GDS, writes the
-hand-off views (`make handoff`: GDS, abstract LEF, Liberty for each corner,
-netlist, parasitics for each corner, the constraints of every mode as the
-timing tool writes them, and a manifest, in `build/handoff`), runs `signoff run` on both levels and then the project's
-own checks (`make check-reset check-scan check-flat check-targets`). It takes
-hours and runs outside CI. `SIGNOFF_FLAGS=--record` writes the sign-off
+`make signoff` builds both levels from their sources to GDS, runs the kernel
+SRAM read ECO on the top's routed database (`make eaves_dhr-kernel-eco`,
+`eco/kernel_read.tcl`, into `build/eaves_dhr_eco`), writes the hand-off views
+from the partition and the ECO's top (`make handoff`: GDS, abstract LEF,
+Liberty for each corner, netlist, parasitics for each corner, the constraints
+of every mode as the timing tool writes them, and a manifest, in
+`build/handoff`), and runs `signoff run` on the partition, on the top as
+built (`signoff/eaves_dhr.toml`) and on the ECO's top
+(`signoff/eaves_dhr_eco.toml`, named `eaves_dhr-eco`). The project's own
+checks (`make check-reset check-scan check-flat check-targets`) then run on
+the ECO's databases. It takes hours and runs outside CI.
+`SIGNOFF_FLAGS=--record` writes the partition's and the ECO's sign-off
 figures to `runs/signoff.csv`.
 
 ## Tools
@@ -119,6 +138,7 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `constraints/` | SDC of each level and timing mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `eco/` | ECO scripts that run on a released database |
 | `scripts/` | the project's own checks and the generators of the documents' tables |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | table of runs, run records and layout pictures |
@@ -127,10 +147,19 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 Nothing is pending at sign-off. These are known:
 
-- The thinnest margin is the upper kernel SRAM's read into
-  `u_kernel_store.read_data1`: +0.049 ns of setup at the top's sign-off and
-  +0.020 ns in flat timing, where the SRAM is clocked 0.44 ns after the
-  register and its data leaves on a `sg13g2_inv_1` (`runs/release-6.rst`).
+- The thinnest setup margins are now the TAP's: +0.239 ns at the top's
+  sign-off (the recovery of `u_tap.jtag_tdo` from `jtag_trst_n`) and +0.236
+  ns in flat timing (`jtag_tdo` out). The kernel SRAM reads have +0.625 ns or
+  more in the ECO's own timing (`runs/eco-kernel-read-1.rst`).
+- The ECO's read buffers were placed by legalization in the crowded rows
+  beside the upper SRAM's pins, up to 62 um (Manhattan) from their pin. The
+  ECO is kept apart from the flow: a rebuild from the sources gives release
+  1.1's top, and `make` runs the ECO on it again.
+- A stricter antenna check, the kit's antenna deck changed so that a diode
+  counts only where it joins the net below the layer being judged, was run
+  by hand as a probe on the GDS of the top in release 1.1 and on the ECO's
+  GDS, and found nothing on either. That changed deck is not kept in the
+  repository, so the probe cannot be repeated from it.
 - The kit's density rules were not run, since neither block carries metal
   fill.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
