@@ -152,7 +152,7 @@ result, with sign-off's parasitics of that result, printed::
 
 and its database, DEF and netlist were equal to its input's.
 
-The stage's own lines in the clean build (368 s on 4 threads)::
+The stage's own lines in the clean build (339 s on 4 threads)::
 
   [INFO FLW-0080] start: setup 0.020 ns at the slow corner, hold 0.043 ns at the fast corner
   [INFO FLW-0081] read drivers: 20 buffers sized up to sg13g2_buf_8, 12 inserted behind inverters
@@ -171,19 +171,23 @@ Trials
 ------
 
 The script went through three trials on a copy of the ``release-6`` build
-before the clean run, each signed off with ``signoff/eaves_dhr_eco.toml``:
+before the clean run, the last two signed off with
+``signoff/eaves_dhr_eco.toml`` (rows ``eco-kernel-read-1a`` to ``1d`` of the
+table of runs):
 
 - The first put the diodes in with ``repair_antennas`` and renamed them. The
   detailed router of the same session then stopped on ``[ERROR DRT-0297]
   inst ANTENNA_46 not found in db``, so the script makes its diodes itself.
 - The second (diodes by the script, the clock buffer left in place) passed
-  every check but its own goal on the clock skew: 0.321 ns against 0.296.
+  every check but three: its own goal on the clock skew (0.321 ns against
+  0.296), ``record``, which had no row of ``eaves_dhr-eco`` yet, and
+  ``frozen``.
   Its new input wire of 170 um on ``clknet_5_30_1`` had made the height
   registers, the tree's latest sinks, 31 ps later. Its ``[frozen]`` list also
-  named the new cells, which are no change to the start's placement, and the
-  check failed on names that matched nothing.
-- The third moved the clock buffer beside its new driver: 0.2995 ns, still 9
-  ps over the start. Sizing that driver up to ``sg13g2_buf_16`` gave 0.287
+  named the new cells, which are no change to the start's placement, and
+  ``frozen`` failed on names that matched nothing.
+- The third moved the clock buffer beside its new driver. Every check passed
+  but ``record`` and the skew goal: 0.2995 ns, 9 ps over the start. Sizing that driver up to ``sg13g2_buf_16`` gave 0.287
   ns, and that is the ECO as built.
 
 Before and after

@@ -49,3 +49,9 @@ closure-3T,2026-12-24,05c4cb1,eaves_dhr,signoff subset,,not measured,,0,0,277249
 closure-3TD,2026-12-24,05c4cb1,eaves_dhr,signoff timing,0.087,0.000,0.090,0,,,working tree over this commit; top of trial T on trial D's partition views; netlist equal to trial T's
 release-6,2026-12-24,db408c0,eaves_recon,signoff,0.280,0.000,0.040,0,0,386812.0,make signoff from a clean clone with --record; SIGNOFF PASS; clock skew 0.229 ns; input diodes; --release PASS
 release-6,2026-12-24,db408c0,eaves_dhr,signoff,0.049,0.000,0.065,0,0,279254.0,"make signoff from a clean clone with --record; SIGNOFF PASS; IR 0.162% at the workload, 0.568% both levels at the BIST load; flat setup +0.020 ns; stricter antenna deck clean; --release PASS"
+eco-kernel-read-1a,2026-12-24,feba142,eaves_dhr,eco,,not measured,,,,,"working tree before this commit; kernel read ECO on release-6's top; diodes by repair_antennas and renamed; detailed routing stopped on DRT-0297"
+eco-kernel-read-1b,2026-12-24,feba142,eaves_dhr,signoff,0.239,0.000,0.076,0,0,279806.0,"working tree before this commit; clock leaf left in place; SIGNOFF FAIL on goals (clock skew 0.321 ns against 0.296) and frozen (unmatched names)"
+eco-kernel-read-1c,2026-12-24,feba142,eaves_dhr,signoff,0.239,0.000,0.076,0,0,279806.0,"clock leaf beside its new driver; every check passes but the clock skew goal (0.2995 ns against 0.296) and record"
+eco-kernel-read-1d,2026-12-24,7ac284e,eaves_dhr,signoff subset,0.239,0.000,0.076,,,279833.0,"working tree before this commit; new driver sized up to sg13g2_buf_16; clock skew 0.287 ns; clocks, slack and frozen pass; equals release-7's ECO"
+release-7,2026-12-24,7ac284e,eaves_recon,signoff,0.280,0.000,0.040,0,0,386812.0,"make signoff from a clean clone with --record; partition as in release-6; SIGNOFF PASS; --release PASS"
+release-7,2026-12-24,7ac284e,eaves_dhr-eco,signoff,0.239,0.000,0.076,0,0,279833.0,"make signoff from a clean clone with --record; kernel read ECO on release 1.1's top; SIGNOFF PASS with frozen and its goals; flat +0.236/+0.022 ns"
