@@ -340,25 +340,24 @@ results-tables:
 	@[ -n "$(RUN)" ] || { echo "results-tables: name the run, RUN=..."; exit 1; }
 	python3 scripts/results_tables.py --signoff $(BUILD)/signoff --run $(RUN) --top-run $(top_signoff) --out doc/results_tables.rst
 
-# Sign-off: both levels from their sources to GDS, the kernel read ECO on
-# the top, the command on the partition, the top and the ECO's top, and the
-# checks that it does not make, on the ECO's databases. The top's own run
-# shows that the ECO started from a signed-off database. It runs beside the
-# ECO and writes no record, since the ECO's run records the top. Every step
-# runs even when one before it fails, and the target fails at the end if
-# any did. SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# Sign-off: both levels from their sources to GDS, the command on the
+# partition and on the top as built, the kernel read ECO on the top, the
+# command on the ECO's top, and the checks that it does not make, on the
+# ECO's databases. A top's run takes the partition's LVS from the
+# partition's report, so the partition's run comes first. The top's own run
+# shows that the ECO started from a signed-off database and writes no
+# record, since the ECO's run records the top. Every step runs even when one
+# before it fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) eaves_recon-finish eaves_dhr-finish || status=1; \
-	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/eaves_dhr.toml > $(BUILD)/signoff/eaves_dhr.log 2>&1 & start_run=$$!; \
-	$(MAKE) eaves_dhr-kernel-eco handoff || status=1; \
 	signoff run signoff/eaves_recon.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eaves_dhr.toml || status=1; \
+	$(MAKE) eaves_dhr-kernel-eco handoff || status=1; \
 	signoff run signoff/eaves_dhr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	wait $$start_run || status=1; \
-	grep -h "^SIGNOFF\|^FAIL" $(BUILD)/signoff/eaves_dhr.log || echo "no verdict from the top's run"; \
 	for check in check-reset check-scan check-flat check-targets; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status

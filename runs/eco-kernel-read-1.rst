@@ -194,9 +194,9 @@ Before and after
 ----------------
 
 The clean build of commit 7ac284e (run ``release-7``) signed off the top
-before the ECO as ``eaves_dhr`` and after it as ``eaves_dhr-eco``. Its
-``eaves_dhr`` figures equal those of ``release-6``, whose databases it
-rebuilt exactly. Setup and hold slack by mode and corner at the top's
+before the ECO as ``eaves_dhr`` (in a second run, record ``release-7``) and
+after it as ``eaves_dhr-eco``. Its ``eaves_dhr`` figures equal those of
+``release-6``, whose databases it rebuilt exactly. Setup and hold slack by mode and corner at the top's
 sign-off, and in flat timing (``make check-flat``, slow and fast corners):
 
 ======= ====== ====================== ====================== ====================== ======================

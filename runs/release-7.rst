@@ -4,7 +4,8 @@ Release 1.2: make signoff from a clean checkout
 Release 1.2 is release 1.1 with the kernel SRAM read ECO on its top (record
 ``eco-kernel-read-1``). ``make signoff SIGNOFF_FLAGS=--record`` was run on a
 fresh clone of commit 7ac284e with an empty build folder and the Makefile's
-4 threads, starting at 10:50. It built both levels from their sources to GDS,
+4 threads. It ran from 10:50 to 14:36 (3 h 46 min) and ended with an error,
+explained below. It built both levels from their sources to GDS,
 signed off the top as built in the background, ran the ECO on the top's
 routed database, wrote the hand-off views from the ECO's top, signed off the
 partition and the ECO's top, and ran the project's own checks on the ECO's
@@ -14,6 +15,10 @@ databases.
 
   SIGNOFF PASS eaves_recon: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
   SIGNOFF PASS eaves_dhr-eco: 30 passed; not applicable: lock, rebuilt, faults, record
+  reset_x_check: PASS on RTL
+  reset_x_check: PASS on netlists build/eaves_dhr/synth.v and build/eaves_recon/synth.v
+  scan_flush: PASS partition
+  scan_flush: PASS top
   FLAT PASS in func, shift, capture and mbist at the slow and fast corners,
     with the ECO's bounds (setup at least +0.150 ns, hold at least +0.022 ns)
   check_targets: PASS
@@ -23,7 +28,38 @@ databases.
 written to ``runs/signoff.csv`` there (rows ``eaves_recon`` and
 ``eaves_dhr-eco``) and committed from it.
 
-STATUS
+The target itself did not end cleanly, for a fault of its own recipe. It
+started the top's own sign-off (``signoff/eaves_dhr.toml``, without a
+record) in the background before the partition's run had written its report,
+so that run's LVS found no report to take the partition's LVS from::
+
+  ERROR lvs          11 of 12 items passed, 402 s
+        error inside/eaves_recon: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Its DRC, with the kit's extra decks, then ran beside the ECO's and, after
+that had finished, one extra deck still ran at full CPU for over an hour
+where it takes about three minutes alone. The run was stopped by hand at
+14:05, so the target ends with a failure. The partition's and the ECO's runs
+were not affected. The own checks listed above were run by hand in the same
+build, with the same make targets, while the top's run was in its DRC, and
+passed. The target then ran them again itself, and they passed again. The
+top's run was then
+repeated alone in the same build (``--out build/release/eaves_dhr-start``)
+and passed, with its ``record`` check against release 1.1's rows::
+
+  SIGNOFF PASS eaves_dhr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The Makefile now runs the top's own sign-off after the partition's and
+before the ECO, one run at a time. That order has not yet been run from a
+clean checkout.
+
+``signoff run --release`` was then run on the partition and the ECO's top in
+the same build, each with its own ``--out``::
+
+  SIGNOFF PASS eaves_recon: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS eaves_dhr-eco: 31 passed; not applicable: lock, rebuilt, faults
+
+with ``record`` passing on both against the figures just written.
 
 =================== ============================================== ===================
 step                result                                         time
@@ -37,8 +73,8 @@ kernel read ECO     12 buffers added, 20 read buffers and one tree 6 min
 hand-off views      every mode's SDC read back with equal slacks,  under 3 min
                     26 files in the manifest, the top's from the
                     ECO
-``eaves_recon``     SIGNOFF PASS                                   
-``eaves_dhr-eco``   SIGNOFF PASS, ``frozen`` and every goal        DRC about 20 min
+``eaves_recon``     SIGNOFF PASS
+``eaves_dhr-eco``   SIGNOFF PASS, ``frozen`` and every goal
                     passing
 =================== ============================================== ===================
 

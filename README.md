@@ -20,13 +20,18 @@ partition is in `runs/eaves_recon.png`.
 **Status: signed off, release 1.2 at commit 7ac284e.** One `make signoff`
 from a clean clone of 7ac284e (run `release-7`, `runs/release-7.rst`) built
 release 1.1's databases again from the sources, ran the kernel SRAM read ECO
-on the top's routed database and gave SIGNOFF PASS at `eaves_recon`,
-`eaves_dhr` (the top as built) and `eaves_dhr-eco` (the top after the ECO),
-and every own check passed on the ECO's databases: the four-state reset
+on the top's routed database and gave SIGNOFF PASS at `eaves_recon` and
+`eaves_dhr-eco` (the top after the ECO), and every own check passed on the
+ECO's databases: the four-state reset
 check, the scan flush and capture of every chain, flat timing over the
 hierarchy in every mode at both corners with the ECO's bounds, and the
 targets script. `signoff run --release` then passed on `eaves_recon` and
-`eaves_dhr-eco` in the same build. `signoff/pending` is empty. The figures
+`eaves_dhr-eco` in the same build. The target itself ended with an error:
+it ran the top's own sign-off (`eaves_dhr`, the top as built) beside the
+others and before the partition's report existed, so that run failed its LVS
+and was stopped. Repeated alone in the same build, it gave SIGNOFF PASS. The
+Makefile now runs it after the partition's, which has not yet been run from
+a clean checkout. `signoff/pending` is empty. The figures
 below come from that run, and the final-netlist simulations of the test
 procedures from `runs/test-final-4.rst` on its netlists. The timing of each
 level by mode and corner is in `doc/results.rst`.
