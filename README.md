@@ -93,8 +93,8 @@ and the crop buffer bound, runs the four-state reset check on the RTL, runs
 partition through synthesis, floorplan and placement, holds it to the
 floorplan targets with `scripts/check_floorplan.tcl`, reads the ECO's sign-off
 configuration with `signoff validate`, and runs `signoff --early` on the
-placed partition and on the top's netlist. It took 12
-minutes from a clean clone of db408c0 with an empty HOME on 15 cores.
+placed partition and on the top's netlist. It took 13
+minutes from a clean clone of 030aabf with an empty HOME on 15 cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
