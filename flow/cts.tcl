@@ -72,11 +72,66 @@ foreach sink [tree_sinks $root_net] {
     dict set leaf_buffers [$driver getInst] 1
   }
 }
+# Where the settings give macro_clock_at_reads, an SRAM is clocked like
+# the registers that capture its read data instead: from the parent of the
+# leaf nearest them, by a buffer beside that parent's driver, so that the
+# long wire is the buffer's own. Clocked from beside its pins, the upper
+# kernel SRAM, whose reads are captured 700 um away in the strip, came
+# 0.15 ns after its capture registers.
+proc read_capture_flops {macro} {
+  set flops {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set nets [list [[$macro findITerm "A_DOUT\[$bit\]"] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set sink [$iterm getInst]
+          if {[[$sink getMaster] isSequential]} {
+            lappend flops $sink
+            continue
+          }
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc read_capture_centre {macro} {
+  set sum_x 0
+  set sum_y 0
+  set flops [read_capture_flops $macro]
+  foreach flop $flops {
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
 set fanout_limit 8
 set index 0
+set parent_side_leaves {}
+set at_reads [expr {[info exists macro_clock_at_reads] && $macro_clock_at_reads}]
 foreach {a_clock bist_clock} $bank_clocks {
   set bank [$a_clock getInst]
   lassign [$a_clock getAvgXY] found x y
+  if {$at_reads} {
+    lassign [read_capture_centre $bank] target_x target_y
+  } else {
+    set target_x $x
+    set target_y $y
+  }
   set best ""
   set best_distance 1e12
   foreach leaf [dict keys $leaf_buffers] {
@@ -85,7 +140,7 @@ foreach {a_clock bist_clock} $bank_clocks {
       continue
     }
     lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set distance [expr {abs($leaf_x - $target_x) + abs($leaf_y - $target_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -94,10 +149,15 @@ foreach {a_clock bist_clock} $bank_clocks {
   if {$best eq ""} {
     stage_failed "no leaf buffer near [$bank getName] has a parent with room"
   }
-  # beside the pin edge, which faces down unless the SRAM is mirrored
   set bank_box [$bank getBBox]
   set buffer [odb::dbInst_create $block [$best getMaster] bank_clock_buffer$index]
-  if {$y > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
+  if {$at_reads} {
+    set parent_driver [[[[$best findITerm A] getNet] getFirstOutput] getInst]
+    lassign [$parent_driver getLocation] parent_x parent_y
+    $buffer setLocation [expr {$parent_x + [[$parent_driver getMaster] getWidth]}] $parent_y
+    lappend parent_side_leaves $buffer
+  } elseif {$y > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
+    # beside the pin edge, which faces down unless the SRAM is mirrored
     $buffer setLocation $x [expr {[$bank_box yMax] + [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
   } else {
     $buffer setLocation $x [expr {[$bank_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + 2 * $row_height}]]}]
@@ -134,7 +194,8 @@ if {[info exists clock_sink_reach]} {
   set strays 0
   foreach sink [tree_sinks $root_net] {
     set driver [[$sink getNet] getFirstOutput]
-    if {$driver eq "NULL" || [lsearch -exact $leaves [$driver getInst]] >= 0} {
+    if {$driver eq "NULL" || [lsearch -exact $leaves [$driver getInst]] >= 0
+        || [$driver getInst] in $parent_side_leaves} {
       continue
     }
     lassign [$sink getAvgXY] found x y
@@ -310,6 +371,9 @@ if {[info exists leaf_reach]} {
   set held_boxes {}
   foreach tree_root $tree_roots {
     foreach leaf [tree_leaves $tree_root] {
+      if {$leaf in $parent_side_leaves} {
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set count 0
@@ -456,6 +520,69 @@ if {[info exists tree_slew_limit]} {
   estimate_parasitics -placement
 }
 report_branches cts_tree
+
+# SRAMs clocked at their reads, once the tree's arrivals are known. A
+# buffer that still clocks its SRAM more than 0.05 ns after the mean of the
+# registers that capture the reads takes its input from higher up the
+# tree: the first net whose arrival, plus the buffer's own delay and wire,
+# lands the SRAM at or before that mean. It moves beside that net's driver.
+# Beside the parent of the nearest leaf, the upper kernel SRAM still came
+# 0.13 ns after its registers, since its buffer drives 700 um of wire.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] arrival_max_rise]
+}
+set climbed 0
+foreach buffer $parent_side_leaves {
+  set clock_pin ""
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+      set clock_pin $iterm
+    }
+  }
+  set macro [$clock_pin getInst]
+  set arrivals [lmap flop [read_capture_flops $macro] {pin_arrival [$flop findITerm CLK]}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set arrival [pin_arrival $clock_pin]
+  if {$arrival - $target <= 0.05} {
+    continue
+  }
+  set own_delay [expr {$arrival - [pin_arrival [$buffer findITerm A]]}]
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  set choice {}
+  for {set hop 0} {$hop < 4 && $driver ne "NULL"} {incr hop} {
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      break
+    }
+    set driver [[[$driver_inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [llength [[$driver getNet] getITerms]] - 1 >= $fanout_limit} {
+      break
+    }
+    set estimate [expr {[pin_arrival $driver] + $own_delay}]
+    if {$estimate <= $target} {
+      set choice [list [$driver getNet] [$driver getInst] $estimate]
+      break
+    }
+  }
+  if {![llength $choice]} {
+    utl::warn FLW 53 [format "%s is %.3f ns after its reads' registers, and no tree net higher up lands it earlier" \
+      [$macro getName] [expr {$arrival - $target}]]
+    continue
+  }
+  lassign $choice net parent estimate
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [$parent getLocation] x y
+  $buffer setLocation [expr {$x + [[$parent getMaster] getWidth]}] $y
+  utl::info FLW 59 [format "%s: clock %.3f ns against its reads' registers' %.3f ns, %s moved to %s (%.3f ns estimated)" \
+    [$macro getName] $arrival $target [$buffer getName] [$net getName] $estimate]
+  incr climbed
+}
+if {$climbed} {
+  legalize
+  estimate_parasitics -placement
+}
 
 # The BIST address and control run to all four banks, whose pins allow
 # 0.595 ns of transition at the slow corner. Routed and extracted, these

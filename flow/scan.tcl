@@ -24,8 +24,13 @@ if {[info exists scan_exclude_cells]} {
     lappend excluded {*}[instances_matching $pattern]
   }
 }
+# Spare flops are on no chain, and their clocks are tied low
+lappend excluded {*}[spare_instances]
 if {[info exists scan_exclude_clocks]} {
   foreach inst [$block getInsts] {
+    if {$inst in $excluded} {
+      continue
+    }
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [$inst findITerm SCD] ne "NULL" && [clock_root $clock] in $scan_exclude_clocks} {
       lappend excluded $inst

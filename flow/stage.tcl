@@ -61,8 +61,23 @@ proc check_constraints {} {
   check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
   set log [utl::redirectStringEnd]
   puts -nonewline $log
-  if {[string trim $log] ne ""} {
+
+  # A spare flop's clock is tied low until an ECO wires it up, so its clock
+  # pin alone may be unclocked
+  set spare_clocks 0
+  set rest {}
+  foreach line [split $log \n] {
+    if {[regexp {^\s+spare_\d+_\w+/CLK$} $line]} {
+      incr spare_clocks
+    } elseif {![regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+      lappend rest $line
+    }
+  }
+  if {[string trim [join $rest \n]] ne "" || ($spare_clocks == 0 && [string trim $log] ne "")} {
     stage_failed "check_setup is not clean"
+  }
+  if {$spare_clocks} {
+    utl::info FLW 18 "$spare_clocks spare flops have their clock tied low"
   }
 
   # Until the chains are stitched, scan data inputs are open, and a
@@ -92,13 +107,95 @@ proc scan_pins {} {
   set data {}
   set enable {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     lappend data [$inst findITerm SCD]
     lappend enable [$inst findITerm SCE]
   }
   return [list $data $enable]
+}
+
+# Spare cells: fixed where placement put them and held by dont_touch, so
+# that no repair, resizing or dead-logic sweep of a later stage takes them
+proc spare_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc hold_spares {} {
+  foreach inst [spare_instances] {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Fixes a cell at the free row spot nearest a point (dbu), clear of the
+# boxes already taken, and adds its box to them. Rows are searched nearest
+# first, and each row outward from the point, one site at a time.
+proc fix_near {inst x y taken_name} {
+  upvar $taken_name taken
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    lappend rows [list [expr {abs(([$bounds yMin] + [$bounds yMax]) / 2 - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry distance row
+    set bounds [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set start [expr {[$bounds xMin] + (($x - $width / 2 - [$bounds xMin]) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < [$bounds xMin] || $candidate + $width > [$bounds xMax]} {
+          continue
+        }
+        set box [list $candidate [$bounds yMin] [expr {$candidate + $width}] [$bounds yMax]]
+        set free 1
+        foreach other $taken {
+          lassign $other left bottom right top
+          if {[lindex $box 0] < $right && [lindex $box 2] > $left && [lindex $box 1] < $top && [lindex $box 3] > $bottom} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $candidate [$bounds yMin]
+          $inst setPlacementStatus FIRM
+          lappend taken $box
+          return
+        }
+      }
+    }
+  }
+  stage_failed "no free row spot near [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] um for [$inst getName]"
+}
+
+# Boxes of the fixed cells and of the hard placement blockages (dbu)
+proc fixed_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
 }
 
 # Instances whose hierarchical name starts with a prefix, or matches a

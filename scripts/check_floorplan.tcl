@@ -1,6 +1,6 @@
-# Holds a placed database to the floorplan and scan targets in its level's
-# flow settings (openroad -exit scripts/check_floorplan.tcl, with LEVEL and
-# BUILD set, and DB to name a database other than BUILD/place.odb)
+# Holds a placed database to the floorplan, spare cell and scan targets in
+# its level's flow settings (openroad -exit scripts/check_floorplan.tcl, with
+# LEVEL and BUILD set, and DB to name a database other than BUILD/place.odb)
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -322,6 +322,340 @@ result "routing layers" [expr {[llength $high] ? "FAIL" : "pass"}] \
   [expr {[llength $high] ? "above $top_signal_layer: [lrange $high 0 4]" : "signals up to $top_signal_layer ($wires nets routed)"}]
 result "supply pins" [expr {$supply_misses ? "FAIL" : "pass"}] "VDD and VSS on $supply_layer"
 
+# Spare cells: one cluster spare_NN of the settings' mix at each point of
+# the spare grid, fixed, held and tied off, and near every part of the rows
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  return [expr {$a_left < $b_right && $a_right > $b_left && $a_bottom < $b_top && $a_top > $b_bottom}]
+}
+
+proc separation {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  set dx [expr {max(0, $b_left - $a_right, $a_left - $b_right)}]
+  set dy [expr {max(0, $b_bottom - $a_top, $a_bottom - $b_top)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc counted {count noun} {
+  return "$count $noun[expr {$count == 1 ? "" : "s"}]"
+}
+
+proc first_few {items} {
+  set text [join [lrange $items 0 4] ", "]
+  if {[llength $items] > 5} {
+    append text " and [expr {[llength $items] - 5}] more"
+  }
+  return $text
+}
+
+if {![info exists spare_cells]} {
+  result spares "not used" "no spare_cells in the $level settings"
+} else {
+  # Grid points, laid out as the placement stage does
+  set grid_points {}
+  foreach {region grid} $spare_regions {
+    lassign [lmap value $region {ord::microns_to_dbu $value}] left bottom right top
+    lassign $grid grid_columns grid_rows
+    for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
+      for {set column 0} {$column < $grid_columns} {incr column} {
+        lappend grid_points [list \
+          [expr {$left + ($right - $left) * (2 * $column + 1) / (2 * $grid_columns)}] \
+          [expr {$bottom + ($top - $bottom) * (2 * $row_index + 1) / (2 * $grid_rows)}]]
+      }
+    }
+  }
+
+  # Cells by cluster, from their names
+  set spares {}
+  set misnamed {}
+  array unset members
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    lappend spares $inst
+    if {[regexp {^spare_(\d{2,})_(\w+)$} $name -> number kind]} {
+      lappend members($number) $kind $inst
+    } else {
+      lappend misnamed $name
+    }
+  }
+  set numbers [lsort -dictionary [array names members]]
+  set spare_checks {"spare contents" "spare status" "spare outputs" "spare inputs" \
+    "spare clearance" "spare shift" "spare gap"}
+
+  if {[llength $numbers] == 0} {
+    result "spare clusters" FAIL "none in the database ([llength $spares] cells named spare_*), [llength $grid_points] grid points in the settings"
+    foreach check $spare_checks {
+      result $check FAIL "no spare cells to check"
+    }
+  } else {
+    # Count against the grid
+    set missing {}
+    for {set index 0} {$index < [llength $grid_points]} {incr index} {
+      if {[format %02d $index] ni $numbers} {
+        lappend missing [format spare_%02d $index]
+      }
+    }
+    set ok [expr {[llength $numbers] == [llength $grid_points] && [llength $missing] == 0}]
+    result "spare clusters" [expr {$ok ? "pass" : "FAIL"}] \
+      "[llength $numbers] found for [llength $grid_points] grid points[expr {[llength $missing] ? ", missing [first_few $missing]" : ""}]"
+
+    # Contents: each kind once, on its listed master
+    set incomplete {}
+    set cluster_boxes {}
+    foreach number $numbers {
+      array unset cells
+      foreach {kind inst} $members($number) {
+        set cells($kind) $inst
+      }
+      set faults {}
+      foreach {kind master} $spare_cells {
+        if {![info exists cells($kind)]} {
+          lappend faults "no $kind"
+        } elseif {[[$cells($kind) getMaster] getName] ne $master} {
+          lappend faults "$kind is [[$cells($kind) getMaster] getName]"
+        }
+      }
+      foreach kind [lsort [array names cells]] {
+        if {![dict exists $spare_cells $kind]} {
+          lappend faults "unlisted $kind"
+        }
+      }
+      if {[llength $faults]} {
+        lappend incomplete "spare_$number ([join $faults {, }])"
+      }
+
+      set left {}
+      foreach {kind inst} $members($number) {
+        lassign [box_list [$inst getBBox]] cell_left cell_bottom cell_right cell_top
+        if {$left eq ""} {
+          lassign [list $cell_left $cell_bottom $cell_right $cell_top] left bottom right top
+        }
+        set left [expr {min($left, $cell_left)}]
+        set bottom [expr {min($bottom, $cell_bottom)}]
+        set right [expr {max($right, $cell_right)}]
+        set top [expr {max($top, $cell_top)}]
+      }
+      lappend cluster_boxes spare_$number [list $left $bottom $right $top]
+    }
+    foreach name $misnamed {
+      lappend incomplete "$name (name not spare_NN_kind)"
+    }
+    result "spare contents" [expr {[llength $incomplete] ? "FAIL" : "pass"}] \
+      [expr {[llength $incomplete] ? [first_few $incomplete] : "[llength $numbers] clusters of [join [dict keys $spare_cells] {, }]"}]
+
+    # Fixed and dont_touch
+    set unheld {}
+    foreach inst $spares {
+      set status [$inst getPlacementStatus]
+      if {$status ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+        lappend unheld "[$inst getName] $status[expr {[$inst isDoNotTouch] ? "" : " without dont_touch"}]"
+      }
+    }
+    result "spare status" [expr {[llength $unheld] ? "FAIL" : "pass"}] \
+      [expr {[llength $unheld] ? [first_few $unheld] : "[llength $spares] cells FIRM or LOCKED and dont_touch"}]
+
+    # Outputs open, inputs on nets that a tie cell alone drives
+    set tie_pins [list [join $tie_low /] [join $tie_high /]]
+    set driven_outputs {}
+    set untied_inputs {}
+    set input_count 0
+    set tie_nets {}
+    foreach inst $spares {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[$mterm getName]"
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend driven_outputs "$pin on [$net getName]"
+          }
+          continue
+        }
+        incr input_count
+        if {$net eq "NULL"} {
+          lappend untied_inputs "$pin open"
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[[$other getMTerm] getIoType] in {OUTPUT INOUT}} {
+            lappend drivers "[[[$other getInst] getMaster] getName]/[[$other getMTerm] getName]"
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] in {INPUT INOUT}} {
+            lappend drivers "port [$port getName]"
+          }
+        }
+        if {[llength $drivers] != 1 || [lindex $drivers 0] ni $tie_pins} {
+          lappend untied_inputs "$pin on [$net getName] ([expr {[llength $drivers] ? "driven by [join $drivers { and }]" : "no driver"}])"
+        } else {
+          dict set tie_nets [$net getName] [expr {[$net getITermCount] - 1}]
+        }
+      }
+    }
+    result "spare outputs" [expr {[llength $driven_outputs] ? "FAIL" : "pass"}] \
+      [expr {[llength $driven_outputs] ? [first_few $driven_outputs] : "every output open"}]
+    set widest [expr {[dict size $tie_nets] ? [tcl::mathfunc::max {*}[dict values $tie_nets]] : 0}]
+    set detail "$input_count pins on [dict size $tie_nets] tie nets of up to $widest loads"
+    if {[llength $untied_inputs]} {
+      result "spare inputs" FAIL "[llength $untied_inputs] of $input_count pins off a tie net, [first_few $untied_inputs]"
+    } elseif {[info exists tie_sharing]} {
+      set tie_fanout [lindex $tie_sharing 0]
+      result "spare inputs" [expr {$widest <= $tie_fanout ? "pass" : "FAIL"}] "$detail, against $tie_fanout"
+    } else {
+      result "spare inputs" pass $detail
+    }
+
+    # Clear of halos, keep-outs and hard blockages
+    set obstacles {}
+    foreach inst $macros {
+      set halo [list $macro_halo $macro_halo]
+      if {[info exists partitions] && [dict exists $partitions [$inst getName]]} {
+        set halo $partition_halo
+      }
+      lassign [lmap value $halo {ord::microns_to_dbu $value}] halo_x halo_y
+      lassign [box_list [$inst getBBox]] left bottom right top
+      lappend obstacles "halo of [$inst getName]" [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] \
+        [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
+    }
+    foreach box $spare_keepouts {
+      lappend obstacles "keep-out [join $box { }]" [lmap value $box {ord::microns_to_dbu $value}]
+    }
+    set hard_blockages {}
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        lappend hard_blockages [box_list [$blockage getBBox]]
+        lappend obstacles "blockage [lmap value [box_list [$blockage getBBox]] {microns $value}]" \
+          [box_list [$blockage getBBox]]
+      }
+    }
+    set crossings {}
+    set nearest {}
+    foreach {cluster box} $cluster_boxes {
+      foreach {label obstacle} $obstacles {
+        if {[overlaps $box $obstacle]} {
+          lappend crossings "$cluster in $label"
+        }
+        set distance [separation $box $obstacle]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $cluster $label]
+        }
+      }
+    }
+    set counts "[counted [llength $macros] halo], [counted [llength $spare_keepouts] keep-out]\
+      and [counted [llength $hard_blockages] {hard blockage}]"
+    if {[llength $crossings]} {
+      result "spare clearance" FAIL [first_few $crossings]
+    } elseif {$nearest eq ""} {
+      result "spare clearance" pass "no halo, keep-out or hard blockage in the level"
+    } else {
+      lassign $nearest distance cluster label
+      result "spare clearance" pass [format "clear of %s, nearest %s at %.2f um from the %s" \
+        $counts $cluster [microns [expr {round($distance)}]] $label]
+    }
+
+    # Each grid point has a cluster centred within spare_shift of it
+    set centres {}
+    foreach {cluster box} $cluster_boxes {
+      lassign $box left bottom right top
+      lappend centres [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+    }
+    set farthest 0
+    set stranded {}
+    foreach point $grid_points {
+      lassign $point x y
+      set closest {}
+      foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$closest eq "" || $distance < $closest} {
+          set closest $distance
+        }
+      }
+      if {$closest > [ord::microns_to_dbu $spare_shift]} {
+        lappend stranded [format "%.2f, %.2f" [microns $x] [microns $y]]
+      } else {
+        set farthest [expr {max($farthest, $closest)}]
+      }
+    }
+    result "spare shift" [expr {[llength $stranded] ? "FAIL" : "pass"}] \
+      [expr {[llength $stranded] ? "no cluster within $spare_shift um of [first_few $stranded]" : \
+        [format "every grid point within %.2f um of a cluster's centre, against %s um" [microns $farthest] $spare_shift]}]
+
+    # Largest gap: the rows outside hard blockages, sampled about every
+    # 10 um along their centre lines
+    set step [ord::microns_to_dbu 10]
+    set samples 0
+    set worst {}
+    foreach row [$block getRows] {
+      lassign [box_list [$row getBBox]] row_left row_bottom row_right row_top
+      set stretches [list [list $row_left $row_right]]
+      foreach blocked $hard_blockages {
+        lassign $blocked left bottom right top
+        if {$bottom >= $row_top || $top <= $row_bottom} {
+          continue
+        }
+        set remaining {}
+        foreach stretch $stretches {
+          lassign $stretch from to
+          if {$right <= $from || $left >= $to} {
+            lappend remaining $stretch
+            continue
+          }
+          if {$left > $from} {
+            lappend remaining [list $from $left]
+          }
+          if {$right < $to} {
+            lappend remaining [list $right $to]
+          }
+        }
+        set stretches $remaining
+      }
+      set y [expr {($row_bottom + $row_top) / 2}]
+      foreach stretch $stretches {
+        lassign $stretch from to
+        set pieces [expr {max(1, int(ceil(double($to - $from) / $step)))}]
+        for {set piece 0} {$piece <= $pieces} {incr piece} {
+          set x [expr {$from + ($to - $from) * $piece / $pieces}]
+          incr samples
+          set closest {}
+          foreach centre $centres {
+            lassign $centre centre_x centre_y
+            set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+            if {$closest eq "" || $distance < $closest} {
+              set closest $distance
+            }
+          }
+          if {$worst eq "" || $closest > [lindex $worst 0]} {
+            set worst [list $closest $x $y]
+          }
+        }
+      }
+    }
+    if {$worst eq ""} {
+      result "spare gap" FAIL "no row outside the hard blockages to sample"
+    } else {
+      lassign $worst distance x y
+      result "spare gap" [expr {[microns $distance] <= $spare_gap ? "pass" : "FAIL"}] \
+        [format "largest %.2f um, at %.2f, %.2f, against %s um (%d points)" \
+          [microns $distance] [microns $x] [microns $y] $spare_gap $samples]
+    }
+  }
+}
+
 # The next element of a chain after a net: a scan data pin, a latch's data
 # pin or a scan output port, searched for through the buffers and delay
 # cells that repair put on the way
@@ -363,12 +697,14 @@ proc next_on_chain {net} {
 
 # Scan chains: from each scan input port along scan data pins to a scan
 # output port. Before stitching every scan data input is open, and the
-# check says so rather than passing on chains that do not exist.
+# check says so rather than passing on chains that do not exist. Spare
+# flops are on no chain and their scan data inputs are tied, so they are
+# left out of the count.
 set scan_flops 0
 set open_inputs 0
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
-  if {$scan_in ne "NULL"} {
+  if {$scan_in ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     if {[$scan_in getNet] eq "NULL"} {
       incr open_inputs

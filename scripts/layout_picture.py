@@ -1,6 +1,6 @@
 # Layout picture of a placed or routed DEF, for the README and the run records.
 # klayout -zz -r scripts/layout_picture.py -rd layout=FILE.def -rd png=FILE.png [-rd lefs="A.lef B.lef"] [-rd width=800]
-#   [-rd hide="TopMetal2"]
+#   [-rd hide="TopMetal2"] [-rd mark="spare_"]
 import os
 import pya
 
@@ -13,6 +13,7 @@ lef_files = [
 lef_files += [os.path.abspath(path) for path in globals().get("lefs", "").split()]
 image_width = int(globals().get("width", "800"))
 hidden = globals().get("hide", "").split()
+marked = globals().get("mark", "")
 
 # LEF views of the cells and macros
 options = pya.LoadLayoutOptions()
@@ -36,6 +37,24 @@ for index, layer in enumerate(view.each_layer()):
     layer.dither_pattern = 5
     if any(layer.source_name.startswith(name) or layer.name.startswith(name) for name in hidden):
         layer.visible = False
+
+# Instances whose names start with the mark, such as the spare cells, as
+# solid boxes 10 um larger all round, so that a 4 um row stays visible
+if marked:
+    cellview = view.active_cellview()
+    layout_db = cellview.layout()
+    marker = layout_db.layer(pya.LayerInfo(1000, 0, "marked"))
+    margin = int(10.0 / layout_db.dbu)
+    for instance in cellview.cell.each_inst():
+        name = instance.property(1)
+        if name is not None and str(name).startswith(marked):
+            cellview.cell.shapes(marker).insert(instance.bbox().enlarged(margin, margin))
+    view.add_missing_layers()
+    for layer in view.each_layer():
+        if layer.source_name.startswith("marked") or layer.name.startswith("marked"):
+            layer.fill_color = 0xff2020
+            layer.frame_color = 0xff2020
+            layer.dither_pattern = 0
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)

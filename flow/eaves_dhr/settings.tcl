@@ -13,22 +13,35 @@ set scan_exclude_clocks {jtag_tck}
 # and left nothing of the 50% output share at functional speed.
 set scan_end_lockup 0
 
-# Outline: an L, with the northeast notch left to the DRAM controller.
-# Corners run counter-clockwise from the origin. The core keeps 16 sites
-# and 2 rows from the outline, and the notch by the same margins.
-set die_area {0 0  4039.76 0  4039.76 952.56  3550.08 952.56  3550.08 1697.22  0 1697.22}
-set core_area {7.68 7.56  4032.08 7.56  4032.08 944.40  3542.40 944.40  3542.40 1693.44  7.68 1693.44}
-set notch {3550.08 952.56 4039.76 1697.22}
+# Strip: the top's rows along the south edge, under the partitions and the
+# kernel SRAMs. Its height is set by the east-west tracks that its buses
+# need where they pass the AHB pins (see the routing settings), and every
+# place north of it is given from its top edge.
+set strip_rows 28
+set strip_top [format %.2f [expr {7.56 + $strip_rows * 3.78}]]
+proc north_of_strip {offset} {
+  return [format %.2f [expr {$::strip_top + $offset}]]
+}
+
+# Outline: an L, with the northeast notch left to the DRAM controller
+# (489.68 x 744.66 um). Corners run counter-clockwise from the origin. The
+# core keeps 16 sites and 2 rows from the outline, and the notch by the
+# same margins.
+set notch_bottom [north_of_strip 839.16]
+set die_top [north_of_strip 1583.82]
+set die_area [list 0 0  4039.76 0  4039.76 $notch_bottom  3550.08 $notch_bottom  3550.08 $die_top  0 $die_top]
+set core_area [list 7.68 7.56  4032.08 7.56  4032.08 [north_of_strip 831.00]  3542.40 [north_of_strip 831.00] \
+  3542.40 [north_of_strip 1580.04]  7.68 [north_of_strip 1580.04]]
+set notch [list 3550.08 $notch_bottom 4039.76 $die_top]
 
 # Partitions: a 2 x 2 cluster in R0. Origins are multiples of 19.68 um in x
 # (sites and TopMetal1 tracks alike) and of 3.78 um in y (rows), which makes
 # the channels 23.04 um wide and 26.46 um high.
-set partitions {
-  u_recon0 {19.68 117.18}
-  u_recon1 {1790.88 117.18}
-  u_recon2 {19.68 918.54}
-  u_recon3 {1790.88 918.54}
-}
+set partitions [list \
+  u_recon0 [list 19.68 [north_of_strip 3.78]] \
+  u_recon1 [list 1790.88 [north_of_strip 3.78]] \
+  u_recon2 [list 19.68 [north_of_strip 805.14]] \
+  u_recon3 [list 1790.88 [north_of_strip 805.14]]]
 set partition_halo {3.84 3.78}
 
 # Kernel SRAMs: back to back in a column at the arm's east edge. The lower
@@ -36,10 +49,9 @@ set partition_halo {3.84 3.78}
 # mirrored to face the band at the notch's corner, where the height
 # registers and the east end of copy 3's channel meet. TopMetal1 over both
 # carries the wires between the two.
-set kernel_macros {
-  u_kernel_store.u_kernel0.u_macro {3605.36 124.74 R0}
-  u_kernel_store.u_kernel1.u_macro {3605.36 471.28 MX}
-}
+set kernel_macros [list \
+  u_kernel_store.u_kernel0.u_macro [list 3605.36 [north_of_strip 11.34] R0] \
+  u_kernel_store.u_kernel1.u_macro [list 3605.36 [north_of_strip 357.88] MX]]
 set kernel_halo 10.08
 
 # The column between u_recon1 and the kernel SRAMs, from the strip to the
@@ -47,9 +59,8 @@ set kernel_halo 10.08
 # ribbon of the combiner (-1.56 ns at placement). At 33 um its top end,
 # where the upper SRAM's data and address turn east to the pins, kept one
 # congested edge after 100 rounds of global routing, so it is 52 um wide.
-set wire_columns {
-  {3542.88 114.66 3595.28 817.82}
-}
+set wire_columns [list \
+  [list 3542.88 [north_of_strip 1.26] 3595.28 [north_of_strip 704.42]]]
 set macro_halo $kernel_halo
 
 # Placement guides: the height registers in the band at the notch's
@@ -57,23 +68,21 @@ set macro_halo $kernel_halo
 # placer, which spreads them along the strip. Guided into boxes at
 # mid-length they piled up at the boxes' edges, and 745 nets crossed the
 # strip there against about 500 elsewhere.
-set guides {
-  u_height_packer {3819.68 817.82 4022.00 944.40}
-}
+set guides [list \
+  u_height_packer [list 3819.68 [north_of_strip 704.42] 4022.00 [north_of_strip 831.00]]]
 
 # Ports, each row along one straight edge: layer, edge, where the edge
 # lies, and the span along it
-set pin_rows {
-  {pixel_*} {Metal3 west 0 10.00 100.00}
-  {ahb_*} {Metal4 south 0 2650.00 3300.00}
-  {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00}
-  {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00}
-  {height_*} {Metal4 north 952.56 3819.68 4029.68}
-}
+set pin_rows [list \
+  {pixel_*} {Metal3 west 0 10.00 100.00} \
+  {ahb_*} {Metal4 south 0 2650.00 3300.00} \
+  {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00} \
+  {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00} \
+  {height_*} [list Metal4 north $notch_bottom 3819.68 4029.68]]
 
 # Routing. Diodes for the partition pins go no higher than this row (um),
 # the top of the strip.
-set partition_pin_row 107.56
+set partition_pin_row [north_of_strip -5.84]
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
 set top_signal_layer TopMetal1
@@ -105,6 +114,10 @@ set clock_sink_reach 200
 # buffers 1.6 to 2.7 mm away in the strip (height registers 0.62 ns after
 # the mean of the port registers at the tree stage, against 0.15 ns this way).
 set tree_over_blocks 1
+# Each kernel SRAM is clocked from the tree where the registers that
+# capture its reads are, by its own buffer beside that branch's driver
+# (see the tree stage)
+set macro_clock_at_reads 1
 # Leaf buffers more than this from the centre of their sinks after
 # legalization are put back there (um)
 set leaf_reach 50
@@ -128,18 +141,43 @@ set top_strap_pitch 100.00
 
 # Supply taps on TopMetal2, six a rail: one over each partition and two
 # over the top's own logic (the strip and the arm)
-set taps {
-  u_recon0 {893.76 504.63}
-  u_recon1 {2664.96 504.63}
-  u_recon2 {893.76 1305.99}
-  u_recon3 {2664.96 1305.99}
-  strip {1776.00 60.48}
-  arm {3799.68 564.06}
-}
+set taps [list \
+  u_recon0 [list 893.76 [north_of_strip 391.23]] \
+  u_recon1 [list 2664.96 [north_of_strip 391.23]] \
+  u_recon2 [list 893.76 [north_of_strip 1192.59]] \
+  u_recon3 [list 2664.96 [north_of_strip 1192.59]] \
+  strip [list 1776.00 [format %.2f [expr {(7.56 + $strip_top) / 2}]]] \
+  arm [list 3799.68 [north_of_strip 450.66]]]
 
 # Placement
 set place_density 0.50
 set legal_reach {1000 1000}
+# Kernel SRAM reads. The upper SRAM faces the band at the notch, and the
+# registers that capture its data stand in the strip, so each of its bits
+# crosses both SRAMs on a net of over 700 um. On the placer's own weak
+# drivers the worst bit kept +0.020 ns at sign-off. A read bit whose
+# capture registers stand more than 100 um from its pin gets a
+# sg13g2_buf_8 behind its first inverter, both fixed beside the pin.
+set macro_read_driver {sg13g2_buf_8 100}
+# Shared ties as in the partition: up to 8 pins (the kit's fanout limit),
+# each within 25 um of the tie's point
+set tie_sharing {8 25.0}
+
+# Spare cells for metal-only ECOs, in the partition's mix: a row of 18
+# clusters along the strip (pitch 224 um) and two in the band at the
+# notch's corner (pitch 245 um), derived in the specification's floorplan
+# section. The flop's clock is tied low, as in the partition.
+set spare_cells {
+  nand2 sg13g2_nand2_2  and2 sg13g2_and2_2  nor2 sg13g2_nor2_2  or2 sg13g2_or2_2
+  inv2 sg13g2_inv_2  inv8 sg13g2_inv_8  buf2 sg13g2_buf_2  buf8 sg13g2_buf_8
+  mux2 sg13g2_mux2_2  flop sg13g2_sdfrbpq_1
+}
+set spare_regions [list \
+  [list 7.68 7.56 4032.00 $strip_top] {18 1} \
+  [list 3542.88 [north_of_strip 706.86] 4032.00 [north_of_strip 831.00]] {2 1}]
+set spare_keepouts $wire_columns
+set spare_shift 60
+set spare_gap 200
 
 # Targets held by scripts/check_floorplan
 set target_utilization 54.0

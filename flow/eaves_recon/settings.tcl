@@ -73,6 +73,30 @@ set place_density 0.60
 # banks' halos, so that 9% of the pins end up 25 to 44 um from theirs.
 set tie_sharing {8 25.0}
 
+# Spare cells for metal-only ECOs, a cluster at each point of a grid of
+# 8 x 3 over the logic band (pitch 218 x 141 um, derived in the
+# specification's floorplan section). A cluster holds two-input gates of
+# both polarities, inverters and buffers of two strengths, a 2:1 mux and a
+# scan flop with an asynchronous reset. The flop's clock is tied low like
+# its other inputs: a spare flop is wired into a tree leaf only by the ECO
+# that uses it.
+set spare_cells {
+  nand2 sg13g2_nand2_2  and2 sg13g2_and2_2  nor2 sg13g2_nor2_2  or2 sg13g2_or2_2
+  inv2 sg13g2_inv_2  inv8 sg13g2_inv_8  buf2 sg13g2_buf_2  buf8 sg13g2_buf_8
+  mux2 sg13g2_mux2_2  flop sg13g2_sdfrbpq_1
+}
+set spare_regions {
+  {0.48 3.78 1747.68 427.14} {8 3}
+}
+# The pin band along the south edge, where the port registers stand
+set spare_keepouts {
+  {349.60 3.78 1398.56 30.00}
+}
+# A cluster goes at most this far from its grid point (um), and every
+# point of the rows lies within spare_gap of a cluster's centre
+set spare_shift 60
+set spare_gap 200
+
 # Targets held by scripts/check_floorplan
 set target_utilization 52.0
 set utilization_tolerance 1.0
