@@ -6,10 +6,10 @@
 #   make eaves_dhr-place       top through placement, on the partition's views
 #   make eaves_dhr-eco         top on through routing and the ECO on its routed database
 #   make eaves_dhr-finish      top on through scan, tree, routing and ECO to its GDS
-#   make eaves_dhr-kernel-eco  kernel SRAM read ECO on the top's routed database
 #   make check-eaves_recon     floorplan and scan targets on the placed partition
 #   make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC and manifest of both levels
 #   make doc-tables            tables of the test and integration notes, from the final results
+#   make decap-report          count, area and places of the decap cells of both levels
 #   make results-tables RUN=.. timing, clock, power and IR tables from both sign-off runs
 #   make sim-final             scan and memory BIST simulations of the final netlists
 #   make sim-final-sdf         the same with each corner's SDF (after sim-final)
@@ -169,7 +169,8 @@ sdc_late_eaves_dhr := constraints/eaves_dhr/flow.sdc
 late_inputs = $(flow_late) $(FLOW)/$(1)/settings.tcl $(call sdc_files,$(1)) \
   $(sdc_late_$(1)) $(kit_files)
 gds_macros_eaves_dhr = --macro $(views)/eaves_recon.lef $(BUILD)/eaves_recon/final.gds
-# The top's TopMetal2 straps, 30 um wide, would hide the rest of its picture
+# The spare cells are marked in red. The top's TopMetal2 straps, 30 um wide,
+# would hide the rest of its picture.
 picture_options_eaves_dhr = -rd lefs=$(views)/eaves_recon.lef -rd hide=TopMetal2
 
 define late_rules
@@ -211,7 +212,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.inputs $(BUILD)/$(1)/eco.odb
 	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/logs/gds.log
 	@klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD)/$(1)/final.def \
-	  -rd png=$(BUILD)/$(1)/$(1).png $(picture_options_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  -rd png=$(BUILD)/$(1)/$(1).png -rd mark=spare_ $(picture_options_$(1)) > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 	  || { rm -f $(BUILD)/$(1)/final.odb; tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
 .PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-eco $(1)-finish
@@ -225,47 +226,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 eaves_recon-finish: $(views)/views.done
 
-# Kernel SRAM read ECO on the top's routed database (release 1.1), in a
-# build folder of its own. It starts from sign-off's parasitics of that
-# database and writes its products under the finish stage's names, so the
-# views, hand-off and checks read them as they read the top's.
-eco_build := $(BUILD)/eaves_dhr_eco
-eco_start := $(BUILD)/eaves_dhr/final.odb
-
-$(eco_build)/eco.inputs: FORCE
-	$(call stamp,eco/kernel_read.tcl signoff/eaves_dhr.toml signoff/eaves_dhr.common.toml $(flow_late) \
-	  $(FLOW)/eaves_dhr/settings.tcl $(call sdc_files,eaves_dhr) $(kit_files) $(FLOW)/stream_gds.py scripts/layout_picture.py \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
-
-$(eco_build)/final.odb: $(eco_build)/eco.inputs $(eco_start) $(BUILD)/eaves_recon/final.gds
-	@mkdir -p $(eco_build)/logs $(eco_build)/reports
-	@echo "eaves_dhr: sign-off parasitics of the start"
-	@signoff run signoff/eaves_dhr.toml --only parasitics --out $(eco_build)/start > $(eco_build)/logs/start_parasitics.log 2>&1 \
-	  || { tail -20 $(eco_build)/logs/start_parasitics.log; exit 1; }
-	@grep -q "^PASS  parasitics" $(eco_build)/logs/start_parasitics.log \
-	  || { cat $(eco_build)/logs/start_parasitics.log; echo "no sign-off parasitics of the start"; exit 1; }
-	@echo "eaves_dhr: kernel read ECO"
-	@LEVEL=eaves_dhr BUILD=$(eco_build) SDC=constraints/eaves_dhr/func.sdc PARTITION_VIEWS=$(views) \
-	  ECO_START=$(eco_start) ECO_PARASITICS=$(eco_build)/start/parasitics \
-	  $(call timed,eco,$(eco_build)/logs/eco.time) \
-	  openroad -no_splash -exit eco/kernel_read.tcl > $(eco_build)/logs/eco.log 2>&1 \
-	  || { rm -f $@; tail -40 $(eco_build)/logs/eco.log; exit 1; }
-	@grep -h "FLW-008[0-9]" $(eco_build)/logs/eco.log | cut -c1-240 || true
-	@cat $(eco_build)/logs/eco.time 2>/dev/null || true
-	@echo "eaves_dhr: ECO gds"
-	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $(eco_build)/final.def $(eco_build)/final.gds $(gds_macros_eaves_dhr) \
-	  > $(eco_build)/logs/gds.log 2>&1 || { rm -f $@; tail -20 $(eco_build)/logs/gds.log; exit 1; }
-	@tail -3 $(eco_build)/logs/gds.log
-	@klayout -zz -r scripts/layout_picture.py -rd layout=$(eco_build)/final.def \
-	  -rd png=$(eco_build)/eaves_dhr.png $(picture_options_eaves_dhr) > $(eco_build)/logs/picture.log 2>&1 \
-	  || { rm -f $@; tail -20 $(eco_build)/logs/picture.log; exit 1; }
-
-.PHONY: eaves_dhr-kernel-eco
-eaves_dhr-kernel-eco: $(eco_build)/final.odb
-
-# The top's hand-off and checks take the ECO's databases
-top_final := $(eco_build)
-top_signoff := eaves_dhr-eco
+# The top's hand-off and checks take its own final databases
+top_final := $(BUILD)/eaves_dhr
+top_signoff := eaves_dhr
 
 # Hand-off views of both levels in build/handoff: GDS, abstract LEF,
 # Liberty for each corner, netlist, parasitics for each corner, the
@@ -328,10 +291,21 @@ test-tables:
 # Floorplan tables of the integration notes, from both final databases
 .PHONY: integration-tables doc-tables
 integration-tables:
-	TOP_BUILD=$(top_final) TAPS_BUILD=$(BUILD)/eaves_dhr PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
+	TOP_BUILD=$(top_final) PARTITION_BUILD=$(BUILD)/eaves_recon TABLES_OUT=doc/integration_tables.rst \
 	  openroad -no_splash -exit scripts/integration_tables.tcl
 
 doc-tables: test-tables integration-tables
+
+# Decap cells of both final databases: count, area, and where they stand
+# against the clock tree's leaf buffers and the SRAMs' pin edges (the probe
+# of run record decap-fill-1, here only reporting)
+.PHONY: decap-report
+decap-report:
+	@for level in $(LEVELS); do mkdir -p $(CHECKS)/decaps/$$level; \
+	  LEVEL=$$level BUILD=$(CHECKS)/decaps/$$level DECAP_START=$(call final_of,$$level)/final.odb DECAP_REFILL=0 \
+	    openroad -no_splash -exit scripts/decap_probe.tcl > $(CHECKS)/decaps/$$level.log 2>&1 \
+	    || { tail -20 $(CHECKS)/decaps/$$level.log; exit 1; }; \
+	  cat $(CHECKS)/decaps/$$level/reports/decap_probe.txt; done
 
 # Timing by mode and corner, clocks, power and IR of both levels, from their
 # sign-off reports (RUN names the run in runs/runs.csv)
@@ -341,24 +315,21 @@ results-tables:
 	python3 scripts/results_tables.py --signoff $(BUILD)/signoff --run $(RUN) --top-run $(top_signoff) --out doc/results_tables.rst
 
 # Sign-off: both levels from their sources to GDS, the command on the
-# partition and on the top as built, the kernel read ECO on the top, the
-# command on the ECO's top, and the checks that it does not make, on the
-# ECO's databases. A top's run takes the partition's LVS from the
-# partition's report, so the partition's run comes first. The top's own run
-# shows that the ECO started from a signed-off database and writes no
-# record, since the ECO's run records the top. Every step runs even when one
-# before it fails, and the target fails at the end if any did.
-# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+# partition and then on the top, whose run takes the partition's LVS from
+# the partition's report, the hand-off views, and the checks that the
+# command does not make, the final-netlist simulations of the test
+# procedures among them. Every step runs even when one before it fails, and
+# the target fails at the end if any did. SIGNOFF_FLAGS=--record renews the
+# figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) eaves_recon-finish eaves_dhr-finish || status=1; \
 	signoff run signoff/eaves_recon.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/eaves_dhr.toml || status=1; \
-	$(MAKE) eaves_dhr-kernel-eco handoff || status=1; \
-	signoff run signoff/eaves_dhr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-reset check-scan check-flat check-targets; do \
+	signoff run signoff/eaves_dhr.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff decap-report || status=1; \
+	for check in check-reset check-scan check-flat check-targets sim-final; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status
 
@@ -371,7 +342,6 @@ ci:
 	$(MAKE) check-reset-rtl
 	signoff run signoff/eaves_dhr.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/eaves_recon.toml --only lock,design,bench,mutants,coverage
-	signoff validate signoff/eaves_dhr_eco.toml
 	$(MAKE) eaves_recon-place
 	$(MAKE) check-eaves_recon
 	signoff run signoff/eaves_recon.toml --early $(BUILD)/eaves_recon/place.odb
@@ -428,9 +398,8 @@ check-scan-top:
 # and parasitics of the sign-off runs unless these name others
 FLAT_MODES := func shift capture mbist
 FLAT_CORNERS := slow fast
-# The top is the ECO's, and the ECO's own targets hold: setup at least
-# 0.150 ns, and hold as in release 1.1, whose worst path lies inside the
-# partition
+# Setup at least 0.150 ns, and hold no worse than release 1.2's, whose
+# worst path lies inside the partition
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(top_signoff)/layout/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(top_signoff)/parasitics/*CORNER*.spef
 FLAT_SETUP_MIN ?= 0.150

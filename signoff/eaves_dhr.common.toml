@@ -1,5 +1,4 @@
-# eaves_dhr, the top level: modes, macros, crossings, structure and power,
-# shared by the released top and its ECO
+# eaves_dhr, the top level: modes, macros, crossings, structure and power
 design = "design.json"
 
 # Timing modes

@@ -65,3 +65,11 @@ reason = "With 10 CORDIC iterations the quadrant offset and every angle step add
 # Power: the activity of the top's workload run at this copy
 [power]
 workload = "test=workload"
+
+# Release 2.0's own target: power within 2% of release 1.2 (15.60 mW at the
+# workload, run release-7) plus the leakage of the decap cells in the fill
+# (21,782 sg13g2_decap_8 and 5,086 sg13g2_decap_4, 0.019 mW at the typical
+# corner)
+[[goal]]
+figure = "power_mw"
+max = 15.93
