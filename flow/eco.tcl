@@ -168,7 +168,7 @@ if {[info exists router_ceiling]} {
   set_global_routing_layer_adjustment $router_ceiling 1.0
   set_global_routing_layer_adjustment $top_signal_layer 0.0
 }
-set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair rounds. Repair sees the extracted parasitics on the nets that it
 # leaves alone and none on the nets that it makes (EST-0027, wire load

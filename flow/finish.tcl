@@ -8,18 +8,35 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# Fill: the route stage filled every row before detailed routing, so a
-# second pass must find no gap
-filler_placement -prefix FINAL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set late_fill 0
+# Decaps. The route stage filled every row, and the fill now gives way to
+# the kit's decap cells wherever they fit, with the two narrowest fill cells
+# in the one to three sites that they leave. A decap has no pin but its
+# supplies, and routed Metal1 is only the via pads on the cells' own pins,
+# so nothing is routed again. With the decaps in the fill before detailed
+# routing, the top's ECO stage then made no progress in its detailed
+# routing for over half an hour (run record decap-fill-1). The placer fills greedily from the widest cell, so
+# sg13g2_fill_8 and fill_4 stay out of the list.
+set fill_before 0
 foreach inst [$block getInsts] {
-  if {[string match FINAL_* [$inst getName]]} {
-    incr late_fill
+  if {[[$inst getMaster] isFiller]} {
+    incr fill_before
   }
 }
-if {$late_fill} {
-  stage_failed "$late_fill fill cells were still missing after routing"
+remove_fillers
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decaps 0
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_decap_* [$master getName]]} {
+    incr decaps
+    set decap_area [expr {$decap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
 }
+if {$fill_before == 0 || $decaps == 0} {
+  stage_failed "$fill_before fill cells before and $decaps decap cells after the refill"
+}
+utl::info FLW 19 [format "%d fill cells gave way to %d decap cells (%.0f um2)" $fill_before $decaps $decap_area]
 check_placement -verbose
 global_connect
 check_supplies

@@ -135,10 +135,8 @@ write_guides $build/route.guide
 write_db $build/groute.odb
 
 # Fill before detailed routing, so the router sees the final rows. The
-# kit's decap cells go first and the two narrowest fill cells take the one
-# to three sites that they leave. With the decaps in place before detailed
-# routing the kit's deck found no M1.b marker (run record decap-fill-1).
-set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# finish stage puts the decap cells in its place.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
