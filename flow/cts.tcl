@@ -59,6 +59,90 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
+# Tree buffers over the kit's fanout limit. The builder's upper levels are
+# not held to the cluster size: with shared ties at the top it gave TCK's
+# root 16 buffers to drive. Such a net's sinks are split into groups of at
+# most 8 by place, each behind a new buffer of the driver's size at the
+# group's centre, so every sink of that net gains the same one buffer.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $fanout_limit} {
+    continue
+  }
+  set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  set sinks [lsort -integer -index 1 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set name [$net getName]_split$group
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_buffer]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block $name]
+    $group_net setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+  }
+  utl::info FLW 25 "[$net getName]: [llength $sinks] sinks split into $groups groups, each behind a new [[[$driver getInst] getMaster] getName]"
+  incr split
+}
+
+# The TDO flop's clock inverter, fixed beside the jtag_tdo pin, where the
+# settings ask for it, is driven from its tree's root net. The builder
+# clustered it with TAP flops 1.5 mm away, and the launch on TCK's falling
+# edge then left +0.148 ns of the output budget at sign-off.
+if {[info exists tdo_clock_from_root] && $tdo_clock_from_root} {
+  set tdo_flops [instances_matching {u_tap.jtag_tdo$*}]
+  if {[llength $tdo_flops] != 1} {
+    stage_failed "[llength $tdo_flops] TDO flops found, one expected"
+  }
+  set tdo_inverter [[[[lindex $tdo_flops 0] findITerm CLK] getNet] getFirstOutput]
+  if {$tdo_inverter eq "NULL" || ![string match sg13g2_inv* [[[$tdo_inverter getInst] getMaster] getName]]} {
+    stage_failed "the TDO flop's clock does not come from an inverter"
+  }
+  set tdo_input [[$tdo_inverter getInst] findITerm A]
+  set root_buffers {}
+  foreach iterm [[[$block findBTerm jtag_tck] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend root_buffers [$iterm getInst]
+    }
+  }
+  if {[llength $root_buffers] != 1} {
+    stage_failed "[llength $root_buffers] buffers on the jtag_tck port's net, one expected"
+  }
+  set tck_root [[[lindex $root_buffers 0] findITerm X] getNet]
+  set old_net [[$tdo_input getNet] getName]
+  $tdo_input disconnect
+  $tdo_input connect $tck_root
+  utl::info FLW 26 "TDO clock inverter moved from $old_net to the root net [$tck_root getName]"
+}
+
 # Each bank gets a buffer of its own beside its clock pins, driven from the
 # parent of the nearest leaf buffer of the free branch, so the bank is
 # clocked like that leaf's flops. A bank hung on a leaf net with room for
@@ -119,7 +203,6 @@ proc read_capture_centre {macro} {
   return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
 
-set fanout_limit 8
 set index 0
 set parent_side_leaves {}
 set at_reads [expr {[info exists macro_clock_at_reads] && $macro_clock_at_reads}]

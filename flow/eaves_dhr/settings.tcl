@@ -114,6 +114,10 @@ set clock_sink_reach 200
 # buffers 1.6 to 2.7 mm away in the strip (height registers 0.62 ns after
 # the mean of the port registers at the tree stage, against 0.15 ns this way).
 set tree_over_blocks 1
+# The TDO flop's clock inverter is driven from TCK's root net, so that the
+# flop beside the pin launches early in the test port's output budget (see
+# the tree stage)
+set tdo_clock_from_root 1
 # Each kernel SRAM is clocked from the tree where the registers that
 # capture its reads are, by its own buffer beside that branch's driver
 # (see the tree stage)
