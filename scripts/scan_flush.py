@@ -287,7 +287,10 @@ def trace_chains(module, first_chain, chain_count):
         chains.append({"chain": chain, "end": end, "flops": flops, "latches": latches, "order": order,
                        "inverted": parity})
 
-    off_chain = [name for cell, name, pins in module.instances if scan_flop(cell) and name not in on_chain]
+    # Spare flops are scan cells on no chain by design, with their scan pins
+    # tied off
+    off_chain = [name for cell, name, pins in module.instances
+                 if scan_flop(cell) and name not in on_chain and not name.startswith("spare_")]
     return chains, off_chain
 
 
