@@ -97,6 +97,7 @@ TopMetal2 straps at or near these points.
 
 .. include:: integration_tables.rst
    :start-after: .. section taps
+   :end-before: .. section spares
 
 ================= =================================== ======================================
 level             static drop allowed a rail          last figure
@@ -112,6 +113,25 @@ Each level's limit is the specification's and stands in its sign-off
 limits. The combined figure is checked by ``make check-targets``, which scales
 each level's drop to the BIST load, where all 18 SRAMs are accessed in every
 cycle.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for metal-only ECOs
+(``spare_cells``, ``spare_regions``). Each cluster is one row of
+``sg13g2_nand2_2``, ``sg13g2_and2_2``, ``sg13g2_nor2_2``, ``sg13g2_or2_2``,
+``sg13g2_inv_2``, ``sg13g2_inv_8``, ``sg13g2_buf_2``, ``sg13g2_buf_8``,
+``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1``, named ``spare_NN_KIND``. Every
+spare is fixed and dont_touch, its inputs (the flop's clock, reset and scan
+pins too) are tied low through shared ``sg13g2_tielo`` cells, its outputs
+are open, and the flop is on no scan chain. An ECO that uses a spare takes
+its inputs off their tie net and wires them, and its output, to the nets of
+the fix, and its sign-off configuration names the spares that it changes
+under its ``[frozen]`` table's ``except``. The tables below give each cluster's box
+in the level's own coordinates, read from the final databases.
+
+.. include:: integration_tables.rst
+   :start-after: .. section spares
 
 Clocks
 ------

@@ -368,9 +368,9 @@ the top's.
 =============== ==================== =========================== ============
 level           cells at synthesis   cell area routed (mm2)      run
 =============== ==================== =========================== ============
-``eaves_recon`` 21,982               0.387                       ``release-7``
-``eaves_dhr``   13,218               0.280                       ``release-7``
-whole           101,146              1.827                       ``release-7``
+``eaves_recon`` 21,982               0.391                       ``release-8``
+``eaves_dhr``   13,218               0.274                       ``release-8``
+whole           101,146              1.839                       ``release-8``
 =============== ==================== =========================== ============
 
 Floorplan
@@ -387,7 +387,8 @@ Partition
 pins on the bottom edge) stand in R0 along the north edge, in name order from
 west to east, each with a 10.08 um halo, so that neighbouring halos meet and
 the row is 1,747.20 um wide. Below them a logic band of 112 rows (423.36 um)
-gives 0.740 mm2, which holds the routed partition's 0.385 mm2 of cells at 52%,
+gives 0.740 mm2, which holds the routed partition's 0.391 mm2 of cells at 52.9%
+(spare cells included),
 and no bank bus crosses a bank. The band was 122 rows at RTL freeze, when
 every flop without a reset had a tie cell of its own (0.020 mm2 in all). All 136 ports lie on Metal4 along the middle 60% of the
 south edge (349.6 to 1,398.5 um, 7.68 um apart), from west to east scan, BIST,
@@ -421,9 +422,10 @@ of 19.68 um (sites and TopMetal1 tracks) and their y origins multiples of
 26.46 um between the rows. The next step on both grids would pass the 30 um
 limit. The channels carry wires only.
 
-The strip is 28 rows (105.84 um) along the south edge under the cluster. Two
-rows more than at RTL freeze bring the top to its 54% and give the strip's
-east-west buses the tracks that they lacked where they pass the AHB pins. The
+The strip is 28 rows (105.84 um) along the south edge under the cluster
+(``strip_rows``), and every place north of it is given from its top edge.
+Two rows more than at RTL freeze gave the strip's east-west buses the tracks
+that they lacked where they pass the AHB pins. The
 placer puts the register stages for the far copies along it. Guided into
 boxes at mid-length, the two stages piled up at the boxes' edges, where 745
 nets then crossed the strip against about 250 anywhere else. The top's buses
@@ -436,10 +438,15 @@ notch's corner, which holds the height packer under the height pins and
 whatever part of the combiner the placer puts there. TopMetal1 over both
 SRAMs carries the wires between the two. The upper SRAM's read data takes
 that way too, about 720 um from its pins to the kernel store's read registers
-in the strip, so every one of its 32 read bits leaves the pin's first cell on
-a ``sg13g2_buf_8`` beside the pin. Release 1.1 had minimum-size inverters and
-buffers there, which left the design's thinnest setup margin, and release 1.2
-adds the strong buffers by an ECO on its routed database (``eco/kernel_read.tcl``).
+in the strip. The place stage therefore gives every read bit whose capture
+registers stand more than 100 um from its pin a ``sg13g2_buf_8`` behind the
+pin's first inverter, and fixes both cells beside the pin before
+legalization, so the crowded rows there make room for them. All 32 bits of
+the upper SRAM qualify, and one of the lower SRAM's. Release 1.1 had
+minimum-size inverters and buffers there, which left the design's thinnest
+setup margin, and release 1.2 added the strong buffers by an ECO on its
+routed database, where legalization left some of them up to 62 um from
+their pins.
 
 The combiner (about 0.057 mm2 of cells at synthesis) is larger than the band
 and than the free rows at the strip's east end, so the placer spreads it
@@ -455,8 +462,14 @@ SRAM's data and address turn toward its pins, stayed congested.
 The outline was sized from the first placement of the top, whose cells came
 to 0.23 mm2 against the plan's 0.34 mm2. With the plan's 120 um strip and
 600 um arm the top stood at 33.8%, so the strip lost six rows and the arm
-130 um, which puts the top at 53.4% after its clock tree. The notch is 130 um
-narrower than the plan's for that reason.
+130 um, which put the top at 53.4% after its clock tree in release 1.2. The
+notch is 130 um narrower than the plan's for that reason. Shared ties took
+8,731 um2 of tie cells out of release 2.0, more than its spares and read
+drivers add, so the routed top now stands at 52.2%. A strip of 27 rows would
+bring it to about 54%, but its global route overflowed one Metal5 edge at the
+east edge of ``u_recon1`` beside the wire column's top end, so the strip
+keeps 28 rows and the utilization is an open item (run record
+``top-ties-1``).
 
 ======================================= ======================== =========
 ports                                   edge                     layer
@@ -472,7 +485,9 @@ The heights leave at the east end of the notch's south edge, above the band
 that holds their registers. The TDO flop and the inverter that clocks it on
 TCK's falling edge are fixed beside ``jtag_tdo`` before placement, because
 they have about 1 ns to the pin and the rest of the TAP sits wherever its
-connections to the core put it.
+connections to the core put it. The tree stage drives that inverter from
+TCK's root net. Left to the builder, it shared a leaf with TAP flops 1.5 mm
+away and launched late enough to leave only +0.148 ns of the output budget.
 
 Signals route up to TopMetal1. TopMetal1 straps lie over the strip and the arm,
 with one pair in the vertical channel that joins the two rows, and TopMetal2
@@ -487,7 +502,86 @@ back from every macro and partition by its halo. The first placement gives
 15%) and 33.8% at the top, whose cells came out at 0.23 mm2 against the planned
 0.34 mm2. The top's free area is set by the strip's tracks and the arm's
 SRAMs rather than by its cells, and the outline is fixed from these
-measurements at RTL freeze.
+measurements at RTL freeze. Spare cells count as cells, and decap cells,
+like fill, do not.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only ECOs. A cluster holds one each
+of ``sg13g2_nand2_2``, ``sg13g2_and2_2``, ``sg13g2_nor2_2``,
+``sg13g2_or2_2``, ``sg13g2_inv_2``, ``sg13g2_inv_8``, ``sg13g2_buf_2``,
+``sg13g2_buf_8``, ``sg13g2_mux2_2`` and ``sg13g2_sdfrbpq_1``, laid side by
+side in one row (49 um, 185 um2). The mix follows the fixes that this RTL
+is likely to need. Most of its logic is enables, selects and handshakes, so
+a late fix usually gates or inverts a condition (the two-input gates of both
+polarities and the inverters), picks another source (the mux), strengthens
+or delays a net (the buffers), or adds a register stage with the design's
+asynchronous reset (the scan flop, whose scan pins are tied off).
+
+The partition has 24 clusters on a grid of 8 x 3 over its logic band, a
+pitch of 218 x 141 um, which puts every point of the band within 182 um of
+a cluster, and 4,442 um2 of cells (1.1% of its cell area). The top has 18
+along the strip (224 um apart) and two in the band at the notch's corner
+(245 um apart), 3,701 um2 (1.4%). Across one pitch (about 0.05 pF with the
+pins) a ``sg13g2_buf_2`` or ``sg13g2_inv_2`` switches in about 0.17 ns at
+the slow corner and a ``sg13g2_buf_8`` or ``sg13g2_inv_8`` in about 0.06 ns,
+so either pair can carry a fix to the next cluster. Clusters keep clear of
+the macro halos, the partition's pin band (``spare_keepouts``) and the top's
+wire column.
+
+Every spare is placed before global placement, fixed and held by
+dont_touch, so no later stage moves, sizes or removes it. Its inputs are
+tied low through the shared tie cells and its outputs are open. The flop's
+clock is tied low too, since a flop on the tree would load a leaf and burn
+clock power for nothing, and the sign-off command's constraint check accepts
+a register with a tied clock. The flop is on no scan chain. The clusters of
+both levels, with their places, are listed in the integration notes.
+
+Ties
+~~~~
+
+The kit's flops all have a reset pin, so synthesis ties the reset of every
+flop without one. Each tied pin first gets a tie cell of its own, and after
+global placement the pins are grouped along a spanning tree of their places,
+up to 8 pins (the kit's fanout limit) within 25 um of one new tie cell
+(``tie_sharing``). Both levels use the rule. At the top it took the tie
+cells from 1,649 in release 1.2 to 446, although they now also tie the
+spares' 400 inputs, and recovered 8,731 um2 of cells (run record
+``top-ties-1``). The partition has 613 (545 before the spares).
+
+Fill and decoupling
+~~~~~~~~~~~~~~~~~~~
+
+The route stage fills every row with plain fill before detailed routing,
+so the router sees the final rows. The finish stage then replaces that fill
+with the kit's decap cells, ``sg13g2_decap_8`` first and then
+``sg13g2_decap_4``, and gives the one to three sites that they leave to
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. A decap has no pin but its
+supplies, and the routed Metal1 is only the via pads on the cells' own
+pins, so nothing is routed again. The kit's deck found no M1.b marker with
+decaps placed either before detailed routing or after it (run record
+``decap-fill-1``). Placed before, they made the top's ECO routing stall.
+
+=========================== ======================== ========================
+figure                      ``eaves_recon``          ``eaves_dhr``
+=========================== ======================== ========================
+``sg13g2_decap_8``          21,782                   12,782
+``sg13g2_decap_4``          5,086                    3,588
+decap area                  313,561 um2 (42% of the  188,382 um2 (36% of the
+                            rows)                    rows)
+leakage, typical corner     0.019 mW                 0.012 mW
+clock leaf buffers with a   385 of 385 (20.4 a leaf) 298 of 298 (19.5 a leaf)
+decap within 10 um
+decap in the 20 um band     2,163 to 2,567 um2 a     1,756 um2 (lower), 505
+along each SRAM's pin edge  bank                     um2 (upper)
+=========================== ======================== ========================
+
+The decaps take whatever the logic leaves, so they stand beside every clock
+leaf and along the SRAMs' pin edges, where the macros' Metal4 supply pins
+come down. The upper kernel SRAM's band holds less because its read drivers
+and the height packer's cells stand there. The figures come from ``make
+decap-report`` on the final databases of run ``release-8``.
 
 Clock trees
 ~~~~~~~~~~~
@@ -522,14 +616,22 @@ point went to the strip, and the band under the height pins was clocked from
 the strip over 2 mm of unbuffered wire, 0.6 ns after the other port
 registers. Leaf buffers that legalization leaves more than 50 um from the
 centre of their sinks are put back there before the rest is legalized again.
+The builder holds its leaves to the kit's fanout of 8 but not its upper
+levels. With shared ties at the top it gave TCK's root 16 buffers to drive,
+so any tree net over 8 sinks is split into groups of at most 8 by place,
+each behind a new buffer of the driver's size.
 
-The upper kernel SRAM hangs on the north end of the trunk that climbs the
-wire column, and the registers that take its read data sit in the strip, so
-its own buffer clocked it 0.15 ns after their mean at the slow corner (3.03
-against 2.87 ns). The kernel read ECO of release 1.2 feeds that buffer from
-one tree level higher and moves it beside its new driver, which is sized up
-to ``sg13g2_buf_16`` so that the added pin does not delay its other sinks,
-the height registers among them. The SRAM is then clocked at 2.83 ns.
+An SRAM's read data is launched by its clock and captured by registers that
+may stand far from it. The upper kernel SRAM hangs on the north end of the
+trunk that climbs the wire column, while the registers that take its read
+data sit in the strip, so a buffer beside its clock pins clocked it 0.15 ns
+after their mean at the slow corner in release 1.1 (3.03 against 2.87 ns).
+At the top, each kernel SRAM's buffer is therefore driven from the parent of
+the leaf nearest the registers that capture its reads, and placed beside that
+parent's driver, so the SRAM is clocked like those registers and the long
+wire is the buffer's own (``macro_clock_at_reads``). Release 1.2 made the
+same change by an ECO. The partition's banks keep the first rule, since
+their read registers stand at their pins.
 
 Resets
 ------

@@ -238,6 +238,36 @@ decaps out with the fill. A short between a via pad and a decap is left to
 LVS at sign-off, since neither the rule deck nor the router's checker flags
 it. No trial C was needed.
 
+In the flow
+-----------
+
+The list above first went into the route stage's fill, before detailed
+routing, and into the ECO stage's refills. The partition built that way
+routed with 0 router markers and passed its whole sign-off run, DRC and LVS
+included (``SIGNOFF PASS eaves_recon: 29 passed``). The top's ECO stage,
+which routes again the nets that its repair changed, then stalled. Its
+first round went through two optimization iterations as usual and then
+wrote nothing for 35 minutes, at one core's load and 8.7 GB, inside one
+iteration::
+
+  [INFO FLW-0073] round 1: 21 cells added, 203 nets to route again
+  [INFO DRT-0199]   Number of violations = 1365.
+  [INFO DRT-0199]   Number of violations = 138.
+  [INFO DRT-0199]   Number of violations = 90.
+  [INFO DRT-0195] Start 3rd guides tiles iteration.
+      Completing 10% with 90 violations.
+      Completing 20% with 90 violations.
+
+A trial build of the same top with plain fill had gone through the same
+round (1,018, 110, 102, then 0 violations) and two more in 13 minutes. The
+run was stopped, and the cause inside the router was not traced. Since
+trial A shows the decaps clean after routing as well, the route and ECO
+stages now fill plainly as in release 1.2, and the finish stage replaces
+that fill with the list above, on the final database, without routing
+again. On the plain-filled trial top the finish stage reported::
+
+  [INFO FLW-0019] 25126 fill cells gave way to 16349 decap cells (188093 um2)
+
 Not checked
 -----------
 

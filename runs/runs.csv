@@ -55,3 +55,9 @@ eco-kernel-read-1c,2026-12-24,feba142,eaves_dhr,signoff,0.239,0.000,0.076,0,0,27
 eco-kernel-read-1d,2026-12-24,7ac284e,eaves_dhr,signoff subset,0.239,0.000,0.076,,,279833.0,"working tree before this commit; new driver sized up to sg13g2_buf_16; clock skew 0.287 ns; clocks, slack and frozen pass; equals release-7's ECO"
 release-7,2026-12-24,7ac284e,eaves_recon,signoff,0.280,0.000,0.040,0,0,386812.0,"make signoff from a clean clone with --record; partition as in release-6; SIGNOFF PASS; --release PASS"
 release-7,2026-12-24,7ac284e,eaves_dhr-eco,signoff,0.239,0.000,0.076,0,0,279833.0,"make signoff from a clean clone with --record; kernel read ECO on release 1.1's top; SIGNOFF PASS with frozen and its goals; flat +0.236/+0.022 ns"
+spares-1,2026-12-24,3812555,eaves_recon,finish,0.263,0.000,0.038,0,0,391337.0,"working tree over this commit; 24 spare clusters, one tie per spare input before placement; flow's own final timing; signoff structure, equiv, constrained and gatesim PASS"
+top-ties-1a,2026-12-24,3812555,eaves_dhr,groute,-0.001,-0.001,0.100,0,,272653.5,"working tree over this commit; shared ties, spares, strip of 28 rows; global route after repair; utilization 51.1% after the tree"
+top-ties-1b,2026-12-24,3812555,eaves_dhr,groute,not measured,not measured,0.043,1,,268172.0,"same with a strip of 27 rows; global route stopped with one overflowing Metal5 edge at u_recon1's east edge (GRT-0116); figures after the tree; utilization 52.7% after the tree"
+kernel-read-flow-1a,2026-12-24,3812555,eaves_dhr,finish,0.042,0.000,0.044,0,0,273892.8,"working tree over this commit; first read drivers (a new buffer behind the placer's buf_2) and clock beside the nearest leaf's parent; read_data1[13] +0.110 ns in the flow's timing"
+kernel-read-flow-1b,2026-12-24,3812555,eaves_dhr,route,0.156,0.000,0.099,0,0,271986.0,"working tree over this commit; the placer's last buffer becomes the sg13g2_buf_8, clock climbs one level; upper read bits +0.941 to +1.058 ns on placement estimates of the routed top"
+decap-fill-1,2026-12-24,74a0456,eaves_dhr,eco,not measured,not measured,not measured,0,,,"decaps in the route stage's fill; the ECO stage's detailed routing made no progress for 35 minutes in round 1 and was stopped; decaps moved to the finish stage"

@@ -10,42 +10,32 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level of release 1.2 (run `release-7`), drawn without its
-TopMetal2 power straps: the four partitions in the west, the strip along the
-south edge, the arm with the two kernel SRAMs back to back beside a wire-only
-column, and the notch left free at the northeast corner. The top's wires
-cross the south row in the partitions' feedthrough band. The routed
-partition is in `runs/eaves_recon.png`.
+The routed top level of release 2.0 (run `release-8`), drawn without its
+TopMetal2 power straps, with its spare cell clusters marked in red: the
+four partitions in the west, the strip along the south edge, the arm with
+the two kernel SRAMs back to back beside a wire-only column, and the notch
+left free at the northeast corner. The top's wires cross the south row in
+the partitions' feedthrough band. The routed partition, with its own
+spares, is in `runs/eaves_recon.png`.
 
-**Status: signed off, release 1.2 at commit 7ac284e.** One `make signoff`
-from a clean clone of 7ac284e (run `release-7`, `runs/release-7.rst`) built
-release 1.1's databases again from the sources, ran the kernel SRAM read ECO
-on the top's routed database and gave SIGNOFF PASS at `eaves_recon` and
-`eaves_dhr-eco` (the top after the ECO), and every own check passed on the
-ECO's databases: the four-state reset
-check, the scan flush and capture of every chain, flat timing over the
-hierarchy in every mode at both corners with the ECO's bounds, and the
-targets script. `signoff run --release` then passed on `eaves_recon` and
-`eaves_dhr-eco` in the same build. The target itself ended with an error:
-it ran the top's own sign-off (`eaves_dhr`, the top as built) beside the
-others and before the partition's report existed, so that run failed its LVS
-and was stopped. Repeated alone in the same build, it gave SIGNOFF PASS. The
-Makefile now runs it after the partition's, which has not yet been run from
-a clean checkout. `signoff/pending` is empty. The figures
-below come from that run, and the final-netlist simulations of the test
-procedures from `runs/test-final-4.rst` on its netlists. The timing of each
-level by mode and corner is in `doc/results.rst`.
+**Status: release 2.0 at commit 67ec6d1, sign-off run in progress.** One
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of 67ec6d1 (run
+`release-8`, `runs/release-8.rst`) has built both levels from their sources
+and given SIGNOFF PASS at `eaves_recon`. The top's final database is equal,
+DEF and netlist byte for byte, to one built in the working tree from the
+same commit, whose own sign-off run gave SIGNOFF PASS at `eaves_dhr` with
+every goal of release 2.0. The rest of run `release-8` was still running
+when this was written, and its record says where it stands. Release 1.2
+(commit 7ac284e, run `release-7`) is the last release whose whole `make
+signoff` has ended.
 
-Release 1.2 is release 1.1 (commit db408c0, run `release-6`) with one ECO on
-the top (`runs/eco-kernel-read-1.rst`). The upper kernel SRAM's 32 read bits
-cross both SRAMs to their registers and left their pins on minimum-size
-cells, and the SRAM was clocked 0.15 ns after those registers. Strong
-buffers beside the pins and the SRAM's clock taken from one tree level
-higher raised its worst bit from +0.020 to +0.625 ns in the ECO's own
-timing session. The top's setup
-margin at sign-off went from +0.049 to +0.239 ns and its hold from +0.065 to
-+0.076 ns, and flat setup from +0.020 to +0.236 ns. The partition is as
-released.
+Release 2.0 is release 1.2's RTL built with four changes in the flow:
+spare cells in both levels for metal-only ECOs (`runs/spares-1.rst`), decap
+cells in the fill of both levels (`runs/decap-fill-1.rst`), shared tie cells
+at the top (`runs/top-ties-1.rst`), and the kernel SRAM read fix of release
+1.2 built into the top's place and tree stages instead of an ECO
+(`runs/kernel-read-flow-1.rst`). Release 1.2 is built again from commit
+7ac284e, whose `make signoff` runs its ECO.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -91,9 +81,9 @@ make ci
 and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
-floorplan targets with `scripts/check_floorplan.tcl`, reads the ECO's sign-off
-configuration with `signoff validate`, and runs `signoff --early` on the
-placed partition and on the top's netlist. It took 13
+floorplan targets with `scripts/check_floorplan.tcl` (its spare cells
+included), and runs `signoff --early` on the placed partition and on the
+top's netlist. It took 13
 minutes from a clean clone of 030aabf with an empty HOME on 15 cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
@@ -111,19 +101,17 @@ notes from the final netlists and databases, and `make results-tables
 RUN=name` the timing, clock, power and IR tables of `doc/results.rst` from
 both sign-off reports.
 
-`make signoff` builds both levels from their sources to GDS, runs the kernel
-SRAM read ECO on the top's routed database (`make eaves_dhr-kernel-eco`,
-`eco/kernel_read.tcl`, into `build/eaves_dhr_eco`), writes the hand-off views
-from the partition and the ECO's top (`make handoff`: GDS, abstract LEF,
-Liberty for each corner, netlist, parasitics for each corner, the constraints
-of every mode as the timing tool writes them, and a manifest, in
-`build/handoff`), and runs `signoff run` on the partition, on the top as
-built (`signoff/eaves_dhr.toml`) and on the ECO's top
-(`signoff/eaves_dhr_eco.toml`, named `eaves_dhr-eco`). The project's own
-checks (`make check-reset check-scan check-flat check-targets`) then run on
-the ECO's databases. It takes hours and runs outside CI.
-`SIGNOFF_FLAGS=--record` writes the partition's and the ECO's sign-off
-figures to `runs/signoff.csv`.
+`make signoff` builds both levels from their sources to GDS and runs
+`signoff run` on the partition and then on the top, whose LVS takes the
+partition's from the partition's report. It then writes the hand-off views
+(`make handoff`: GDS, abstract LEF, Liberty for each corner, netlist,
+parasitics for each corner, the constraints of every mode as the timing tool
+writes them, and a manifest, in `build/handoff`) and the decap report (`make
+decap-report`), and runs the project's own checks (`make check-reset
+check-scan check-flat check-targets`) and the final-netlist simulations
+(`make sim-final`). It takes hours and runs outside CI.
+`SIGNOFF_FLAGS=--record` writes both levels' sign-off figures to
+`runs/signoff.csv`.
 
 ## Tools
 
@@ -143,37 +131,40 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `constraints/` | SDC of each level and timing mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `eco/` | ECO scripts that run on a released database |
 | `scripts/` | the project's own checks and the generators of the documents' tables |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Open items
 
-Nothing is pending at sign-off. These are known:
+One row is pending, a target that only the project's own floorplan check
+holds:
 
-- The thinnest setup margins are now the TAP's: +0.239 ns at the top's
-  sign-off (the recovery of `u_tap.jtag_tdo` from `jtag_trst_n`) and +0.236
-  ns in flat timing (`jtag_tdo` out). The kernel SRAM reads have +0.625 ns or
-  more in the ECO's own timing (`runs/eco-kernel-read-1.rst`).
-- The ECO's read buffers were placed by legalization in the crowded rows
-  beside the upper SRAM's pins, up to 62 um (Manhattan) from their pin. The
-  ECO is kept apart from the flow: a rebuild from the sources gives release
-  1.1's top, and `make` runs the ECO on it again.
+- `top_utilization`: the top's routed utilization is 52.2% (run `release-8`) against the
+  specification's 54% (54 +/- 1% in the floorplan targets). Shared ties took
+  about 8,700 um2 of tie cells out of the top. A strip of 27 rows, which
+  would bring it back to about 54%, overflowed one Metal5 edge in global
+  routing, at the east edge of `u_recon1` beside the wire column's top end
+  and not in the strip (`runs/top-ties-1.rst`), so the strip keeps its 28
+  rows.
+
+These are known:
+
+- No ECO has used a spare cell yet, so nothing shows that a given fix can be
+  made in metal alone with the spares' mix.
+- The kit's density rules were not run, since neither block carries metal
+  fill. The decap cells were checked against the kit's main rule deck by
+  hand before they went into the fill (`runs/decap-fill-1.rst`), and the
+  sign-off runs' DRC passed with them.
 - A stricter antenna check, the kit's antenna deck changed so that a diode
   counts only where it joins the net below the layer being judged, was run
-  by hand as a probe on the GDS of the top in release 1.1 and on the ECO's
-  GDS, and found nothing on either. That changed deck is not kept in the
-  repository, so the probe cannot be repeated from it.
-- The kit's density rules were not run, since neither block carries metal
-  fill.
+  by hand as a probe on release 1.1 and 1.2 only, and that changed deck is
+  not kept in the repository.
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
   TopMetal2 with no capacity there, and the detailed router stops at
   TopMetal1 (run record `top-groute-1`).
-- The top still gives each flop without a reset its own tie cell (1,645
-  tie cells, about 11,900 um2); only the partition shares them (541).
 - Mutant survivors that were each traced and found invisible at the ports:
   lost resets that the reset synchronizer's two edges cover, a clock-gate
   enable, read data that is zero either way, two schedule cases that never
