@@ -1,16 +1,12 @@
 eaves-dhr results
 =================
 
-These are the results of release 1.2, run ``release-7`` in the table of runs:
-one ``make signoff`` from a clean clone of commit 7ac284e, which built both
-levels from their sources to GDS at 4 threads, ran the kernel SRAM read ECO
-on the top's routed database, and ran ``signoff run`` on the partition, on
-the top as built and on the ECO's top, and the project's own checks on the
-ECO's databases. The final-netlist simulations of the test procedures ran on
-netlists equal to that build's (run record ``test-final-4``). The top's
-figures below are those of the ECO's top, ``eaves_dhr-eco``. Release 1.1's
-are in run record ``release-6``, and the ECO's effect is in run record
-``eco-kernel-read-1``.
+These are the results of release 2.0, run ``release-8`` in the table of runs:
+one ``make signoff`` from a clean clone of commit 67ec6d1, which built both
+levels from their sources to GDS at 4 threads, ran ``signoff run`` on the
+partition and then on the top, and ran the project's own checks and the
+final-netlist simulations of the test procedures on that build. Release
+1.2's results are in run record ``release-7``.
 
 Timing
 ------

@@ -566,14 +566,14 @@ decaps placed either before detailed routing or after it (run record
 =========================== ======================== ========================
 figure                      ``eaves_recon``          ``eaves_dhr``
 =========================== ======================== ========================
-``sg13g2_decap_8``          21,782                   12,782
-``sg13g2_decap_4``          5,086                    3,588
-decap area                  313,561 um2 (42% of the  188,382 um2 (36% of the
+``sg13g2_decap_8``          21,782                   12,776
+``sg13g2_decap_4``          5,086                    3,591
+decap area                  313,561 um2 (42% of the  188,327 um2 (36% of the
                             rows)                    rows)
 leakage, typical corner     0.019 mW                 0.012 mW
-clock leaf buffers with a   385 of 385 (20.4 a leaf) 298 of 298 (19.5 a leaf)
+clock leaf buffers with a   385 of 385 (20.4 a leaf) 298 of 298 (19.4 a leaf)
 decap within 10 um
-decap in the 20 um band     2,163 to 2,567 um2 a     1,756 um2 (lower), 505
+decap in the 20 um band     2,163 to 2,567 um2 a     1,767 um2 (lower), 556
 along each SRAM's pin edge  bank                     um2 (upper)
 =========================== ======================== ========================
 

@@ -50,22 +50,21 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.280 ns, top +0.239 ns at sign-off (ECO's bound +0.150); flat +0.236 ns | `release-7`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.040 ns, top +0.076 ns at sign-off (ECO's bound +0.050); flat +0.022 ns, inside the partition | same |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-7`, bench `workload` |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.287 ns, top +0.371 ns at sign-off (release goal +0.150); flat timing still running in `release-8` | `release-8`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.057 ns, top +0.057 ns at sign-off (release goal +0.050 at the top); flat timing still running in `release-8` | same |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-8`, bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
-| memory BIST run | < 12,000 core cycles | 10,278 | `release-7`, bench `mbist` |
-| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-7` |
-| utilization | 52% partition, 54% top | 52.3% and 53.4% routed | `release-7` |
+| memory BIST run | < 12,000 core cycles | 10,278 | `release-8`, bench `mbist` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-8` |
+| utilization | 52% partition, 54% top | 52.9% and 52.2% routed (the top's is pending) | `release-8` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-7` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-7` |
-| hold buffers | < 10% of cell area | partition 1.66%, top 1.16% | `release-7`, `make check-targets` |
-| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.104 ns, top 0.153 ns for `clk_core` | `release-7` |
-| clock insertion, slow corner | within the port budgets | partition alone 1.664 to 2.122 ns (flops 1.769 to 1.998 ns, 0.229 ns of skew; banks 1.800 to 1.869 ns); top flat 2.457 to 3.188 ns | `release-7`, `runs/closure-3.rst` |
-| scan-only wiring | < 5% of signal wirelength | partition 4.64%, top 3.90% | `release-7`, `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | 0.568% for both levels at the BIST load (partition 0.112% against its share of 0.6%, top 0.456% against its share of 1.0%) | `release-7`, `make check-targets` |
-| DRC and LVS | clean | clean at both levels, the partition a black box at the top on its passing run | `release-7` |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-8` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-8` |
+| hold buffers | < 10% of cell area | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.106 ns, top 0.208 ns | `release-8` |
+| scan-only wiring | < 5% of signal wirelength | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
+| DRC and LVS | clean | clean at both levels, decap cells included, the partition a black box at the top on its passing run | `release-8` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
