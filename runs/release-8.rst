@@ -13,23 +13,31 @@ GDS, ran ``signoff run`` on the partition and then on the top, wrote the
 hand-off views and the decap report, and ran the project's own checks and
 the final-netlist simulations of the test procedures, in that order.
 
-When this record was written the run had built both levels (the partition's
-ECO stage found nothing to repair, the top's ended with no violation) and
-given::
+The run built both levels (the partition's ECO stage found nothing to
+repair, the top's ended with no violation) and gave::
 
   SIGNOFF PASS eaves_recon: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS eaves_dhr: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-and the top's sign-off run was in progress. The top's final DEF and netlist
-equal those of a build in the working tree from the same commit, whose
-sign-off run passed::
+with every goal of both configurations passing (the top's setup +0.371 ns
+against +0.150, hold +0.057 ns against +0.050, power 78.72 mW against
+80.19). ``lock`` is not applicable in a clone outside the project's work
+area. The top's final DEF and netlist equal those of a build in the working
+tree from the same commit byte for byte. The hand-off views and the decap
+report were written, and::
 
-  SIGNOFF PASS eaves_dhr: 30 passed; not applicable: frozen, rebuilt, faults, record
+  reset_x_check: PASS on RTL
+  reset_x_check: PASS on netlists build/eaves_dhr/synth.v and build/eaves_recon/synth.v
+  scan_flush: PASS partition
 
-The final-netlist simulations were started beside the run on its netlists
-(``make sim-final SIM_FINAL=build/sim_final_early``). While the sign-off
-runs were in progress the clone was moved to commit 525b8cb, which changes
-only ``scripts/scan_flush.py`` (spare flops are on no chain by design) and
-no input of any stage.
+When this record was written the top's scan flush, flat timing, the targets
+script and the final-netlist simulations of the run were still running, and
+so were ``signoff run --release`` on both levels, started beside it with
+their own ``--out``. The final-netlist simulations were also started beside
+the run on its netlists (``make sim-final SIM_FINAL=build/sim_final_early``).
+While the sign-off runs were in progress the clone was moved to commit
+525b8cb, which changes only ``scripts/scan_flush.py`` (spare flops are on no
+chain by design) and no input of any stage.
 
 Two earlier clean runs of this release were stopped, and each stop led to a
 change of the flow:
@@ -56,10 +64,13 @@ Figures
 ================================== =================== ===================
 figure                             ``eaves_recon``     ``eaves_dhr``
 ================================== =================== ===================
-setup slack, worst mode and corner +0.287 ns           +0.371 ns (working
-                                                       build, same database)
-hold slack, worst mode and corner  +0.057 ns           +0.057 ns (same)
-power at the workload              15.61 mW            78.72 mW (same)
+setup slack, worst mode and corner +0.287 ns           +0.371 ns
+hold slack, worst mode and corner  +0.057 ns           +0.057 ns
+power at the workload              15.61 mW            78.72 mW
+static IR drop at the workload     0.070%              0.187%
+clock skew, all registers, slow    0.210 ns            0.315 ns
+port skew of ``clk_core``, slow    0.106 ns            0.208 ns
+clock slew, typical corner         49.7 ps             78.0 ps
 cell area, routed                  391,337 um2         273,646 um2
 utilization, routed                52.9%               52.2%
 spare clusters, cells              24, 240             20, 200
@@ -72,6 +83,10 @@ What is open
 
 - The top's utilization, 52.2% against 54 +/- 1% (pending row
   ``top_utilization``, run record ``top-ties-1``).
-- The rest of this run: the top's sign-off, the hand-off views, the decap
-  report, the own checks and the final-netlist simulations, and
-  ``signoff run --release`` on both levels.
+- The rest of this run: the top's scan flush, flat timing, the targets
+  script and the final-netlist simulations, and ``signoff run --release``
+  on both levels.
+- Against release 1.2 the static IR drop at the workload rose from 0.037%
+  to 0.070% in the partition and from 0.162% to 0.187% at the top, and the
+  top's clock skew from 0.287 to 0.315 ns and its port skew from 0.153 to
+  0.208 ns. All are within their limits. The causes were not traced.

@@ -18,14 +18,16 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Status: release 2.0 at commit 67ec6d1, sign-off run in progress.** One
+**Status: release 2.0 at commit 67ec6d1, own checks still running.** One
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 67ec6d1 (run
 `release-8`, `runs/release-8.rst`) has built both levels from their sources
-and given SIGNOFF PASS at `eaves_recon`. The top's final database is equal,
-DEF and netlist byte for byte, to one built in the working tree from the
-same commit, whose own sign-off run gave SIGNOFF PASS at `eaves_dhr` with
-every goal of release 2.0. The rest of run `release-8` was still running
-when this was written, and its record says where it stands. Release 1.2
+and given SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, every goal of
+release 2.0 included (top setup +0.371 ns against +0.150, hold +0.057 ns
+against +0.050). The four-state reset check and the partition's scan flush
+have passed in it. Its other own checks, the final-netlist simulations and
+`signoff run --release` on both levels were still running when this was
+written, and its record says where they stand. One target of the
+specification is pending: the top's utilization (below). Release 1.2
 (commit 7ac284e, run `release-7`) is the last release whose whole `make
 signoff` has ended.
 
