@@ -61,3 +61,5 @@ top-ties-1b,2026-12-24,3812555,eaves_dhr,groute,not measured,not measured,0.043,
 kernel-read-flow-1a,2026-12-24,3812555,eaves_dhr,finish,0.042,0.000,0.044,0,0,273892.8,"working tree over this commit; first read drivers (a new buffer behind the placer's buf_2) and clock beside the nearest leaf's parent; read_data1[13] +0.110 ns in the flow's timing"
 kernel-read-flow-1b,2026-12-24,3812555,eaves_dhr,route,0.156,0.000,0.099,0,0,271986.0,"working tree over this commit; the placer's last buffer becomes the sg13g2_buf_8, clock climbs one level; upper read bits +0.941 to +1.058 ns on placement estimates of the routed top"
 decap-fill-1,2026-12-24,74a0456,eaves_dhr,eco,not measured,not measured,not measured,0,,,"decaps in the route stage's fill; the ECO stage's detailed routing made no progress for 35 minutes in round 1 and was stopped; decaps moved to the finish stage"
+release-8,2026-12-24,67ec6d1,eaves_recon,signoff,0.287,0.000,0.057,0,0,391337.0,"make signoff from a clean clone with --record; spares and decaps; SIGNOFF PASS"
+release-8,2026-12-24,67ec6d1,eaves_dhr,signoff,0.371,0.000,0.057,0,0,273646.0,"make signoff from a clean clone with --record; spares, decaps, shared ties, kernel read rules in the flow; SIGNOFF PASS with the release goals"
