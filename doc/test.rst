@@ -266,9 +266,10 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out, and run record ``test-final-4`` the runs on the netlists of release 1.2
-(``release-7``), whose results these are. Release 1.1's (``test-final-3``)
-were the same.
+out, and run record ``test-final-5`` the runs without delays on the
+netlists of release 2.0 (``release-8``). Their results are those of the
+table, and the annotated runs in it are release 1.2's (``test-final-4``),
+which were not repeated for release 2.0.
 
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run

@@ -24,7 +24,8 @@ spares, is in `runs/eaves_recon.png`.
 and given SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, every goal of
 release 2.0 included (top setup +0.371 ns against +0.150, hold +0.057 ns
 against +0.050). The four-state reset check and the partition's scan flush
-have passed in it. Its other own checks, the final-netlist simulations and
+have passed in it, and the final-netlist scan and BIST simulations passed on
+its netlists (`runs/test-final-5.rst`). Its other own checks and
 `signoff run --release` on both levels were still running when this was
 written, and its record says where they stand. One target of the
 specification is pending: the top's utilization (below). Release 1.2
