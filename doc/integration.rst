@@ -102,11 +102,11 @@ TopMetal2 straps at or near these points.
 ================= =================================== ======================================
 level             static drop allowed a rail          last figure
 ================= =================================== ======================================
-``eaves_recon``   0.6% of the supply                  0.037% at the workload (``release-7``)
-``eaves_dhr``     1.0% of the supply                  0.162% at the workload (``release-7``)
-both levels       2% together, at 1.25 times the      0.568% at the BIST load (``release-7``):
-                  larger of the workload and a BIST   the partition's 0.112% and the top's
-                  run                                 0.456%
+``eaves_recon``   0.6% of the supply                  0.070% at the workload (``release-8``)
+``eaves_dhr``     1.0% of the supply                  0.187% at the workload (``release-8``)
+both levels       2% together, at 1.25 times the      0.735% at the BIST load (``release-8``):
+                  larger of the workload and a BIST   the partition's 0.208% and the top's
+                  run                                 0.527%
 ================= =================================== ======================================
 
 Each level's limit is the specification's and stands in its sign-off

@@ -25,26 +25,25 @@ is what the views stand in for.
 ======= ========================= =========================
 mode    slow corner, setup / hold fast corner, setup / hold
 ======= ========================= =========================
-func    +0.236 / +0.227 ns        +0.615 / +0.022 ns
-shift   +0.236 / +0.228 ns        +0.615 / +0.062 ns
-capture +0.236 / +0.227 ns        +0.615 / +0.062 ns
-mbist   +0.236 / +0.227 ns        +0.615 / +0.022 ns
+func    +0.120 / +0.138 ns        +0.762 / +0.032 ns
+shift   +0.353 / +0.249 ns        +0.762 / +0.065 ns
+capture +0.120 / +0.249 ns        +0.762 / +0.065 ns
+mbist   +0.120 / +0.138 ns        +0.762 / +0.032 ns
 ======= ========================= =========================
 
-``make check-flat`` holds these to the ECO's own bounds, setup at least
-+0.150 ns and hold at least release 1.1's +0.022 ns. In the flat session
-``clk_core`` reaches its sinks 2.457 to 3.188 ns after the port at the slow
-corner (1.014 to 1.326 ns at the fast corner), the partitions' flops
-included. The worst setup path in every mode is now the TAP's output to
-``jtag_tdo``, timed against the test port's budget. The worst hold path in
-func and mbist lies inside each partition, from a queue register to its
-bank's data pin, as in release 1.1. In shift and capture it is a scan hop in
-the combiner's product stage (+0.062 ns, +0.067 ns in release 1.1). The ECO
-changed neither its cells nor their clock buffers, but they stand in the rows
-beside the upper SRAM's pins, where the router also moved neighbouring wires
-(sign-off counts 83 nets routed again, against the 68 that the ECO released).
-That cause was not traced further. The upper kernel
-SRAM's reads, +0.020 ns in release 1.1, are no longer among the worst paths.
+``make check-flat`` holds these to release 2.0's bounds, setup at least
++0.150 ns and hold at least release 1.2's +0.022 ns. Hold passes, and setup
+fails in func, capture and mbist at the slow corner, which is listed as
+pending (``check_flat``). The worst setup path is ``scan_in[1]`` into the
+first flop of chain 1 in ``u_recon0`` and ``u_recon2``
+(``u_cordic1.y[2][35]``), timed at 10 ns with the port's 5 ns input budget:
+a hold delay cell at the partition's pin and six buffers inside the
+partition take it to a flop far from the pin, +0.120 ns. The top's own
+sign-off, which reads the partition through its timing view, gives that pin
++0.607 ns, so the view under-states the path inside the partition by about
+0.5 ns; the cause was not traced. In the flat session ``clk_core`` reaches
+its sinks 2.475 to 3.257 ns after the port at the slow corner (1.023 to
+1.370 ns at the fast corner), the partitions' flops included.
 
 Static IR drop
 --------------
@@ -59,16 +58,15 @@ pins and the top's cells).
 =============== ============== ============ ============== ============ ==========
 level           workload power BIST power   drop, workload scaled drop  share
 =============== ============== ============ ============== ============ ==========
-``eaves_recon`` 15.6 mW        37.3 mW      0.037%         0.112%       0.6%
-``eaves_dhr``   78.6 mW        177.1 mW     0.162%         0.456%       1.0%
-both                                                       0.568%       2.0%
+``eaves_recon`` 15.6 mW        37.3 mW      0.070%         0.208%       0.6%
+``eaves_dhr``   78.7 mW        177.2 mW     0.187%         0.527%       1.0%
+both                                                       0.735%       2.0%
 =============== ============== ============ ============== ============ ==========
 
 The scaled drop is the workload's drop times 1.25 times the ratio of the
-BIST power to the workload's. Each level is within its share. The top's
-worst point is still the strip's west end, 1.77 mm from the strip's tap, but
-with TopMetal2 straps 30 um wide it drops 1.94 mV at the workload, where
-release 1.0's 8 um straps gave 5.73 mV.
+BIST power to the workload's. Each level is within its share. Both drops
+rose against release 1.2 (0.037% and 0.162% at the workload); the cause was
+not traced.
 
 Test
 ----

@@ -18,19 +18,21 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Status: release 2.0 at commit 67ec6d1, own checks still running.** One
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of 67ec6d1 (run
-`release-8`, `runs/release-8.rst`) has built both levels from their sources
-and given SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, every goal of
-release 2.0 included (top setup +0.371 ns against +0.150, hold +0.057 ns
-against +0.050). The four-state reset check and the partition's scan flush
-have passed in it, and the final-netlist scan and BIST simulations passed on
-its netlists (`runs/test-final-5.rst`). Its other own checks and
-`signoff run --release` on both levels were still running when this was
-written, and its record says where they stand. One target of the
-specification is pending: the top's utilization (below). Release 1.2
-(commit 7ac284e, run `release-7`) is the last release whose whole `make
-signoff` has ended.
+**Status: release 2.0 at commit 67ec6d1, not signed off: one own check
+misses a release goal.** One `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of 67ec6d1 (run `release-8`, `runs/release-8.rst`) built both
+levels from their sources and gave SIGNOFF PASS at `eaves_recon` and at
+`eaves_dhr`, every goal of release 2.0 included (top setup +0.371 ns against
++0.150, hold +0.057 ns against +0.050), and `signoff run --release` passed
+on both. The four-state reset check, the scan flush and capture of every
+chain and the targets script passed, and the final-netlist scan and BIST
+simulations passed on its netlists (`runs/test-final-5.rst`). Flat timing
+over the hierarchy holds hold (+0.032 ns against +0.022) but gives +0.120 ns
+of setup against release 2.0's +0.150 ns, on `scan_in[1]` into a
+partition's first chain flop at functional speed, so `make check-flat`
+fails and stands in `signoff/pending` with the top's utilization. Release
+1.2 (commit 7ac284e, run `release-7`) is the last release signed off in
+full.
 
 Release 2.0 is release 1.2's RTL built with four changes in the flow:
 spare cells in both levels for metal-only ECOs (`runs/spares-1.rst`), decap
@@ -53,8 +55,8 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.287 ns, top +0.371 ns at sign-off (release goal +0.150); flat timing still running in `release-8` | `release-8`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.057 ns, top +0.057 ns at sign-off (release goal +0.050 at the top); flat timing still running in `release-8` | same |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.287 ns, top +0.371 ns at sign-off (release goal +0.150); flat +0.120 ns (`scan_in[1]` into a partition's first chain flop, pending against the release goal +0.150) | `release-8`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.057 ns, top +0.057 ns at sign-off (release goal +0.050 at the top); flat +0.032 ns (release goal: no worse than +0.022) | same |
 | sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-8`, bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
 | memory BIST run | < 12,000 core cycles | 10,278 | `release-8`, bench `mbist` |
@@ -63,10 +65,10 @@ top, both within the specification's die-area goals.
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
 | cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,218 top (with the mapper's buffers) | `release-8` |
 | scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 929 and 929 (0.00%), none longer than a partition chain | `release-8` |
-| hold buffers | < 10% of cell area | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
+| hold buffers | < 10% of cell area | partition 1.50%, top 0.83% | `release-8`, `make check-targets` |
 | clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.106 ns, top 0.208 ns | `release-8` |
-| scan-only wiring | < 5% of signal wirelength | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | still running in `release-8` (`make check-targets`) | `release-8`, `make check-targets` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.43%, top 3.84% | `release-8`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 0.735% for both levels at the BIST load (partition 0.208% against its share of 0.6%, top 0.527% against its share of 1.0%) | `release-8`, `make check-targets` |
 | DRC and LVS | clean | clean at both levels, decap cells included, the partition a black box at the top on its passing run | `release-8` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
@@ -139,8 +141,15 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 ## Open items
 
-One row is pending, a target that only the project's own floorplan check
-holds:
+Two rows are pending, both held by the project's own scripts:
+
+- `check_flat`: flat setup +0.120 ns in func, capture and mbist at the slow
+  corner against release 2.0's +0.150 ns (every specification target holds).
+  The path is `scan_in[1]` through a hold delay cell at the partition's pin
+  and six buffers inside it to the first flop of chain 1 in `u_recon0` and
+  `u_recon2`, timed at 10 ns with the port's 5 ns budget. The top's own
+  sign-off gives that pin +0.607 ns through the partition's timing view, so
+  the view under-states the path inside by about 0.5 ns; not yet traced.
 
 - `top_utilization`: the top's routed utilization is 52.2% (run `release-8`) against the
   specification's 54% (54 +/- 1% in the floorplan targets). Shared ties took
