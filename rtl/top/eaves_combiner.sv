@@ -1,8 +1,11 @@
 // Height from the phase pairs of the copies, in tile order.
 // Tile n is taken from copy n mod 4, 1,024 pairs each, with the ratio that
 // was in force when the tile opened. A queue keeps one ratio for every tile
-// between its opening and its last pair, because a copy can hold a second
-// tile while the first is still read out. Five skid-buffered stages form the
+// between its opening and its last pair at the intake. Under height
+// back-pressure a copy can hold more than two such tiles, since a stalled
+// copy still reads its banks out into its output pipeline and then takes
+// the next tile, so the queue reports when it is full and the distributor
+// opens no tile until an entry is free. Five skid-buffered stages form the
 // wrapped difference, two partial products with the ratio, their sum and the
 // height.
 module eaves_combiner (
@@ -17,11 +20,14 @@ module eaves_combiner (
   input  logic             height_ready,
   output logic [15:0]      height_value,
   output logic             height_last,
-  output logic             empty
+  output logic             empty,
+  output logic             queue_full
 );
 
   // ratio queue
-  // A copy holds at most two tiles, so eight entries cover the whole engine.
+  // Eight entries. A tile takes its entry two cycles after it opens, and
+  // the next opening comes at least 4,096 pixels later, so queue_full is
+  // up to date whenever the distributor decides on an opening.
   logic             start_seen;
   logic [14:0]      ratio_seen;
   logic [7:0][14:0] ratio_entry;
@@ -45,11 +51,25 @@ module eaves_combiner (
     end
   end
 
+  logic [3:0] tile_count_next;
+
+  always_comb begin
+    tile_count_next = tile_count;
+    if (start_seen && !tile_done) begin
+      tile_count_next = tile_count + 4'd1;
+    end else if (tile_done && !start_seen) begin
+      tile_count_next = tile_count - 4'd1;
+    end
+  end
+
+  // queue_full is registered from the next count, so it equals
+  // tile_count == 8 in every cycle.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
       tile_count    <= 4'd0;
+      queue_full    <= 1'b0;
       empty         <= 1'b1;
     end else begin
       if (start_seen) begin
@@ -58,12 +78,9 @@ module eaves_combiner (
       if (tile_done) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      if (start_seen && !tile_done) begin
-        tile_count <= tile_count + 4'd1;
-      end else if (tile_done && !start_seen) begin
-        tile_count <= tile_count - 4'd1;
-      end
-      empty <= (tile_count == 4'd0) && !start_seen && !tile_start;
+      tile_count <= tile_count_next;
+      queue_full <= (tile_count_next == 4'd8);
+      empty      <= (tile_count == 4'd0) && !start_seen && !tile_start;
     end
   end
 

@@ -173,6 +173,7 @@ module eaves_dhr (
   logic [4:0]  carrier1_column;
   logic        idle;
   logic        empty;
+  logic        queue_full;
   logic        kernel_access_request;
   logic        kernel_access_write;
   logic        kernel_access_kernel;
@@ -239,6 +240,7 @@ module eaves_dhr (
     .pixel_ready   (pixel_ready),
     .hold          (hold),
     .mbist_active  (mbist_active),
+    .queue_full    (queue_full),
     .window_enable (window_enable),
     .tile_ready    (tile_ready),
     .tile_valid    (tile_valid),
@@ -293,7 +295,8 @@ module eaves_dhr (
     .height_ready (combined_ready),
     .height_value (combined_height),
     .height_last  (combined_last),
-    .empty        (empty)
+    .empty        (empty),
+    .queue_full   (queue_full)
   );
 
   eaves_height_packer u_height_packer (

@@ -4,7 +4,7 @@
 // pixel_ready is decided at each pixel_phase edge from the raster state after
 // the pixel in the input register and from the pixel offered at that edge, so
 // a tile that has started never stalls and the next one only starts on a copy
-// that has shown tile_ready again.
+// that has shown tile_ready again, while the combiner's ratio queue has room.
 module eaves_distributor (
   input  logic        clk,
   input  logic        reset_n,
@@ -15,6 +15,7 @@ module eaves_distributor (
   output logic        pixel_ready,
   input  logic        hold,
   input  logic        mbist_active,
+  input  logic        queue_full,
   input  logic        window_enable,
   input  logic [3:0]  tile_ready,
   output logic [3:0]  tile_valid,
@@ -203,7 +204,7 @@ module eaves_distributor (
   logic ready_next;
 
   assign stop             = hold || mbist_active;
-  assign dispatch_allowed = !stop && copy_free[copy_next_after];
+  assign dispatch_allowed = !stop && !queue_full && copy_free[copy_next_after];
   assign last_after       = tile_open_after && (position_after == 12'd4095);
   assign offered_last     = last_after && pixel_valid && pixel_ready;
   assign offered_opening  = !tile_open_after && pixel_valid && pixel_first && pixel_ready;

@@ -27,21 +27,20 @@ module eaves_kernel_bist (
   logic operation_write;
   logic operation_data;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      operation_read  <= 1'b0;
-      operation_write <= 1'b0;
-    end else begin
-      operation_read  <= bist_read;
-      operation_write <= bist_write;
-    end
+  // The BIST enable and operation pins have no reset of their own, so that
+  // they change only at a clock edge. A core reset clears the controller's
+  // broadcast registers, and these follow at the next edge.
+  always_ff @(posedge clk) begin
+    operation_read  <= bist_read;
+    operation_write <= bist_write;
   end
 
-  // A_BIST_EN has no reset of its own. A core reset during a run stops the
-  // operations at once and lets A_BIST_EN fall one edge later, so that the
+  // A_BIST_EN has no reset of its own either. It stays high while an
+  // operation is at the pins, so when a core reset stops a run the
+  // operations fall at the next edge and A_BIST_EN one edge later, and the
   // SRAMs still see a quiet cycle on either side of the change.
   always_ff @(posedge clk) begin
-    sram_bist_enable  <= bist_enable;
+    sram_bist_enable  <= bist_enable || operation_read || operation_write;
     enable_delayed    <= sram_bist_enable;
     sram_bist_address <= bist_address;
     operation_data    <= bist_data;

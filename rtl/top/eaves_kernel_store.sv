@@ -146,21 +146,28 @@ module eaves_kernel_store (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      port_enable <= 2'b00;
-      port_write  <= 1'b0;
       port_burst  <= 1'b0;
       port_access <= 1'b0;
     end else begin
       port_burst  <= issue_burst;
       port_access <= issue_access;
-      port_write  <= issue_access && access_write_held;
-      if (issue_burst) begin
-        port_enable <= burst_kernel ? 2'b10 : 2'b01;
-      end else if (issue_access) begin
-        port_enable <= access_kernel_held ? 2'b10 : 2'b01;
-      end else begin
-        port_enable <= 2'b00;
-      end
+    end
+  end
+
+  // The SRAMs' enable and write pins come from registers without a reset,
+  // so that they change only at a clock edge and the kernels survive a core
+  // reset at any moment. A reset clears the burst and the pending access at
+  // once, and these registers follow at the next edge. An access already at
+  // the pins then completes whole, so a cut write leaves the old or the new
+  // word.
+  always_ff @(posedge clk) begin
+    port_write <= issue_access && access_write_held;
+    if (issue_burst) begin
+      port_enable <= burst_kernel ? 2'b10 : 2'b01;
+    end else if (issue_access) begin
+      port_enable <= access_kernel_held ? 2'b10 : 2'b01;
+    end else begin
+      port_enable <= 2'b00;
     end
   end
 

@@ -182,12 +182,9 @@ module eaves_registers (
   end
 
   // quiet engine for a BIST start
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      engine_quiet <= 1'b0;
-    end else begin
-      engine_quiet <= hold && idle && empty && !kernel_waiting && !kernel_start;
-    end
-  end
+  // Formed from the registers of this cycle, so that a run never starts in
+  // the cycle after a write has cleared hold, while the distributor already
+  // sees hold low and the run not yet active.
+  assign engine_quiet = hold && idle && empty && !kernel_waiting && !kernel_start;
 
 endmodule
