@@ -123,6 +123,33 @@ puts "FLAT clock latency begin"
 report_clock_latency -include_internal_latency -digits 3
 puts "FLAT clock latency end"
 
+# Launch off shift. In capture mode scan_enable falls between the last
+# shift edge and the capture edge, so every scan flop's enable must be
+# reached by a timed path from the port. Spare cells are not on a chain.
+set enable_note ""
+if {$mode eq "capture"} {
+  set enable_pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
+    if {![string match "*spare_*" [get_full_name $cell]]} {
+      lappend enable_pins [get_pins -of_objects $cell -filter "name == SCE"]
+    }
+  }
+  set timed [dict create]
+  foreach path_end [find_timing_paths -from [get_ports scan_enable] -path_delay max \
+                      -endpoint_path_count 1 -group_path_count 1000000 -unique_paths_to_endpoint] {
+    dict set timed [get_full_name [$path_end pin]] 1
+  }
+  set untimed {}
+  foreach pin $enable_pins {
+    if {![dict exists $timed [get_full_name $pin]]} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  set enable_note [format "scan_enable timed to %d of %d scan flops" \
+    [expr {[llength $enable_pins] - [llength $untimed]}] [llength $enable_pins]]
+  puts "FLAT note $mode $corner: $enable_note"
+}
+
 # Bounds of a run's own targets (ns, taken to the picosecond), 0 by default
 set bounds [dict create setup [setting FLAT_SETUP_MIN 0.0] hold [setting FLAT_HOLD_MIN 0.0]]
 set verdict PASS
@@ -136,6 +163,10 @@ foreach {kind slack} [list setup $setup hold $hold] {
     set verdict FAIL
     lappend notes [format "%s slack under %.3f ns" $kind $bound]
   }
+}
+if {$mode eq "capture" && ([llength $enable_pins] == 0 || [llength $untimed])} {
+  set verdict FAIL
+  lappend notes "scan_enable is not timed to [llength $untimed] of [llength $enable_pins] scan flops, such as [lrange $untimed 0 2]"
 }
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 puts [format "FLAT %s %s %s: setup %.3f ns, hold %.3f ns (%s; paths in %s) %s" \

@@ -69,3 +69,10 @@ set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_ou
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_output_delay {*}$fabric -max [expr {$scan_share * $fabric_period}] [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
+
+# scan_enable gets the scan pins' budget. It is held by case analysis while
+# shifting, in functional use and in BIST, and falls before the capture
+# edge. scan_mode is set before a test starts and held through it, so its
+# paths start at the clock edge.
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports scan_enable]
+set_input_delay {*}$core -min 0.0 [get_ports scan_enable]

@@ -7,13 +7,10 @@ source $sdc_folder/clocks.tcl
 # No case analysis here. The flow then times the functional, capture and
 # shift paths together at the functional period, so that repair buffers
 # scan_mode and scan_enable like any other net and the chain hops get hold
-# repair. Sign-off holds both pins by case analysis in each mode.
+# repair. Sign-off holds scan_mode by case analysis in every mode, and
+# scan_enable in every mode but capture.
 
 source $sdc_folder/ports.tcl
-
-# scan_enable is budgeted like the other boundary inputs.
-set_input_delay {*}$core -max $outside [get_ports scan_enable]
-set_input_delay {*}$core -min 0.0 [get_ports scan_enable]
 
 # scan_mode is set before a test starts and held through it, so it has no
 # share of the top's cycle to give up. Its paths start at the clock edge.

@@ -23,6 +23,12 @@ set_input_delay {*}$core -min 0.0 $boundary_inputs
 set_output_delay {*}$core -max $outside $boundary_outputs
 set_output_delay {*}$core -min 0.0 $boundary_outputs
 
+# scan_enable is budgeted like the other boundary inputs. It is held by case
+# analysis in every mode but capture, where it falls before the capture
+# edge.
+set_input_delay {*}$core -max $outside [get_ports scan_enable]
+set_input_delay {*}$core -min 0.0 [get_ports scan_enable]
+
 # Each chain ends in a lockup latch that opens half a cycle after the last
 # flop, so the partition keeps 70% of the period for its chain outputs.
 set scan_outside [expr {0.3 * $core_period}]
