@@ -195,11 +195,17 @@ test port            22.5 ns (45% of 50 ns)    22.5 ns
 ``scan_in``          5.0 ns                    16.0 ns (40%)
 ``scan_out[2:0]``    5.0 ns on ``clk_core``    16.0 ns on ``clk_core``
 ``scan_out[3]``      10.0 ns on ``ahb_hclk``   16.0 ns on ``ahb_hclk``
+``scan_enable``      5.0 ns in capture         held high
 ``rst_core_n``       bounded at 10 ns, no hold check, in every mode
 ==================== ========================= =========================
 
+``scan_enable`` is held low in ``func`` and ``mbist``. In ``capture`` the
+last shift edge launches the capture paths, so ``scan_enable`` must have
+fallen at every scan flop before the capture edge one period later, and its
+budget counts from that last shift edge.
+
 The partition gives its top 60% of the period at every port (6 ns, and
-24 ns while shifting) and 30% at its scan outputs, which leave through a
+24 ns while shifting), ``scan_enable`` in capture included, and 30% at its scan outputs, which leave through a
 lockup latch. The budgets are set in ``constraints/eaves_dhr/ports.tcl`` and
 ``constraints/eaves_recon/ports.tcl``.
 
@@ -216,7 +222,8 @@ typ         1.20 V, 25 C              1.20 V, 25 C             nominal       pow
 
 Both levels are signed off in four modes, each at the slow and the fast
 corner: ``func``, ``shift`` (40 ns, ``scan_mode`` and ``scan_enable`` high),
-``capture`` (10 ns, ``scan_mode`` high, ``scan_enable`` low) and ``mbist``
+``capture`` (10 ns, ``scan_mode`` high, ``scan_enable`` timed from the last
+shift edge to every scan flop) and ``mbist``
 (functional, with the SRAMs' BIST enable held). The hand-off holds, for each
 level, the GDS, the netlist, an abstract LEF, one Liberty view a corner (the
 block's arcs with its parasitics, for the functional mode), the SPEF of each

@@ -262,7 +262,9 @@ Scan test
 A scan test holds ``scan_mode`` high from before the first pattern until after
 the last. The tester shifts with ``scan_enable`` high and ``clk_core`` and
 ``ahb_hclk`` at 25 MHz from one source, and captures with one core clock pulse
-at speed with ``scan_enable`` low. It writes SCAN_SELECT only while the scan
+at speed with ``scan_enable`` low. The capture pulse comes 10 ns after the
+last shift edge, and ``scan_enable`` falls within its budget after that edge
+(*eaves-dhr integration notes*, Port budgets). It writes SCAN_SELECT only while the scan
 clock is stopped. There are two sets of patterns, and the top's own chains on
 ``scan_out[3:2]`` are compared with their expected values in both.
 

@@ -78,7 +78,8 @@ opens a tile on copy 0.
 
 ``pixel_ready`` is low while the engine is held or in memory BIST and a tile
 would start, while the copy that is next in rotation still holds the spectrum of
-its previous tile, and while the core is in reset.
+its previous tile, while eight tiles are waiting for their last phase pair at
+the combiner, and while the core is in reset.
 
 Heights
 ~~~~~~~
@@ -332,16 +333,17 @@ unit                 function
 ==================== ===============================================================
 distributor          takes one pixel a phase, counts the tile raster, applies the
                      window (two pipelined multiplies), sends the tile to copy
-                     ``n mod 4``, holds ``pixel_ready`` low while that copy is busy,
-                     and keeps the hold and idle state
+                     ``n mod 4``, holds ``pixel_ready`` low while that copy is busy
+                     or the combiner's ratio queue is full, and keeps the hold and
+                     idle state
 kernel store         two kernel SRAMs, one a wavelength; grants 1,024-word bursts in
                      rotation on one 32-bit bus with a valid for each copy; AHB
                      access only while held and idle
 combiner             takes phase pairs from the copies in tile order and forms the
                      heights with the ratio that each tile was dispatched with, kept
-                     in an eight-entry queue in tile order; five skid-buffered
-                     stages (pair, difference, two partial products, their sum,
-                     height)
+                     in an eight-entry queue in tile order from the tile's opening
+                     to its last pair; five skid-buffered stages (pair,
+                     difference, two partial products, their sum, height)
 height packer        two heights a beat, ``height_last`` on a tile's last beat
 AHB front end        AHB-Lite slave in the fabric domain; a toggle handshake carries
                      each register or kernel access into the core domain
@@ -666,7 +668,9 @@ internal reset comes straight from its port.
 While the core is in reset, ``pixel_ready`` and ``height_valid`` are low and
 every AHB transfer gets an ERROR response. The kernel SRAMs lose nothing in a
 reset, but a tile whose kernel burst was cut short is lost with the rest of the
-engine's state.
+engine's state. Their enable, write and BIST pins come from registers without
+a reset, so a core reset moves them only at a clock edge. An access already at
+the pins completes, and the next edge takes them low.
 
 Handshakes between domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

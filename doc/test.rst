@@ -201,7 +201,9 @@ chain. While the scan clock runs, it stays in Run-Test/Idle or TCK stops,
 and ``jtag_trst_n`` stays high. The tester shifts with
 ``scan_enable`` high, drives ``scan_in`` after the falling edge and strobes
 ``scan_out`` just before the rising edge, and captures with one clock pulse at
-speed with ``scan_enable`` low. SCAN_SELECT is written only while the scan
+speed with ``scan_enable`` low. The capture pulse comes 10 ns after the last
+shift edge, and ``scan_enable`` falls within its budget after that edge
+(*eaves-dhr integration notes*, Port budgets). SCAN_SELECT is written only while the scan
 clock is stopped low.
 
 Comparison patterns
