@@ -160,22 +160,23 @@ uncertainty 50 ps, with a 5% on-chip variation derate on cells and wires.
 Resets
 ------
 
-=============== ========== ========= ==================================================
-reset           domain     minimum   release
-=============== ========== ========= ==================================================
-``rst_core_n``  core       200 ns    asynchronous, synchronized inside in two stages
-``ahb_hresetn`` fabric     80 ns     synchronous to ``ahb_hclk``, as AMBA requires
-``jtag_trst_n`` test       200 ns    with TCK low
-=============== ========== ========= ==================================================
+=============== ========== ==================================================
+reset           domain     release
+=============== ========== ==================================================
+``rst_core_n``  core       asynchronous, synchronized inside in two stages
+``ahb_hresetn`` fabric     synchronous to ``ahb_hclk``, as AMBA requires
+``jtag_trst_n`` test       with TCK low
+=============== ========== ==================================================
 
-Each minimum is four cycles of the slowest clock that the reset's notices
-reach, so the clocks must run during a reset. The resets may come in any
-order and alone. A reset of one domain reaches the others' side of each
-handshake as a notice, and requests wait until it has been acknowledged
-(about four cycles of the slower clock after the later release). After
-power-up all three are asserted together. In scan mode every internal reset
-comes straight from its port, so ``rst_core_n`` and ``ahb_hresetn`` stay high
-through a scan test.
+Each reset must last at least the minimum given in *eaves-dhr specification*,
+section Resets. The resets may come in any order and alone. A reset of one
+domain reaches the others' side of each handshake as a notice, and requests
+wait until the notice has ended. The times at the rated clocks are in
+*eaves-dhr interface*, sections AHB registers and Test port. No clock has to
+run during a reset, and a stopped clock, the reset's own included, only delays
+the end of the notice. After power-up all three are asserted together. In scan
+mode every internal reset comes straight from its port, so ``rst_core_n`` and
+``ahb_hresetn`` stay high through a scan test.
 
 Port budgets
 ------------

@@ -145,24 +145,34 @@ AHB registers
 
 Every register is 32 bits and sits in the core domain. Each transfer crosses
 into the core and back by a toggle handshake, so the slave inserts wait states
-(``ahb_hreadyout`` low) for about seven fabric cycles. An ERROR response takes
-the usual two cycles. Only word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]``
-= 0) are served. IDLE and BUSY transfers get a zero-wait OKAY, and NONSEQ and
-SEQ transfers are served alike (``ahb_hburst`` and ``ahb_hprot`` are not
-used). ``ahb_hrdata`` is zero except in the last cycle of an OKAY read. A
-transfer crosses one fabric cycle after its address phase, once the write
-data is held, so at least five wait states are inserted.
+(``ahb_hreadyout`` low). At the rated clocks a register access gets 7 of them
+and a kernel word 10, or one more at some phases of the two clocks. An ERROR
+response takes the usual two cycles. A transfer of a size other than a word or
+to an unaligned address, and one that starts while the core is in reset or
+before the fabric has seen the core's release, gets its ERROR without wait
+states. Every other ERROR follows the wait states of a register access. Only
+word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are served. IDLE and
+BUSY transfers get a zero-wait OKAY, and NONSEQ and SEQ transfers are served
+alike (``ahb_hburst`` and ``ahb_hprot`` are not used). ``ahb_hrdata`` is zero
+except in the last cycle of an OKAY read. A transfer crosses one fabric cycle
+after its address phase, once the write data is held, so at least five wait
+states are inserted.
 
-A fabric reset does not recall an access that has already crossed. That
-access completes in the core and its answer is dropped, so a write cut off by
+A fabric reset does not recall an access that has already crossed. That access
+completes in the core and its answer is dropped, so a write cut off by
 ``ahb_hresetn`` leaves either the old or the new value, and the next transfer
-waits until the core has finished it. The first transfer after the release
-also waits, with about three more wait states, until the core has cleared its
-side of the handshake. A transfer that starts while the core is in reset gets
-ERROR, and so does one that starts in the few fabric cycles after the core's
-release before the fabric has seen it. One in flight when the core reset falls
-ends with OKAY or ERROR but always ends, and a kernel write then leaves either
-the old or the new word.
+waits until the core has finished it. The first transfer after the release also
+waits until the core has cleared its side of the handshake. At the rated
+clocks, one whose address phase falls in the first fabric cycle after
+``ahb_hresetn`` rises gets 7 wait states more than usual (14 or 15 for a
+register), one in the second cycle gets 6 more, and so on, until from the
+eighth cycle on a transfer gets the usual number. A transfer that starts while
+the core is in reset gets ERROR, and so does one whose address phase falls in
+the first four full fabric cycles after ``rst_core_n`` rises, before the fabric
+has seen the release. Transfers are served from the fifth cycle on. One in
+flight when the core reset falls ends with OKAY or ERROR but always ends, and a
+kernel write then leaves the new word if it ends with OKAY, and either word if
+it ends with ERROR.
 
 =============== ======== ======= ============================================= ==========
 address         name     access  fields                                        after reset
@@ -199,8 +209,9 @@ during a BIST run
 kernel read while not held, not idle or during a    ERROR, read data zero
 BIST run
 carrier write with a column above 16                ERROR, nothing changes
-write to STATUS, any unmapped address, a size       ERROR, nothing changes
-other than a word, an unaligned address
+write to STATUS, any transfer to an unmapped        ERROR, nothing changes
+address, a size other than a word, an unaligned
+address
 any transfer while the core is in reset             ERROR, nothing changes
 transfer in the first cycles after ``ahb_hresetn``  wait states until the core has cleared its
                                                     side, then served as usual
@@ -208,6 +219,8 @@ hold set while a tile is entering                   the tile completes, the next
 hold cleared while a BIST run is active             dispatch stays stopped until the run ends
 BIST start while not held, not idle, not empty or   ignored: no run starts and MBIST_STATUS keeps
 during a run                                        its old value
+BIST start while an AHB kernel access is being      the start is ignored as above, and the access
+served                                              is served as usual
 MBIST_CONTROL or SCAN_STATUS update before the      ignored
 notice of a test or core reset has ended
 core reset during a BIST run                        run ends, done and fail bits cleared
@@ -227,9 +240,14 @@ two copies requesting kernels                       served in rotation, a burst 
 Test port
 ---------
 
-The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
-``0101``. Test-Logic-Reset, entered by ``jtag_trst_n`` or five TCK cycles with
-TMS high, selects IDCODE. An instruction code not listed selects BYPASS.
+The TAP follows IEEE 1149.1 with four departures, which suit a TAP that the
+chip's own JTAG chains to: every code that is not listed, 0000 included,
+selects BYPASS, there is no boundary-scan register and so no EXTEST, SAMPLE or
+PRELOAD, TDO is low outside Shift-IR and Shift-DR, where the standard has it
+inactive, and the IDCODE's manufacturer field is 0, standing in for a JEDEC
+manufacturer code that the block does not have. The instruction register has 4
+bits and captures ``0101``. Test-Logic-Reset, entered by ``jtag_trst_n`` or
+five TCK cycles with TMS high, selects IDCODE.
 
 ============== ====== ====== =================================================================
 instruction    code   length data register
@@ -245,16 +263,19 @@ BYPASS         1111   1      captures 0
 
 Fail flag ``4k + b`` of MBIST_STATUS belongs to bank ``b`` of copy ``k``, and
 flags 16 and 17 belong to kernel SRAMs 0 and 1. ``done`` is cleared when a run
-starts and set when it ends, together with the fail flags. Capture, shift and
-update act on the rising TCK edge that leaves their state, and TDO is low
-outside Shift-IR and Shift-DR. Test-Logic-Reset clears SCAN_SELECT but leaves
-the mismatch flags, which only a SCAN_STATUS update or a core reset clears. A
-core reset leaves SCAN_SELECT as it is. A BIST request that is taken shows in
-``STATUS[2]`` within a few core cycles, since the request crosses from TCK
-through a two-stage synchronizer and one more register. A test or core reset
-reaches the other side as a notice (*eaves-dhr specification*, Resets), and
-MBIST_CONTROL and SCAN_STATUS updates are ignored until the notice has ended,
-within about eight TCK cycles of the later release with both clocks running. A test reset therefore starts no run and clears no mismatch flag.
+starts and set when it ends, together with the fail flags. MBIST_STATUS reads 0
+after power-up. A core reset clears ``done`` and the fail flags whether or not
+a run is active, and a test reset leaves them. Capture, shift and update act on
+the rising TCK edge that leaves their state. Test-Logic-Reset clears
+SCAN_SELECT but leaves the mismatch flags, which only a SCAN_STATUS update or a
+core reset clears. A core reset leaves SCAN_SELECT as it is. A BIST request
+that is taken shows in ``STATUS[2]`` within a few core cycles, since the
+request crosses from TCK through a two-stage synchronizer and one more
+register. A test or core reset reaches the other side as a notice (*eaves-dhr
+specification*, Resets), and MBIST_CONTROL and SCAN_STATUS updates are ignored
+until the notice has ended. With both clocks running that is at most eight TCK
+cycles after the later release, and at most four after a core reset alone. A
+test reset therefore starts no run and clears no mismatch flag.
 
 Scan test
 ~~~~~~~~~

@@ -76,9 +76,9 @@ For example, if the core alone is reset after pixel 1,000 of a tile, pixels
 1,001 to 4,096 are taken and dropped, and the next pixel with ``pixel_first``
 opens a tile on copy 0.
 
-``pixel_ready`` is low while the engine is held or in memory BIST and a tile
-would start, while the copy that is next in rotation still holds the spectrum of
-its previous tile, and while the core is in reset.
+Between tiles, ``pixel_ready`` is low while the engine is held or in memory
+BIST. It is also low while the copy that is next in rotation still holds the
+spectrum of its previous tile, and while the core is in reset.
 
 Heights
 ~~~~~~~
@@ -640,18 +640,18 @@ Resets
 
 Each clock domain has its own active-low reset.
 
-=============== ================== ======================================= ===========
+=============== ================== ======================================= ==============
 reset           domain             what it alone does                      minimum
-=============== ================== ======================================= ===========
-``rst_core_n``  core, partitions   clears the engine: tiles in flight,     200 ns
-                                   setup registers, kernel bursts, BIST
-                                   run and comparator; sets hold
+=============== ================== ======================================= ==============
+``rst_core_n``  core, partitions   clears the engine: tiles in flight,     200 ns, and at
+                                   setup registers, kernel bursts, BIST    least four TCK
+                                   run and comparator; sets hold           cycles
 ``ahb_hresetn`` fabric             returns the AHB slave to idle, drops a  80 ns
                                    transfer in progress
 ``jtag_trst_n`` test               resets the TAP to Test-Logic-Reset      200 ns
                                    (IDCODE, copy 0, comparison and port
                                    capture off)
-=============== ================== ======================================= ===========
+=============== ================== ======================================= ==============
 
 Each minimum covers four cycles of the slowest clock that the reset's notices
 reach (the core's reach the fabric and TCK, the fabric's and TCK's reach the
@@ -715,8 +715,9 @@ notice of       cleared on the other side                    until the notice dr
                 toggles, held at zero                        are ignored
 =============== ============================================ ===========================================
 
-With every clock running, a notice ends about seven cycles of its own clock
-and three of the other domain's after the later release. For example, if
+How long after the later release each notice ends, with every clock running,
+is given at the rated clocks in *eaves-dhr interface*, sections AHB registers
+and Test port. For example, if
 ``ahb_hresetn`` falls while the core drives a kernel write, the write completes
 and leaves the new word, and its answer is dropped. The fall of the request
 toggle reaches the core after the notice, so the core cannot take it for a new
@@ -732,7 +733,8 @@ BIST ports. It broadcasts each operation through pipeline registers to a BIST
 slice in each copy and to the kernel store. Each slice drives its banks' BIST
 pins and compares the read data in the registers at the bank pins with the
 expected value, so each copy returns four fail bits. A run starts from the TAP
-only while the engine is held and idle; a request at any other time is ignored.
+only while the engine is held and idle; a request at any other time, or while
+an AHB kernel access is being served, is ignored.
 No SRAM is read or written in the cycle before or after its ``A_BIST_EN``
 changes, as the SRAM datasheet requires. While a run is active, dispatch stays
 stopped whatever the hold bit says, and kernel accesses get an ERROR response.

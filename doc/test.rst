@@ -96,7 +96,8 @@ instruction    code   length data register
 IDCODE         0001   32     ``0x1D4E5001``: version 1 in bits 31:28, part ``0xD4E5`` in 27:12,
                              manufacturer 0 in 11:1, bit 0 set
 MBIST_CONTROL  1000   1      capture: run active. Update with 1: start a run, if the engine is
-                             held, idle and empty and no run is active; otherwise ignored
+                             held, idle and empty, no run is active and no AHB kernel access is
+                             being served; otherwise ignored
 MBIST_STATUS   1001   19     bit 0 done, bit ``f + 1`` fail flag ``f`` (table below). Capture
                              only, what is shifted in is dropped
 SCAN_STATUS    1010   4      bit ``k`` is the mismatch flag of copy ``k``. Every update, whatever
@@ -110,8 +111,8 @@ BYPASS         1111   1      captures 0. Every code that is not listed selects i
 Note that reading SCAN_STATUS also clears the flags, since every DR scan
 passes Update-DR. The clear crosses into the core domain and acts within four
 core clock cycles once ``clk_core`` runs. MBIST_CONTROL and SCAN_STATUS
-updates are ignored until a core or test reset has been acknowledged, which
-takes about four TCK cycles after the later release with both clocks running.
+updates are ignored until the notice of a core or test reset has ended
+(*eaves-dhr interface*, section Test port).
 
 ============ ========================= ============ =========================
 fail flag    SRAM                      fail flag    SRAM
@@ -181,9 +182,9 @@ of its 32 bits. For example, a cell of ``u_recon1.u_bank2`` stuck at 1 sets
 flag 6 and reads ``0x00081``, and one in kernel SRAM 1 sets flag 17 and reads
 ``0x40001``. With a 20 MHz TCK the whole sequence takes about 2,120 TCK
 cycles. Step 4 shows that the run was taken. A request that is refused
-(engine not quiet, a run active, or a reset not yet acknowledged) leaves the
-active bit at 0 and MBIST_STATUS as it was, done and fail flags of the last
-run included. A run leaves the kernel SRAMs to be loaded again.
+(engine not quiet, a run active, a reset not yet acknowledged, or an AHB kernel
+access being served) leaves the active bit at 0 and MBIST_STATUS as it was,
+done and fail flags of the last run included. A run leaves the kernel SRAMs to be loaded again.
 
 **Scan status.** Load SCAN_STATUS (``1010``, 10 cycles) and read 4 bits
 (9 cycles). ``0000`` means that no copy left the
