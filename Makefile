@@ -346,6 +346,7 @@ ci:
 	$(MAKE) check-eaves_recon
 	signoff run signoff/eaves_recon.toml --early $(BUILD)/eaves_recon/place.odb
 	$(MAKE) $(BUILD)/eaves_dhr/synth.v
+	$(MAKE) check-sram-reset
 	signoff run signoff/eaves_dhr.toml --early $(BUILD)/eaves_dhr/synth.v
 
 .PHONY: clean
@@ -356,6 +357,8 @@ clean:
 # Checks that the signoff command does not make
 #
 #   make check-reset    four-state reset simulation, RTL and netlists
+#   make check-sram-reset  no asynchronous reset in the fan-in of the kernel
+#                       SRAMs' pins, on the top's netlist
 #   make check-scan     scan flush of the partition's chains, and the copies'
 #                       comparison at the top
 #   make check-flat     flat timing of the top with its four copies
@@ -377,6 +380,19 @@ RESET_PARTITION_NETLIST ?= $(BUILD)/eaves_recon/synth.v
 check-reset-netlist:
 	python3 scripts/reset_x_check.py --netlist --work $(CHECKS)/reset_netlist \
 	  --top-netlist $(RESET_TOP_NETLIST) --partition-netlist $(RESET_PARTITION_NETLIST)
+
+# The kernel SRAMs keep their words through a core reset, so the logic
+# before their pins may start only at registers without a clear or preset
+# and at ports other than the resets. The check reads the top's synthesized
+# netlist unless SRAM_RESET_NETLIST names another (the final one, say), and
+# never starts a stage.
+SRAM_RESET_NETLIST ?= $(BUILD)/eaves_dhr/synth.v
+SRAM_RESET_LIBERTY := $(kit_ref)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(kit_ref)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib
+
+.PHONY: check-sram-reset
+check-sram-reset:
+	python3 scripts/sram_reset_check.py --netlist $(SRAM_RESET_NETLIST) --liberty $(SRAM_RESET_LIBERTY)
 
 # Scan flush of the partition's chains, and the copies' comparison through
 # the TAP at the top, on the hand-off netlists

@@ -84,9 +84,11 @@ and the crop buffer bound, runs the four-state reset check on the RTL, runs
 `signoff --only lock,design,bench,mutants,coverage` on both levels, takes the
 partition through synthesis, floorplan and placement, holds it to the
 floorplan targets with `scripts/check_floorplan.tcl` (its spare cells
-included), and runs `signoff --early` on the placed partition and on the
-top's netlist. It took 14 minutes from a clean clone of ec1cb3a with an
-empty HOME on 15 cores, beside a release run.
+included), checks that no asynchronous reset reaches the kernel SRAMs' pins
+in the top's synthesized netlist (`make check-sram-reset`), and runs
+`signoff --early` on the placed partition and on the top's netlist. It
+took 14 minutes from a clean clone of ec1cb3a with an empty HOME on 15
+cores, beside a release run.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
