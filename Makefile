@@ -331,6 +331,7 @@ signoff:
 	$(MAKE) handoff decap-report || status=1; \
 	for check in check-reset check-scan check-flat check-targets sim-final; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
+	$(MAKE) check-sram-reset SRAM_RESET_NETLIST=$(top_final)/final.v || { echo "check-sram-reset FAILED"; status=1; }; \
 	exit $$status
 
 # Continuous integration: sign-off's quick groups, the partition through
