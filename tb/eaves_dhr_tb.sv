@@ -6,7 +6,7 @@
 // +test=source_hold +seed=3: 50 MHz source that holds every pixel for two core cycles
 // +test=backpressure +seed=4: random height_ready with long stalls
 // +test=setup +seed=5: register map, refused accesses, hold and idle, reconfiguration between tiles
-// +test=mbist +seed=6 +sram_fault=...: memory BIST through the test port, refused requests, kernels reloaded, a run with a stuck-at cell in one bank, core reset during a run
+// +test=mbist +seed=6 +sram_fault=...: memory BIST through the test port, refused requests, kernels reloaded, a run with a stuck-at cell in one bank, core reset during a run, BIST starts 16 to 100 ns after the address phase of a write that clears hold, a tile waiting
 // +test=tap +seed=7: test port instructions, register lengths and captures
 // +test=reset_core +seed=8: core reset alone in mid-traffic, after pixel 1,000 of a tile with the stream going on, with the fabric clock or TCK stopped, and before every fabric edge of a kernel and a RATIO write
 // +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer and before every core edge of a kernel and a carrier write, test port reset mid-shift and around a BIST request with TCK running and stopped, both during traffic
@@ -1480,6 +1480,194 @@ module eaves_dhr_tb;
     check_tap_register(MBIST_CONTROL, 1, 64'h0, 64'h0, "MBIST_CONTROL after a core reset during BIST");
   endtask
 
+  // BIST start against a hold clear
+
+  localparam int HOLD_CLEAR_FIRST_OFFSET = 16;
+  localparam int HOLD_CLEAR_LAST_OFFSET = 100;
+
+  realtime fabric_edge_at;
+  realtime fabric_edge_period;
+  realtime test_edge_at;
+  realtime test_edge_period;
+
+  // From Run-Test/Idle: capture MBIST_CONTROL, shift in 1 and stop in Pause-DR
+  task automatic park_bist_request(output logic active);
+    logic sampled;
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b1, active);
+    u_jtag.step(1'b0, 1'b0, sampled);
+  endtask
+
+  // A tile that waits at the port with its first pixel alone. The rest never
+  // comes, since every case ends in a core reset that loses the tile.
+  function automatic int queue_waiting_tile();
+    int serial;
+    serial = next_serial++;
+    serial_slot[serial] = 0;
+    serial_tile[serial] = 0;
+    serial_check[serial] = 1'b0;
+    u_source.push(1'b1, case_pixels[0][0], serial, 1'b1, 1'b0, 0);
+    return serial;
+  endfunction
+
+  // The first TCK edge, at least three ahead and past the given time, that
+  // leaves Update-DR with a fabric edge the given offset before it, within
+  // half a nanosecond. Only offsets not yet done are looked for.
+  task automatic find_hold_clear_case(input logic done [int], input realtime not_before, output int offset,
+                                      output int steps, output realtime update_at, output realtime address_at);
+    int   current;
+    int   cycles;
+    real  miss;
+    current = int'($floor(($realtime - test_edge_at) / test_edge_period + 0.5));
+    offset = -1;
+    for (int n = current + 3; n < current + 1000 && offset < 0; n++) begin
+      update_at = test_edge_at + n * test_edge_period;
+      if (update_at < not_before)
+        continue;
+      for (int candidate = HOLD_CLEAR_FIRST_OFFSET; candidate <= HOLD_CLEAR_LAST_OFFSET; candidate++) begin
+        if (done[candidate])
+          continue;
+        cycles = int'($floor((update_at - candidate - fabric_edge_at) / fabric_edge_period + 0.5));
+        address_at = fabric_edge_at + cycles * fabric_edge_period;
+        miss = update_at - candidate - address_at;
+        if (miss <= 0.5 && miss >= -0.5 && address_at - 1.5 * fabric_edge_period > $realtime + 1.0) begin
+          offset = candidate;
+          steps = n - current;
+          break;
+        end
+      end
+    end
+  endtask
+
+  // A BIST request parked in Pause-DR leaves it while a write of CONTROL = 0
+  // clears hold, with a tile waiting. The run starts and the tile waits, or
+  // the request is ignored and the tile enters, never both. A run that
+  // started is ended by a core reset, which also loses a tile that entered.
+  task automatic test_bist_against_hold_clear();
+    logic [31:0] seen;
+    logic [31:0] data;
+    logic        sampled;
+    logic        active;
+    logic        run;
+    logic        taken;
+    logic        done [int];
+    string       order [int];
+    string       summary;
+    int          serial;
+    int          offset;
+    int          steps;
+    int          id;
+    int          resp;
+    int          runs;
+    realtime     update_at;
+    realtime     address_at;
+    realtime     updated_at;
+    realtime     released_at;
+    realtime     taken_after;
+
+    // Held, idle and empty after the core reset, kernels loaded
+    wait_status(32'h7, 32'h3, 1000, "idle and empty before the BIST starts against a hold clear", seen);
+    write_kernels(0);
+    @(posedge ahb_hclk);
+    fabric_edge_at = $realtime;
+    @(posedge ahb_hclk);
+    fabric_edge_period = $realtime - fabric_edge_at;
+    @(posedge jtag_tck);
+    test_edge_at = $realtime;
+    @(posedge jtag_tck);
+    test_edge_period = $realtime - test_edge_at;
+
+    tap_instruction(MBIST_CONTROL);
+    park_bist_request(active);
+    if (active)
+      fail("MBIST_CONTROL captured an active run before the BIST starts against a hold clear");
+    serial = queue_waiting_tile();
+    for (int candidate = HOLD_CLEAR_FIRST_OFFSET; candidate <= HOLD_CLEAR_LAST_OFFSET; candidate++)
+      done[candidate] = 1'b0;
+    released_at = 0.0;
+    runs = 0;
+
+    repeat (HOLD_CLEAR_LAST_OFFSET - HOLD_CLEAR_FIRST_OFFSET + 1) begin
+      // A start request in the notice of the last core reset would be ignored
+      find_hold_clear_case(done, released_at + 16.0 * test_edge_period, offset, steps, update_at, address_at);
+      if (offset < 0) begin
+        fail("no TCK edge within 1,000 cycles places the hold clear at an offset still to do");
+        break;
+      end
+      done[offset] = 1'b1;
+
+      fork
+        begin
+          repeat (steps - 3)
+            u_jtag.step(1'b0, 1'b0, sampled);
+          u_jtag.step(1'b1, 1'b0, sampled);
+          u_jtag.step(1'b1, 1'b0, sampled);
+          u_jtag.step(1'b0, 1'b0, sampled);
+          updated_at = $realtime;
+          repeat (8)
+            u_jtag.step(1'b0, 1'b0, sampled);
+          park_bist_request(active);
+        end
+        begin
+          #(address_at - 1.5 * fabric_edge_period - $realtime);
+          hold_since = -1.0;
+          id = u_ahb.post(CONTROL, 1'b1, 32'h0);
+          u_ahb.wait_done(id, resp, data);
+        end
+      join
+      if (resp != OKAY)
+        fail($sformatf("hold clear %0d ns before a BIST start got %s", offset, response_name(resp)));
+      if (updated_at - update_at > 0.01 || update_at - updated_at > 0.01
+          || u_ahb.taken_time[id] - address_at > 0.01 || address_at - u_ahb.taken_time[id] > 0.01)
+        fail($sformatf("hold clear %0d ns before a BIST start: update at %0.3f ns and address phase at %0.3f ns, expected %0.3f and %0.3f",
+                       offset, updated_at, u_ahb.taken_time[id], update_at, address_at));
+
+      // Outcome at the ports
+      read_status(seen);
+      run = seen[2];
+      taken = u_source.first_take_time.exists(serial);
+      taken_after = taken ? u_source.first_take_time[serial] - updated_at : 0.0;
+      if (run != active)
+        fail($sformatf("hold clear %0d ns before a BIST start: STATUS[2] reads %b, MBIST_CONTROL captured %b",
+                       offset, run, active));
+      if (run && taken)
+        fail($sformatf("hold clear %0d ns before a BIST start: the run started and the waiting tile's first pixel was taken %0.1f ns after the update",
+                       offset, taken_after));
+      else if (!run && !taken)
+        fail($sformatf("hold clear %0d ns before a BIST start: no run started and the waiting tile was not taken", offset));
+      else if (run && seen[1:0] != 2'b11)
+        fail($sformatf("hold clear %0d ns before a BIST start: STATUS %08h during the run, expected idle and empty",
+                       offset, seen));
+      order[offset] = run ? (taken ? "both" : "run first") : (taken ? "write first" : "neither");
+      runs += run;
+      $display("hold clear %0d ns before a BIST start (address phase %0.1f ns, update %0.1f ns): %0s", offset,
+               address_at, updated_at, order[offset]);
+
+      core_reset_assert();
+      #200.0;
+      rst_core_n = 1'b1;
+      released_at = $realtime;
+      wait_core_answers();
+      read_status(seen);
+      if (seen[2:0] != 3'b011)
+        fail($sformatf("STATUS %08h after the core reset behind a hold clear %0d ns before a BIST start", seen, offset));
+      if (taken)
+        serial = queue_waiting_tile();
+    end
+
+    summary = "";
+    for (int candidate = HOLD_CLEAR_FIRST_OFFSET; candidate <= HOLD_CLEAR_LAST_OFFSET; candidate++)
+      if (order.exists(candidate))
+        summary = {summary, (order[candidate] == "run first") ? "R" : (order[candidate] == "write first") ? "W" : "X"};
+    $display("hold clear %0d to %0d ns before a BIST start, R run first, W write first, X neither or both: %0s",
+             HOLD_CLEAR_FIRST_OFFSET, HOLD_CLEAR_LAST_OFFSET, summary);
+    if (runs == 0 || runs == order.num())
+      fail($sformatf("%0d of %0d BIST starts against a hold clear started a run, expected some but not all", runs,
+                     order.num()));
+  endtask
+
   task automatic test_tap();
     logic [63:0] pattern;
     logic [63:0] data_out;
@@ -2312,7 +2500,10 @@ module eaves_dhr_tb;
       "source_hold": test_source_hold();
       "backpressure": test_backpressure();
       "setup": test_setup();
-      "mbist": test_mbist();
+      "mbist": begin
+        test_mbist();
+        test_bist_against_hold_clear();
+      end
       "tap": test_tap();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
