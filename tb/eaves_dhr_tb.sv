@@ -4,7 +4,7 @@
 // +test=workload: a pixel on every pixel_phase and heights always taken over eight tiles; throughput figures and power activity
 // +test=sensor +seed=2: sensor pace with line and frame blanking, stray pixels before a tile and pixel_first inside tiles
 // +test=source_hold +seed=3: 50 MHz source that holds every pixel for two core cycles
-// +test=backpressure +seed=4: random height_ready with long stalls
+// +test=backpressure +seed=4: random height_ready with long stalls, then ten tiles from a core reset with a set-up change after tile 3 and heights stalled from 11 beats before the end of tile 0 until tile 8 opens or is refused
 // +test=setup +seed=5: register map, refused accesses, hold and idle, reconfiguration between tiles
 // +test=mbist +seed=6 +sram_fault=...: memory BIST through the test port, refused requests, kernels reloaded, a run with a stuck-at cell in one bank, core reset during a run
 // +test=tap +seed=7: test port instructions, register lengths and captures
@@ -1163,6 +1163,75 @@ module eaves_dhr_tb;
     wait_drained(80000, "tiles after a core reset in mid-tile");
   endtask
 
+  // Ten tiles from a core reset, workload tiles for 0 to 3 and the corners
+  // set-up (RATIO 0x7FFF) for 4 to 9. Heights stop with about 11 beats of
+  // tile 0 left and stay stopped until tile 8 opens, so copy 0 can hold the
+  // end of tile 0, tile 4 and tile 8 at once. The engine may instead refuse
+  // tile 8 until the heights move, so the stall also ends 2,000 cycles after
+  // tile 7 is in.
+  task automatic stall_across_set_up_change();
+    int          first;
+    int          beats_before;
+    int unsigned taken_before;
+    int unsigned start;
+    int unsigned tile7_in;
+
+    load_case(1, "corners");
+    core_reset_assert();
+    #200.0;
+    rst_core_n = 1'b1;
+    wait_core_answers();
+    set_up_engine(0, 1'b0, 2);
+    u_sink.mode = READY_ALWAYS;
+
+    first = next_serial;
+    beats_before = u_sink.beats;
+    taken_before = u_source.taken;
+    for (int t = 0; t < 4; t++)
+      queue_tile(0, t);
+
+    fork
+      begin
+        wait_pixels(taken_before + 3 * 4096 + 1, 40000, "first pixel of tile 3");
+        set_up_engine(1, 1'b1, 2);
+        for (int t = 0; t < 6; t++)
+          queue_tile(1, t);
+      end
+      begin
+        // Sampled between edges, so the stall starts at a known beat
+        start = cycle;
+        while (u_sink.beats - beats_before < 501) begin
+          if (cycle - start > 60000) begin
+            fail("tile 0 never reached beat 501");
+            break;
+          end
+          @(negedge clk_core);
+        end
+        u_sink.mode = READY_STALLED;
+        @(negedge clk_core);
+        $display("heights stalled at cycle %0d with %0d beats of tile 0 left", cycle,
+                 512 - (u_sink.beats - beats_before));
+
+        wait_pixels(taken_before + 8 * 4096, 150000, "tiles 4 to 7 behind stalled heights");
+        tile7_in = cycle;
+        while (!u_source.first_take_cycle.exists(first + 8) && cycle - tile7_in < 2000)
+          @(posedge clk_core);
+        if (u_source.first_take_cycle.exists(first + 8))
+          $display("heights released at cycle %0d, tile 8 opened behind them", cycle);
+        else
+          $display("heights released at cycle %0d, tile 8 refused since cycle %0d", cycle, tile7_in);
+        u_sink.mode = READY_ALWAYS;
+      end
+    join
+
+    wait_drained(100000, "ten tiles across a set-up change under stalled heights");
+    repeat (100) @(posedge clk_core);
+    if (u_sink.beats - beats_before != 10 * 512)
+      fail($sformatf("%0d beats for ten tiles, expected 5120", u_sink.beats - beats_before));
+    if (u_source.taken - taken_before != 10 * 4096)
+      fail($sformatf("%0d pixels taken for ten tiles, expected 40960", u_source.taken - taken_before));
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -1230,6 +1299,7 @@ module eaves_dhr_tb;
     for (int t = 0; t < 5 && t < case_tiles[0]; t++)
       queue_tile(0, t);
     wait_drained(5 * 9000 + 90000, "back-pressure");
+    stall_across_set_up_change();
   endtask
 
   task automatic test_corners();
