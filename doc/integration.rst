@@ -206,9 +206,9 @@ fallen at every scan flop before the capture edge one period later, and its
 budget counts from that last shift edge.
 
 The partition gives its top 60% of the period at every port (6 ns, and
-24 ns while shifting), ``scan_enable`` in capture included, and 30% at its scan outputs, which leave through a
-lockup latch. The budgets are set in ``constraints/eaves_dhr/ports.tcl`` and
-``constraints/eaves_recon/ports.tcl``.
+24 ns while shifting), ``scan_enable`` in capture included, and 30% at its
+scan outputs, which leave through a lockup latch. The budgets are set in
+``constraints/eaves_dhr/ports.tcl`` and ``constraints/eaves_recon/ports.tcl``.
 
 Timing views and corners
 ------------------------
