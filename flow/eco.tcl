@@ -126,6 +126,49 @@ proc size_up_violators {} {
   utl::info FLW 76 "$sized drivers of slew or capacitance violators sized up to sg13g2_buf_16"
 }
 
+# Detailed routing in explicit steps. The router's own schedule turns to
+# its guide-tiles flow once fewer than about a hundred violations are left
+# after its third iteration, and on the top that flow stalled for over half
+# an hour in the setup of one worker, at 7.7 GB (run record eco-stall-1).
+# The steps are the router's first three iterations, then repair
+# iterations with marker costs, then wider and costlier ones, and they end
+# as soon as no violation is left.
+proc route_in_steps {} {
+  set shape 8
+  set marker 32
+  detailed_route -single_step_dr -verbose 1
+  set steps [list \
+    [list 7 0 3 $shape 0 $shape 0.95 1 1] \
+    [list 7 -2 3 $shape $shape $shape 0.95 1 1] \
+    [list 7 -5 3 $shape $shape $shape 0.95 1 1]]
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    lappend steps [list 7 $offset 8 $shape $marker $shape 0.95 0 1]
+  }
+  lappend steps \
+    [list 5 -4 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {8 * $shape}] 0.99 2 0] \
+    [list 7 -5 8 [expr {16 * $shape}] [expr {4 * $marker}] [expr {16 * $shape}] 0.99 2 0] \
+    [list 3 0 12 [expr {8 * $shape}] [expr {2 * $marker}] [expr {8 * $shape}] 0.99 1 0] \
+    [list 3 -1 12 [expr {8 * $shape}] [expr {2 * $marker}] [expr {8 * $shape}] 0.99 1 0] \
+    [list 3 -2 12 [expr {8 * $shape}] [expr {2 * $marker}] [expr {8 * $shape}] 0.99 1 0] \
+    [list 7 -4 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+    [list 9 -5 8 [expr {32 * $shape}] [expr {8 * $marker}] [expr {32 * $shape}] 0.99 2 0] \
+    [list 11 -7 12 [expr {64 * $shape}] [expr {16 * $marker}] [expr {64 * $shape}] 0.99 2 0] \
+    [list 11 -8 12 [expr {128 * $shape}] [expr {32 * $marker}] [expr {128 * $shape}] 0.995 2 0]
+  foreach offset {-6 -5 -4 -3 -2 -1 0} {
+    lappend steps [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0]
+  }
+  set step_count 0
+  foreach step $steps {
+    if {$step_count >= 3 && [detailed_route_num_drvs] == 0} {
+      break
+    }
+    drt::step_dr {*}$step
+    incr step_count
+    utl::info FLW 79 "routing step $step_count ($step): [detailed_route_num_drvs] violations"
+  }
+  drt::step_end
+}
+
 # Detailed routing. On a routed database the router can stop on a pin
 # without an access point (DRT-1231), also on a net that the ECO did not
 # touch. That net's wire is destroyed and the routing runs again.
@@ -133,7 +176,12 @@ proc route_detailed {} {
   global build
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    set status [catch {tee -file $build/logs/eco_detailed_route.log [list detailed_route -verbose 1]} message]
+    if {[info exists ::eco_route_in_steps] && $::eco_route_in_steps} {
+      set command route_in_steps
+    } else {
+      set command [list detailed_route -verbose 1]
+    }
+    set status [catch {tee -file $build/logs/eco_detailed_route.log $command} message]
     if {!$status} {
       return
     }

@@ -108,6 +108,9 @@ set groute_repair_design 0
 # pins 0.009 to 0.023 ns below sign-off's, and the ECO's 0.03 ns left
 # A_ADDR[0] at +0.046 ns and A_ADDR[2] at +0.013 ns at sign-off.
 set eco_hold_margin 0.06
+# The ECO routes in explicit steps (flow/eco.tcl), since the router's own
+# schedule stalled on the top (run record eco-stall-1).
+set eco_route_in_steps 1
 set eco_hold_target 0.05
 set repair_wire_length 1000
 # Clock sinks farther than this from a branch driver get their own buffer
