@@ -1,0 +1,85 @@
+The top's ECO routing stalled in the router's guide-tiles flow (eco-stall-1)
+==========================================================================
+
+Release 2.1's first builds of the top stopped making progress in the ECO
+stage. The development build (commit ced5e19, 4 threads) and release run
+``release-12`` (a clean clone of ce42ce6) reached the same routed database
+and the same first ECO round, as the flow is repeatable at a fixed thread
+count::
+
+  routed database: 72 setup and 1 hold endpoints, 51 slew and 11 capacitance violators, 1 antenna violations, router markers 0
+  25 drivers of slew or capacitance violators sized up to sg13g2_buf_16
+  round 1: 23 cells added, 230 nets to route again
+
+The detailed router then went through its own schedule::
+
+  Start 0th optimization iteration.   Number of violations = 1647.
+  Start 1st optimization iteration.   Number of violations = 108.
+  Start 2nd optimization iteration.   Number of violations = 93.
+  Start 3rd guides tiles iteration.
+      Completing 20% with 93 violations.   memory = 7690.20 (MB)
+
+and printed nothing more for over 30 minutes in either run, on one thread
+and at 7.7 GB. A stack sample put it in the setup of one worker's design
+rule checker (``FlexGCWorker::Impl::init``, from ``FlexDR::guideTilesFlow``).
+The router turns to that flow when few violations are left after its third
+iteration (93 here, and 63 in one of the trials below). Both runs were
+stopped.
+
+Where the violations were
+-------------------------
+
+The same round was repeated on a copy of the routed database with the
+router held to three iterations and its report written. The 93 violations
+(77 shorts, 5 spacing and 11 more on Metal2, Metal3 and Metal5) lie in the
+strip along the south edge (x 680 to 3,830 um, y 30 to 120 um) and at the
+east end of the strip below the arm, where the drivers of the kernel SRAMs'
+address and BIST nets stand, and two groups at the arm's north end. Most
+involve a net of a buffer that the round added. The strip is the most
+crowded part of the top, where a 27-row strip already overflowed global
+routing (record ``top-ties-1``), so new wires there are hard to place.
+
+Trials on the same routed database, each round 1 of the ECO:
+
+=========================================== ==========================================
+change                                       outcome
+=========================================== ==========================================
+router held to three iterations, then        violations doubled in the count (93, 186,
+called again                                 279) and none was mended
+nets of the violations torn up and routed    122, then 522 violations
+again, three iterations a call
+router seed changed (``-or_seed 3``)         the same 93, then the same stall
+no size-up of drivers in round 1             63 left after three iterations, then the
+                                             guide-tiles flow again
+explicit router steps, as below              0 violations after 13 steps, 8 minutes
+=========================================== ==========================================
+
+Fix
+---
+
+On the top the ECO now routes in explicit steps (``route_in_steps`` in
+``flow/eco.tcl``, switched on by ``eco_route_in_steps`` in the top's
+settings): the router's first three iterations, seven repair iterations
+with marker costs at offsets 0 to -6, then wider and costlier ones, ending
+as soon as no violation is left. The first step rips up every net in each
+worker and leaves about 14,000 violations, which the next steps bring to
+0. The partition keeps the router's own schedule, which has not stalled
+there.
+
+On the copy, round 1 then gave::
+
+  routing step 10 (7 -6 8 8 32 8 0.95 0 1): 28 violations
+  routing step 11 (5 -4 8 64 64 64 0.99 2 0): 1 violations
+  routing step 13 (3 0 12 64 64 64 0.99 1 0): 0 violations
+  round 1: 0 setup and 2 hold endpoints, 20 slew and 0 capacitance violators, 11 antenna violations, router markers 0
+
+Each round routes the whole top again, so the ECO stage takes longer than
+before, about 8 minutes a routing call. The release run that uses the fix
+is ``release-13``.
+
+Not checked
+-----------
+
+Why the guide-tiles worker's setup took so long was not traced further
+than the stack sample. The step costs follow the router's own repair
+iterations in kind and are not tuned.
