@@ -245,6 +245,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # its net was routed again (a hold delay cell and a buffer sized up to
 # sg13g2_buf_16 drive it), which no round was left to see.
 set rounds 4
+set last_round $rounds
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   array unset pins_before
   foreach net [$block getNets] {
@@ -268,16 +269,16 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   # the routed top it buffered 689 bus nets again that missed nothing.
   set_routing_layers {*}$global_layers
   global_route -start_incremental
-  if {$round < $rounds - 1} {
+  if {$round < $last_round - 1} {
     repair_design -slew_margin 35 -cap_margin 10
   }
-  if {$round < $rounds} {
+  if {$round != $last_round} {
     size_up_violators
   }
-  if {$round < $rounds - 1} {
+  if {$round < $last_round - 1} {
     repair_timing -setup -repair_tns 100 -setup_margin 0.02
   }
-  if {$round != $rounds - 1} {
+  if {$round != $last_round - 1} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
   }
 
@@ -332,6 +333,16 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   file delete $build/eco_round.odb
   report_corner_slacks eco_round$round
   lassign [count_misses "round $round" $markers] misses antennas
+
+  # The last round's hold cells can leave a long net over its slew limit,
+  # as on release 2.1's top, where a buffer that a hold cell fed drove the
+  # kernel SRAMs' A_DIN[25] at 0.602 ns against 0.595 at sign-off. One more
+  # round then sizes up the drivers of what is left and repairs hold again.
+  if {$round == $last_round && $rounds == $last_round
+      && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    incr rounds
+    utl::info FLW 78 "slew or capacitance violators left after round $round, so round $rounds sizes up their drivers"
+  }
 }
 
 # Antennas that the last routing made: diodes where fill gives way, and
