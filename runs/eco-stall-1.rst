@@ -74,8 +74,41 @@ On the copy, round 1 then gave::
   round 1: 0 setup and 2 hold endpoints, 20 slew and 0 capacitance violators, 11 antenna violations, router markers 0
 
 Each round routes the whole top again, so the ECO stage takes longer than
-before, about 8 minutes a routing call. The release run that uses the fix
-is ``release-13``.
+before, about 8 minutes a routing call (55 minutes for the stage here).
+
+Sign-off of the stepped ECO (preview)
+-------------------------------------
+
+The copy went on through all four rounds and the antenna round::
+
+  round 3: 0 setup and 3 hold endpoints, 0 slew and 0 capacitance violators, 0 antenna violations, router markers 0
+  round 4: 0 setup and 0 hold endpoints, 1 slew and 0 capacitance violators, 1 antenna violations, router markers 0
+  after the ECO: 0 setup and 0 hold endpoints, 1 slew and 0 capacitance violators, 0 antenna violations, router markers 0
+
+Its finish stage and a full top sign-off (on the development build's
+partition and its sign-off, commit 40bf469) passed every item but two::
+
+  FAIL  electrical   33 of 37 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst u_kernel_store.u_kernel1.u_macro/A_DIN[25] 0.6021 ns (at most 0.5952)
+  FAIL  goals        5 of 6 items passed
+        fail setup_slack_ns: 0.035725 (at least 0.15)
+
+(``levels`` and ``record`` failed too, as they must outside a release
+run.) DRC, LVS, antenna, routing, IR, power (79.04 mW) and every slack
+item passed, hold +0.087 ns.
+
+- The slew: round 4 repairs hold only, and its hold cell now feeds the
+  ``sg13g2_buf_4`` that drives ``A_DIN[25]`` of both kernel SRAMs, from the
+  strip's east end up the arm. The ECO now runs a fifth round of size-ups
+  and hold repair when the fourth leaves slew or capacitance violators
+  (commit da52fe0). Release run ``release-14`` was started with it.
+- The setup goal: the worst path is new, capture mode's ``scan_enable`` to
+  ``u_ahb_bridge.fabric_write_data[17]/SCE`` at +0.036 ns. The port's
+  budget counts from the core clock's mean arrival (about 2.5 ns after the
+  port), while the fabric's flops capture on a tree about 0.4 ns long, so
+  these paths keep under 3 ns on chip. The ECO repaired them to its 0.02 ns
+  margin. The top's ECO now keeps 0.2 ns of setup in hand (commit 8421567),
+  and ``release-14`` was stopped for ``release-15``, which uses both fixes.
 
 Not checked
 -----------
