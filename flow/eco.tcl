@@ -69,11 +69,6 @@ if {![info exists eco_hold_target]} {
   set eco_hold_target 0.0
 }
 
-# Setup repair's margin here (ns), which a level's settings may raise
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 0.02
-}
-
 # Setup, hold, slew and capacitance misses, and antenna violations apart
 proc count_misses {label markers} {
   set setup [sta::endpoint_violation_count max]
@@ -281,7 +276,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
     size_up_violators
   }
   if {$round < $last_round - 1} {
-    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_timing -setup -repair_tns 100 -setup_margin 0.02
   }
   if {$round != $last_round - 1} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2

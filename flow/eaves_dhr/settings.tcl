@@ -111,13 +111,6 @@ set eco_hold_margin 0.06
 # The ECO routes in explicit steps (flow/eco.tcl), since the router's own
 # schedule stalled on the top (run record eco-stall-1).
 set eco_route_in_steps 1
-# Setup repair in the ECO keeps 0.2 ns in hand. Capture mode times
-# scan_enable into the fabric's scan flops, which see the port's budget
-# counted from the core clock's mean arrival and capture on the fabric's
-# earlier tree, and with 0.02 ns in hand their paths came out at +0.036 ns
-# at sign-off against release 2.0's goal of +0.150 (run record
-# eco-stall-1).
-set eco_setup_margin 0.2
 set eco_hold_target 0.05
 set repair_wire_length 1000
 # Clock sinks farther than this from a branch driver get their own buffer
