@@ -107,8 +107,23 @@ item passed, hold +0.087 ns.
   budget counts from the core clock's mean arrival (about 2.5 ns after the
   port), while the fabric's flops capture on a tree about 0.4 ns long, so
   these paths keep under 3 ns on chip. The ECO repaired them to its 0.02 ns
-  margin. The top's ECO now keeps 0.2 ns of setup in hand (commit 8421567),
-  and ``release-14`` was stopped for ``release-15``, which uses both fixes.
+  margin. A 0.2 ns ECO setup margin at the top (commit 8421567, run
+  ``release-15``) was taken back once flat timing of the same layout
+  (``make check-flat``) showed the larger miss below.
+
+Flat timing of the preview layout passed every mode and corner but capture
+at the slow corner::
+
+  FLAT FAIL capture slow: setup -0.397 ns, hold 0.263 ns ... setup slack under 0.150 ns
+  FLAT note capture slow: scan_enable timed to 12496 of 12496 scan flops
+
+The worst paths run from ``scan_enable`` into the copies' scan flops
+(-0.397 ns into ``u_recon0/u_cordic1.y[2][0]``) and into the fabric's
+(-0.249 ns). From the port the top brings ``scan_enable`` to a copy's pin in
+1.87 ns, while the copy takes it 6 ns after its clock and the port's budget
+was 5 ns, so the top had 1 ns for it. ``scan_enable`` now gets 40% of the
+period outside the top in capture, 4 ns (commit c4960a2). Release run
+``release-16`` is that commit.
 
 Not checked
 -----------

@@ -18,7 +18,7 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Status: release 2.1 (commit 8421567) is built and signed off in run `release-15`, which has not finished; until it has, release 2.0 is the signed-off release.** Release 2.1 mends three RTL faults of release 2.0 and times the fall of `scan_enable` before the capture edge (`runs/mends-2.1.rst`), and its ECO routes the top in explicit router steps (`runs/eco-stall-1.rst`). The figures below are release 2.0's.
+**Status: release 2.1 (commit c4960a2) is built and signed off in run `release-16`, which has not finished; until it has, release 2.0 is the signed-off release.** Release 2.1 mends three RTL faults of release 2.0 and times the fall of `scan_enable` before the capture edge (`runs/mends-2.1.rst`), and its ECO routes the top in explicit router steps (`runs/eco-stall-1.rst`). The figures below are release 2.0's.
 
 **Release 2.0 at commit ec1cb3a, SIGNOFF PASS at both levels, with one own target pending (the top's utilization).** One `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of ec1cb3a (run `release-11`,
