@@ -72,3 +72,12 @@ release-11,2026-12-25,ec1cb3a,eaves_dhr,signoff,0.461,0.000,0.080,0,0,273934.5,"
 ir-trace-1,2026-12-25,ec1cb3a,eaves_recon,signoff,,,,,,392126.3,"IR check alone on release-11's partition and on release 1.2 built again from 7ac284e; the rise from 0.037% to 0.072% is the IR solver's slicing of Metal1 beside the decaps (0.039% with the decaps' pins off the net)"
 skew-trace-1,2026-12-25,ec1cb3a,eaves_dhr,route,0.103,0.000,0.100,,,,"working tree over this commit from release-11's scan-stage database; tree stage with far leaves moved to a nearer parent (trial B); routed clk_core skew 0.201 ns against release-11's 0.422 ns at the same stage; not taken through ECO, finish or sign-off"
 skew-trace-2,2026-12-25,ec1cb3a,eaves_dhr,signoff,0.437,0.000,0.083,0,0,,"working tree over this commit: trial B of skew-trace-1 through the top's ECO and finish stages and a full top sign-off on release-11's partition; SIGNOFF PASS with the release goals; clock_skew_ns 0.213 (release-11 0.476); flat setup +0.308, hold +0.039 ns; not a clean build, rules not in the flow"
+dev-12,2026-12-25,ced5e19,eaves_dhr,eco,-0.191,-7.828,0.028,,,272109.2,"development build of the release 2.1 RTL and constraints; the partition signed off but for its record item (new capture endpoints); the top's ECO routing stalled in the router's guide-tiles flow and was stopped (record eco-stall-1)"
+oldrtl-bench-1,2026-12-25,ce42ce6,eaves_dhr,bench,,,,,,,"release 2.1's testbench on release 2.0's RTL: the backpressure run fails on the combiner's assertion and the mbist run on 7 points of the hold-clear sweep, the other ten pass (record mends-2.1)"
+sram-reset-1,2026-12-25,4f8a1ac,eaves_dhr,synth,,,,,,,"make check-sram-reset on the top's synthesized netlists: FAIL on release 2.0's (12 of 312 pin bits), PASS on release 2.1's (record mends-2.1)"
+capture-enable-1,2026-12-25,ce42ce6,eaves_recon,signoff,0.371,,,,,,"capture-mode scan_enable check on the partition's routed netlist: 0 of 2659 scan flops timed with release 2.0's constraints, 2659 of 2659 with release 2.1's, worst +0.371 ns (record mends-2.1)"
+release-12,2026-12-25,ce42ce6,eaves_dhr,eco,,,,,,,"make signoff from a clean clone; not counted: the top's ECO routing stalled exactly as in dev-12 and the run was stopped"
+eco-stall-1,2026-12-25,40bf469,eaves_dhr,signoff,0.036,0.000,0.087,0,0,,"dev-12's routed top through the ECO routed in explicit router steps, finish and a full top sign-off on dev-12's partition: FAIL on one slew (A_DIN[25] 0.602 against 0.595 ns) and the setup goal (+0.036 ns, capture-mode scan_enable into the fabric's scan flops); flat capture setup -0.397 ns"
+release-13,2026-12-25,3eaaee1,eaves_dhr,eco,,,,,,,"make signoff from a clean clone; not counted: stopped during the top's ECO once eco-stall-1 showed the slew left by its last round"
+release-14,2026-12-25,da52fe0,eaves_recon,route,,,,,,,"make signoff from a clean clone; not counted: stopped during the partition's build once eco-stall-1's sign-off showed the setup goal miss"
+release-15,2026-12-25,8421567,eaves_recon,synth,,,,,,,"make signoff from a clean clone; not counted: stopped at once when flat timing showed that the scan_enable budget, not the ECO's setup margin, had to change"
