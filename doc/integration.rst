@@ -196,16 +196,14 @@ test port            22.5 ns (45% of 50 ns)    22.5 ns
 ``scan_in``          5.0 ns                    16.0 ns (40%)
 ``scan_out[2:0]``    5.0 ns on ``clk_core``    16.0 ns on ``clk_core``
 ``scan_out[3]``      10.0 ns on ``ahb_hclk``   16.0 ns on ``ahb_hclk``
-``scan_enable``      4.0 ns in capture         held high
+``scan_enable``      5.0 ns in capture         held high
 ``rst_core_n``       bounded at 10 ns, no hold check, in every mode
 ==================== ========================= =========================
 
 ``scan_enable`` is held low in ``func`` and ``mbist``. In ``capture`` the
 last shift edge launches the capture paths, so ``scan_enable`` must have
 fallen at every scan flop before the capture edge one period later, and its
-budget counts from that last shift edge. It gets 40% rather than the scan
-pins' 50%, since the top takes up to 1.9 ns to bring it to the four copies,
-which each take it 6 ns after their clock.
+budget counts from that last shift edge.
 
 The partition gives its top 60% of the period at every port (6 ns, and
 24 ns while shifting), ``scan_enable`` in capture included, and 30% at its

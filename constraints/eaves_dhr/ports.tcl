@@ -70,17 +70,9 @@ set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_output_delay {*}$fabric -max [expr {$scan_share * $fabric_period}] [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[3]}]
 
-# scan_enable is held by case analysis while shifting, in functional use
-# and in BIST, and falls before the capture edge. It gets 40% of the period
-# outside, not the scan pins' 50%: from the port it reaches the four copies
-# in up to 1.9 ns, and each copy takes it 6 ns after its clock, so 5 ns
-# outside left the copies' scan flops 0.397 ns short in flat timing.
-# scan_mode is set before a test starts and held through it, so its paths
-# start at the clock edge.
-if {$timing_mode eq "shift"} {
-  set enable_budget [expr {$scan_share * $core_period}]
-} else {
-  set enable_budget [expr {0.4 * $core_period}]
-}
-set_input_delay {*}$core -max $enable_budget [get_ports scan_enable]
+# scan_enable gets the scan pins' budget. It is held by case analysis while
+# shifting, in functional use and in BIST, and falls before the capture
+# edge. scan_mode is set before a test starts and held through it, so its
+# paths start at the clock edge.
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports scan_enable]
 set_input_delay {*}$core -min 0.0 [get_ports scan_enable]
