@@ -121,9 +121,28 @@ The worst paths run from ``scan_enable`` into the copies' scan flops
 (-0.397 ns into ``u_recon0/u_cordic1.y[2][0]``) and into the fabric's
 (-0.249 ns). From the port the top brings ``scan_enable`` to a copy's pin in
 1.87 ns, while the copy takes it 6 ns after its clock and the port's budget
-was 5 ns, so the top had 1 ns for it. ``scan_enable`` now gets 40% of the
-period outside the top in capture, 4 ns (commit c4960a2). Release run
-``release-16`` is that commit.
+is 5 ns, so the top has 1 ns for it. Inside the copy the enable passes 11
+buffers in 2.54 ns, the last three of them ``sg13g2_buf_2``.
+
+A budget of 40% outside the top (4 ns, commit c4960a2) was built in run
+``preview-16``, the top from synthesis on the partition of ``dev-12``. Its
+ECO ended clean in four rounds and the antenna round::
+
+  routed database: 1 setup and 0 hold endpoints, 49 slew and 14 capacitance violators, 0 antenna violations, router markers 0
+  after the ECO: 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violators, 0 antenna violations, router markers 0
+
+and its sign-off passed every timing, electrical, DRC and routing item
+that had run when it was read, but failed the ``sdc`` item::
+
+  fail input_delay/capture: scan_enable: [0, 4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 5)
+
+The specification's port limit gives every port outside the listed
+interfaces at least 50% of the period in the functional-speed modes, so
+the budget is 5 ns again (commit 5da2947), and release run ``release-16``
+of c4960a2 was stopped. What is left is the distribution itself: the top's
+path to the copies' pins and the copy's own enable tree must together come
+about 0.55 ns faster for flat timing to reach +0.150 ns, and the paths into
+the fabric's scan flops about 0.12 ns faster for the top's goal.
 
 Not checked
 -----------

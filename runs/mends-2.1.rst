@@ -108,7 +108,7 @@ Fall of scan_enable before the capture edge
 
 Every sign-off mode held ``scan_enable`` by case analysis, so the launch
 off shift was timed only by the flow's own constraints. Capture mode now
-leaves ``scan_enable`` free at both levels, with its port budget (4 ns
+leaves ``scan_enable`` free at both levels, with its port budget (5 ns
 outside the top, 6 ns outside the partition), and the flat check fails in
 capture mode unless a timed path from ``scan_enable`` reaches every scan
 flop's enable. The same test on the partition's routed netlist of commit
@@ -118,9 +118,11 @@ ce42ce6 at the slow corner (run ``capture-enable-1``)::
   release 2.1 capture constraints: scan_enable timed to 2659 of 2659 scan flops
   worst: u_cordic1.y[2][0]$_DFF_P_/SCE  required 11.178  arrival 10.807  slack 0.371 (MET)
 
-The top's budget was 5 ns at first, which left the copies' scan flops
-0.397 ns short in flat timing (record ``eco-stall-1``), so it is 4 ns. The
-release run gives the figures at both levels and flat.
+On the layout of record ``eco-stall-1`` these paths are the top's worst in
+sign-off (+0.036 ns into the fabric's scan flops, against the release goal
+of +0.150) and miss in flat timing (-0.397 ns into the copies' scan flops),
+so the check now shows a real shortfall of the ``scan_enable``
+distribution, which is open.
 
 Not checked
 -----------

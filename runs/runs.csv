@@ -81,3 +81,5 @@ eco-stall-1,2026-12-25,40bf469,eaves_dhr,signoff,0.036,0.000,0.087,0,0,,"dev-12'
 release-13,2026-12-25,3eaaee1,eaves_dhr,eco,,,,,,,"make signoff from a clean clone; not counted: stopped during the top's ECO once eco-stall-1 showed the slew left by its last round"
 release-14,2026-12-25,da52fe0,eaves_recon,route,,,,,,,"make signoff from a clean clone; not counted: stopped during the partition's build once eco-stall-1's sign-off showed the setup goal miss"
 release-15,2026-12-25,8421567,eaves_recon,synth,,,,,,,"make signoff from a clean clone; not counted: stopped at once when flat timing showed that the scan_enable budget, not the ECO's setup margin, had to change"
+preview-16,2026-12-25,c4960a2,eaves_dhr,signoff,,,,0,,,"the top from synthesis with scan_enable at 40% outside, on dev-12's partition; ECO clean after four rounds and the antenna round; sign-off failed its sdc item, since the port limit asks for at least 50% (record eco-stall-1)"
+release-16,2026-12-25,c4960a2,eaves_recon,signoff,,,,,,,"make signoff from a clean clone; not counted: stopped during the partition's sign-off once preview-16 showed that the 40% scan_enable budget breaks the port limit"
