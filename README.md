@@ -18,7 +18,7 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Status: release 2.1 (commit c4960a2) is built and signed off in run `release-16`, which has not finished; until it has, release 2.0 is the signed-off release.** Release 2.1 mends three RTL faults of release 2.0 and times the fall of `scan_enable` before the capture edge (`runs/mends-2.1.rst`), and its ECO routes the top in explicit router steps (`runs/eco-stall-1.rst`). The figures below are release 2.0's.
+**Status: release 2.1 is built but not signed off; release 2.0 (commit ec1cb3a) is the signed-off release, and its figures are the ones below.** Release 2.1 mends three RTL faults of release 2.0 (the combiner's ratio queue under a long height stall, a BIST start against a write that clears hold, and the kernel SRAMs' control pins in a core reset) and times the fall of `scan_enable` before the capture edge at both levels and in the flat check. Each mend has a test or check that fails on release 2.0 and passes on release 2.1 (`runs/mends-2.1.rst`). On the new layout the top's ECO routing stalled in the router's own schedule, so the ECO now routes the top in explicit router steps, and it runs a fifth round when the fourth leaves slew violators (`runs/eco-stall-1.rst`). That layout's top sign-off passed every item but the release setup goal: the new capture-mode paths from `scan_enable` into the fabric's scan flops have +0.036 ns against +0.150, and flat timing misses by 0.397 ns into the copies' scan flops. The `scan_enable` distribution of both levels has to become faster before a release run of release 2.1 can pass; a smaller port budget breaks the specification's port limit (run `preview-16`).
 
 **Release 2.0 at commit ec1cb3a, SIGNOFF PASS at both levels, with one own target pending (the top's utilization).** One `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of ec1cb3a (run `release-11`,
@@ -40,13 +40,16 @@ cells in the fill of both levels (`runs/decap-fill-1.rst`), shared tie cells
 at the top (`runs/top-ties-1.rst`), and the kernel SRAM read fix of release
 1.2 built into the top's place and tree stages instead of an ECO
 (`runs/kernel-read-flow-1.rst`). Release 1.2 is built again from commit
-7ac284e, whose `make signoff` runs its ECO.
+7ac284e, whose `make signoff` runs its ECO, and release 2.0 from commit
+ec1cb3a, whose ECO routes the top with the router's own schedule.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. Two such changes followed:
 the combiner's product is split into two stages (`runs/top-combiner-1.rst`),
 and each reset notice waits for its acknowledge to fall (review row D11).
+Release 2.1 changes the RTL in three more places, each for a test that
+failed on release 2.0 (`runs/mends-2.1.rst`).
 The outlines are 1,748.16 x 774.90 um for the partition (112 rows of logic)
 and an L of 4,039.76 x 1,697.22 um with a 489.68 x 744.66 um notch for the
 top, both within the specification's die-area goals.
@@ -114,8 +117,8 @@ partition's from the partition's report. It then writes the hand-off views
 parasitics for each corner, the constraints of every mode as the timing tool
 writes them, and a manifest, in `build/handoff`) and the decap report (`make
 decap-report`), and runs the project's own checks (`make check-reset
-check-scan check-flat check-targets`) and the final-netlist simulations
-(`make sim-final`). It takes hours and runs outside CI.
+check-scan check-flat check-targets`), the final-netlist simulations
+(`make sim-final`) and `make check-sram-reset` on the top's final netlist. It takes hours and runs outside CI.
 `SIGNOFF_FLAGS=--record` writes both levels' sign-off figures to
 `runs/signoff.csv`.
 
@@ -154,6 +157,18 @@ One row is pending, held by the project's own scripts:
   the strip keeps its 28 rows.
 
 These are known:
+
+- Release 2.1 is not signed off (see the status above). Its open item is
+  the capture-mode timing of `scan_enable`: +0.036 ns into the fabric's
+  scan flops at the top's sign-off against the release goal of +0.150, and
+  -0.397 ns into the copies' scan flops in flat timing, on the layout of
+  record `eco-stall-1`. From the port the top brings the enable to a copy's
+  pin in 1.87 ns, and inside a copy it passes 11 buffers in 2.54 ns.
+- The top's ECO routes the whole top again in every round, about 8 minutes
+  a routing call, because it uses explicit router steps whose first step
+  rips up every net. The router's own schedule stalled for over 30 minutes
+  on the top (`runs/eco-stall-1.rst`). The partition keeps the router's own
+  schedule.
 
 - The sign-off's static IR figures of release 2.0 are higher than release
   1.2's (0.072% against 0.037% in the partition, 0.219% against 0.162% at
