@@ -131,8 +131,10 @@ ECO ended clean in four rounds and the antenna round::
   routed database: 1 setup and 0 hold endpoints, 49 slew and 14 capacitance violators, 0 antenna violations, router markers 0
   after the ECO: 0 setup and 0 hold endpoints, 0 slew and 0 capacitance violators, 0 antenna violations, router markers 0
 
-and its sign-off passed every timing, electrical, DRC and routing item
-that had run when it was read, but failed the ``sdc`` item::
+Its sign-off had not ended when this was written (DRC and LVS were still
+running). Every item that had ended passed (slack, electrical, clocks,
+crossings, routing, power, IR, equivalence, bench, gate simulation,
+coverage and mutants among them) but the ``sdc`` item::
 
   fail input_delay/capture: scan_enable: [0, 4] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 5)
 
