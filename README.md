@@ -92,7 +92,7 @@ floorplan targets with `scripts/check_floorplan.tcl` (its spare cells
 included), checks that no asynchronous reset reaches the kernel SRAMs' pins
 in the top's synthesized netlist (`make check-sram-reset`), and runs
 `signoff --early` on the placed partition and on the top's netlist. It
-took 14 minutes from a clean clone of ec1cb3a with an empty HOME on 15
+took 13.5 minutes from a clean clone of 2f4272d with an empty HOME on 15
 cores, beside a release run.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
