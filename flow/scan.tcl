@@ -277,8 +277,10 @@ if {[info exists scan_enable_tree]} {
   set root [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
   # Buffer sizes by the load that they drive: pins at about 5 fF and wire
-  # at the estimate's 0.17 fF/um
-  set enable_buffers {sg13g2_buf_1 40 sg13g2_buf_2 80 sg13g2_buf_4 160 sg13g2_buf_8 320 sg13g2_buf_16 1e9}
+  # at the estimate's 0.17 fF/um. In capture the enable has about 4 ns from
+  # the top's test pins to a copy's far flops, and stacks of buf_2 at up to
+  # 80 fF took 0.3 ns a stage, so every stage gets about twice that drive.
+  set enable_buffers {sg13g2_buf_4 60 sg13g2_buf_8 160 sg13g2_buf_16 1e9}
   proc enable_buffer {loads wire x y} {
     global enable_buffers enable_buffer_count enable_length
     set enable_length [expr {$enable_length + $wire}]
@@ -298,14 +300,31 @@ if {[info exists scan_enable_tree]} {
     return [$buffer findITerm A]
   }
 
+  # The partitions' enable pins stay off the tree. Their own trees follow,
+  # so they get a net of their own from a buffer beside the port buffer.
   set loads {}
   set points {}
+  set partition_pins {}
   foreach iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads $iterm
-      lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads $iterm
+    lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $partition_pins]} {
+    set buffer [add_cell scan_enable_partitions sg13g2_buf_16 {*}$root]
+    set net [output_net $buffer X]
+    foreach iterm $partition_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
   }
   set enable_buffer_count 0
   set enable_length 0.0

@@ -72,12 +72,15 @@ set guides [list \
   u_height_packer [list 3819.68 [north_of_strip 704.42] 4022.00 [north_of_strip 831.00]]]
 
 # Ports, each row along one straight edge: layer, edge, where the edge
-# lies, and the span along it
+# lies, and the span along it. scan_enable stands apart from the other
+# test pins, nearer the west copies' enable pins, since in capture it has
+# about 4 ns to their far flops.
 set pin_rows [list \
   {pixel_*} {Metal3 west 0 10.00 100.00} \
   {ahb_*} {Metal4 south 0 2650.00 3300.00} \
   {clk_core rst_core_n} {Metal4 south 0 2070.00 2080.00} \
-  {jtag_* scan_*} {Metal4 south 0 3330.00 3530.00} \
+  {scan_enable} {Metal4 south 0 2595.00 2605.00} \
+  {jtag_* scan_in* scan_out* scan_mode} {Metal4 south 0 3330.00 3530.00} \
   {height_*} [list Metal4 north $notch_bottom 3819.68 4029.68]]
 
 # Routing. Diodes for the partition pins go no higher than this row (um),
@@ -201,3 +204,8 @@ set utilization_growth 1.15
 set scan_chains 2
 set scan_ports {2 3}
 set scan_balance_pct 1.0
+
+# scan_enable tree, as in the partition but two levels deep among the
+# flops, since the fabric's flops capture on a tree about 2 ns earlier than
+# the core's mean arrival that the enable's budget counts from
+set scan_enable_tree {8 2}

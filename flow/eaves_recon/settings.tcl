@@ -116,5 +116,7 @@ set scan_ports {0 1}
 set scan_balance_pct 1.0
 
 # scan_enable tree: at most 8 loads a net (the kit's fanout limit), and up
-# to 3 levels of buffers among the flops, under the buffers that gather them
-set scan_enable_tree {8 3}
+# to 2 levels of buffers among the flops, under the buffers that gather them.
+# A third level made the tree about 1,000 um shorter but 0.25 ns slower, and
+# the copies' far flops are the last that the enable reaches in capture.
+set scan_enable_tree {8 2}
