@@ -408,6 +408,90 @@ if {[info exists scan_enable_tree]} {
   }
   utl::info FLW 33 [format "scan_enable tree of %d buffers, %.0f um below the port buffer's net, against %.0f um for a spanning tree of its sinks" \
     $enable_buffer_count $enable_length $spanning_length]
+
+  # Repeaters toward far loads. Repair had strung buf_4 and buf_8 at 0.2
+  # to 0.35 ns a stage along the nets from the port buffer to the far
+  # loads, 1.1 mm to the tree's east branch in the partition and 2.2 mm to
+  # the west copies' pins at the top. Each step goes one repeater spacing
+  # from its driver toward the far loads, east or west first and then
+  # north or south, and takes the loads that lie nearer to it. It stops
+  # where the next repeater would stand on a macro or a partition.
+  set repeater_spacing [expr {0.9 * ([info exists repair_wire_length] ? $repair_wire_length : 500)}]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  proc repeat_toward_far_loads {net from spacing blocked} {
+    global enable_repeater_count
+    lassign $from from_x from_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      if {abs($x - $from_x) + abs($y - $from_y) > $spacing} {
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {![llength $far]} {
+      return
+    }
+    set target_x [expr {$sum_x / [llength $far]}]
+    set target_y [expr {$sum_y / [llength $far]}]
+    set along_x [expr {min($spacing, abs($target_x - $from_x))}]
+    set along_y [expr {min($spacing - $along_x, abs($target_y - $from_y))}]
+    set x [expr {$from_x + ($target_x < $from_x ? -$along_x : $along_x)}]
+    set y [expr {$from_y + ($target_y < $from_y ? -$along_y : $along_y)}]
+    foreach box $blocked {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+        return
+      }
+    }
+    set nearer {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      set load_x [ord::dbu_to_microns $load_x]
+      set load_y [ord::dbu_to_microns $load_y]
+      if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $from_x) + abs($load_y - $from_y)} {
+        lappend nearer $iterm
+      }
+    }
+    if {![llength $nearer] || $enable_repeater_count >= 40} {
+      return
+    }
+    set repeater [add_cell scan_enable_repeater$enable_repeater_count sg13g2_buf_16 $x $y]
+    incr enable_repeater_count
+    set repeated [output_net $repeater X]
+    foreach iterm $nearer {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    [$repeater findITerm A] connect $net
+    repeat_toward_far_loads $repeated [list $x $y] $spacing $blocked
+  }
+  set enable_repeater_count 0
+  repeat_toward_far_loads $enable_net $root $repeater_spacing $blocked
+  set partitions_buffer [$block findInst scan_enable_partitions]
+  if {$partitions_buffer ne "NULL"} {
+    repeat_toward_far_loads [[$partitions_buffer findITerm X] getNet] $root $repeater_spacing $blocked
+  }
+  utl::info FLW 34 [format "scan_enable: %d repeaters at most %.0f um apart toward far loads" \
+    $enable_repeater_count $repeater_spacing]
 }
 
 # The new nets and the two test nets, now free in the flow's constraints,
