@@ -172,11 +172,11 @@ proc route_in_steps {} {
 # Detailed routing. On a routed database the router can stop on a pin
 # without an access point (DRT-1231), also on a net that the ECO did not
 # touch. That net's wire is destroyed and the routing runs again.
-proc route_detailed {} {
+proc route_detailed {{steps_allowed 1}} {
   global build
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {[info exists ::eco_route_in_steps] && $::eco_route_in_steps} {
+    if {$steps_allowed && [info exists ::eco_route_in_steps] && $::eco_route_in_steps} {
       set command route_in_steps
     } else {
       set command [list detailed_route -verbose 1]
@@ -346,14 +346,18 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
 }
 
 # Antennas that the last routing made: diodes where fill gives way, and
-# the touched nets routed again
+# the touched nets routed again. The router's own schedule routes only
+# those nets. The explicit steps route every net again, and on the top in
+# run release-18 each of three such rounds left a new violation elsewhere
+# (one net at a ratio of 311 against 200 after the last). On that database
+# the router's own schedule took 111 s and left no violation.
 for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  route_detailed
+  route_detailed 0
   set antennas [check_antennas]
 }
 
