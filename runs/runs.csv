@@ -83,3 +83,12 @@ release-14,2026-12-25,da52fe0,eaves_recon,route,,,,,,,"make signoff from a clean
 release-15,2026-12-25,8421567,eaves_recon,synth,,,,,,,"make signoff from a clean clone; not counted: stopped at once when flat timing showed that the scan_enable budget, not the ECO's setup margin, had to change"
 preview-16,2026-12-25,c4960a2,eaves_dhr,signoff,,,,0,,,"the top from synthesis with scan_enable at 40% outside, on dev-12's partition; ECO clean after four rounds and the antenna round; sign-off failed its sdc item, since the port limit asks for at least 50% (record eco-stall-1)"
 release-16,2026-12-25,c4960a2,eaves_recon,signoff,,,,,,,"make signoff from a clean clone; not counted: stopped during the partition's sign-off once preview-16 showed that the 40% scan_enable budget breaks the port limit"
+scan-enable-1,2026-12-25,392e92b,eaves_recon,cts,0.168,0.000,0.100,,,390170.0,"working tree over this commit from dev-12's placed partition; scan_enable tree of buf_4 and up, two stacked levels and buf_16 repeaters; enable pin to its worst flop 1.90 ns against 2.35 ns before, placement estimates (record scan-enable-1)"
+scan-enable-1,2026-12-25,392e92b,eaves_dhr,cts,0.268,0.000,0.100,,,268702.0,"working tree over this commit from dev-12's synthesized top on dev-12's partition views; scan_enable pin at 2,600 um, the same tree as the partition's and the copies' pins on a repeated net of their own; pin to u_recon0's pin 1.10 ns against 1.50, to the fabric's worst flop 1.40 against 2.02 (record scan-enable-1)"
+release-17,2026-12-25,ee9258f,eaves_recon,route,,,,,,,"make signoff from a clean clone; not counted: stopped during the partition's routing when the repeaters of scan-enable-1 were added"
+release-18,2026-12-25,392e92b,eaves_dhr,signoff,,,,,,,"make signoff from a clean clone; not counted: both levels built and the partition's sign-off passed, stopped during the top's sign-off once preview-18 showed its antenna failure (record eco-antenna-1)"
+preview-18,2026-12-25,392e92b,eaves_dhr,signoff,0.493,0.000,0.077,0,,,"release-18's databases in a clone beside the run: partition sign-off passed but for its record item; top sign-off failed antenna (one net at 311 against 200) besides levels and record; flat timing passed in every mode (capture slow +0.300 ns); check-targets passed (record scan-enable-1)"
+replay-19,2026-12-25,6358fa6,eaves_dhr,eco,0.462,0.000,0.067,,0,,"the top's ECO run again on release-18's routed top with the antenna rounds on the router's own schedule: 0 antenna violations, 0 markers; identical to release-18 up to its last antenna round (record eco-antenna-1)"
+preview-19,2026-12-25,6358fa6,eaves_dhr,signoff,0.493,0.000,0.080,0,0,276050.1,"replay-19's top finished and signed off beside release-19 on release-18's partition: every item passed but levels and record (non-record runs); flat timing passed in every mode; scan_enable worst flat slack +0.441 ns (fabric) and +0.583 ns (copies)"
+release-19,2026-12-25,6358fa6,eaves_recon,signoff,0.131,0.000,0.078,0,0,395065.6,"make signoff from a clean clone with --record; SIGNOFF PASS, --release PASS"
+release-19,2026-12-25,6358fa6,eaves_dhr,signoff,0.493,0.000,0.080,0,0,276050.1,"make signoff from a clean clone with --record; three ECO rounds and one antenna round; SIGNOFF PASS with the release goals, --release PASS; flat setup +0.300 ns, hold +0.046 ns, scan_enable timed to all 12,496 scan flops"

@@ -56,3 +56,38 @@ The pin move alone did not shorten the path to the west copies at the tree
 stage, since repair buffered the shorter net with as many ``buf_8`` stages.
 The repeaters did. The partition's cell area at the tree stage grew from
 387,641 to 390,170 um2 (52.4% to 52.7% of its rows).
+
+Routed
+------
+
+Release run ``release-18`` (commit 392e92b) built both levels with these
+changes, and its databases were signed off and timed flat beside it (run
+``preview-18``, and ``preview-19`` after the antenna change of record
+``eco-antenna-1``, whose top differs only in the nets of its last antenna
+round). The enable paths, with each level's own extraction at the slow
+corner and in flat timing with sign-off's parasitics:
+
+========================================== =============== ==============
+figure                                     ``eco-stall-1`` ``preview-19``
+========================================== =============== ==============
+partition, pin to its latest scan flop     2.72 ns         2.16 ns
+top, pin to ``u_recon0``'s pin             1.66 ns         1.22 ns
+flat capture, copies' scan flops           -0.397 ns       +0.583 ns
+flat capture, fabric's scan flops          -0.249 ns       +0.441 ns
+top sign-off, setup goal (+0.150 ns)       +0.036 ns       +0.493 ns
+scan-only wiring, partition / top          4.66% / 3.91%   4.71% / 3.61%
+routed utilization, partition / top        53.0% / 52.3%   53.4% / 52.7%
+========================================== =============== ==============
+
+Flat timing passed in every mode and corner, with every one of the 12,496
+scan flops timed from ``scan_enable``::
+
+  FLAT note capture slow: scan_enable timed to 12496 of 12496 scan flops
+  FLAT PASS capture slow: setup 0.300 ns, hold 0.247 ns
+
+The worst capture path is now a functional one inside the copies. The
+least slack inside each copy was found with a copy of the flat script that
+also prints the worst enable path of each copy. It was run once and is not
+kept. The ``eco-stall-1`` column's partition figure is release 2.0's
+partition tree on dev-12's layout, and its utilization and wiring are
+release 2.0's (``release-11``).
