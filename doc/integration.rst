@@ -102,11 +102,11 @@ TopMetal2 straps at or near these points.
 ================= =================================== ==========================================
 level             static drop allowed a rail          last figure
 ================= =================================== ==========================================
-``eaves_recon``   0.6% of the supply                  0.072% at the workload (``release-11``)
-``eaves_dhr``     1.0% of the supply                  0.219% at the workload (``release-11``)
-both levels       2% together, at 1.25 times the      0.829% at the BIST load (``release-11``):
-                  larger of the workload and a BIST   the partition's 0.215% and the top's
-                  run                                 0.614%
+``eaves_recon``   0.6% of the supply                  0.068% at the workload (``release-19``)
+``eaves_dhr``     1.0% of the supply                  0.209% at the workload (``release-19``)
+both levels       2% together, at 1.25 times the      0.790% at the BIST load (``release-19``):
+                  larger of the workload and a BIST   the partition's 0.202% and the top's
+                  run                                 0.588%
 ================= =================================== ==========================================
 
 Each level's limit is the specification's and stands in its sign-off

@@ -1,12 +1,12 @@
 eaves-dhr results
 =================
 
-These are the results of release 2.0, run ``release-11`` in the table of
-runs: one ``make signoff`` from a clean clone of commit ec1cb3a, which built
+These are the results of release 2.1, run ``release-19`` in the table of
+runs: one ``make signoff`` from a clean clone of commit 6358fa6, which built
 both levels from their sources to GDS at 4 threads, ran ``signoff run`` on
 the partition and then on the top, and ran the project's own checks and
 the final-netlist simulations of the test procedures on that build.
-Release 1.2's results are in run record ``release-7``.
+Release 2.0's results are in run record ``release-11``.
 
 Timing
 ------
@@ -25,22 +25,27 @@ is what the views stand in for.
 ======= ========================= =========================
 mode    slow corner, setup / hold fast corner, setup / hold
 ======= ========================= =========================
-func    +0.307 / +0.169 ns        +0.771 / +0.039 ns
-shift   +0.439 / +0.281 ns        +0.771 / +0.069 ns
-capture +0.307 / +0.281 ns        +0.771 / +0.069 ns
-mbist   +0.307 / +0.169 ns        +0.771 / +0.039 ns
+func    +0.300 / +0.171 ns        +0.766 / +0.046 ns
+shift   +0.471 / +0.247 ns        +0.766 / +0.075 ns
+capture +0.300 / +0.247 ns        +0.766 / +0.075 ns
+mbist   +0.300 / +0.171 ns        +0.766 / +0.046 ns
 ======= ========================= =========================
 
 ``make check-flat`` holds these to release 2.0's bounds, setup at least
 +0.150 ns and hold at least release 1.2's +0.022 ns, and both pass. The
-worst setup path lies inside ``u_recon2``, from ``u_control.mode_row_split``
-to ``u_butterfly.write_data0[31]``. The partition's own sign-off gives its
-worst register path into that flop +0.622 ns, and the 0.3 ns between the
-flat session and the partition's own was not traced. The worst hold path is ``u_load.write_word[8]`` into ``u_bank0``'s
-``A_DIN`` in every copy at the fast corner. In the flat session
-``clk_core`` reaches its sinks 2.505 to 3.312 ns after the port at the slow
-corner (1.034 to 1.403 ns at the fast corner), the partitions' flops
-included.
+worst setup path lies inside each copy, from ``u_control.mode_crop`` to
+``u_butterfly.write_data1[31]``. The worst hold path is
+``u_recon0/g_port[1].u_queue.count[1]`` into a pin of ``u_bank1`` at the fast
+corner. In the flat session ``clk_core`` reaches its sinks 2.482 to
+3.285 ns after the port at the slow corner (1.016 to 1.380 ns at the fast
+corner), the partitions' flops included.
+
+In capture mode the check also requires a timed path from ``scan_enable``
+to each of the 12,496 scan flops, and finds one to each. At the slow
+corner the least slack of these paths is +0.441 ns, into the fabric's
+``u_ahb_bridge.fabric_write_data[28]``, and +0.583 ns inside a copy
+(``u_recon0/read_register[13]``, measured on the same netlists in run
+``preview-19``).
 
 Static IR drop
 --------------
@@ -55,9 +60,9 @@ pins and the top's cells).
 =============== ============== ============ ============== ============ ==========
 level           workload power BIST power   drop, workload scaled drop  share
 =============== ============== ============ ============== ============ ==========
-``eaves_recon`` 15.7 mW        37.4 mW      0.072%         0.215%       0.6%
-``eaves_dhr``   79.0 mW        177.5 mW     0.219%         0.614%       1.0%
-both                                                       0.829%       2.0%
+``eaves_recon`` 15.7 mW        37.4 mW      0.068%         0.202%       0.6%
+``eaves_dhr``   79.1 mW        177.6 mW     0.209%         0.588%       1.0%
+both                                                       0.790%       2.0%
 =============== ============== ============ ============== ============ ==========
 
 The scaled drop is the workload's drop times 1.25 times the ratio of the
@@ -68,8 +73,8 @@ solver cuts the merged Metal1 of a rail into strips at every shape edge,
 and where a decap's finger and a logic cell's finger meet across a rail it
 makes strips a few nanometres wide, which cut short stretches of rail off
 the straps. With the decaps' supply pins taken off the net, which can only
-remove metal, the same analysis gives 0.039% and 0.155%. The figures above
-are the sign-off's own.
+remove metal, release 2.0's analysis gave 0.039% and 0.155%. The figures
+above are the sign-off's own.
 
 Test
 ----
@@ -85,11 +90,11 @@ macro that holds a planted stuck cell.
 test                                            delays        result
 =============================================== ============= ==========================================
 flush of every chain (copies 0 to 3 on          none          every chain at its traced length (1,331,
-``scan_out[1:0]``, the top's chains with each                 1,332, 929, 929), 0 bad cycles
+``scan_out[1:0]``, the top's chains with each                 1,332, 930, 930), 0 bad cycles
 copy)
 comparison patterns with comparison on          none          SCAN_STATUS ``0000``
 one flop of copy 2's chain 0 held               none          SCAN_STATUS ``0100``
-port-capture patterns (SCAN_SELECT ``0x8 + k``) none          38 to 68 port bits captured a copy, a held
+port-capture patterns (SCAN_SELECT ``0x8 + k``) none          38 to 65 port bits captured a copy, a held
                                                               input changes its copy alone
 March C- on all 18 SRAMs                        none, slow,   MBIST_STATUS ``00001``
                                                 fast, typ
@@ -99,5 +104,5 @@ a stuck cell planted in one of four macros      none, and     the planted macro'
 =============================================== ============= ==========================================
 
 The runs, the annotation and what it leaves out are in the run records
-``test-final-1`` and ``test-final-6``. Release 2.0's annotated runs leave
-the spare cells out of the SDF.
+``test-final-1`` and ``test-final-7``. The annotated runs leave the spare
+cells out of the SDF (``test-final-6``).

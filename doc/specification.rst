@@ -370,9 +370,9 @@ the top's.
 =============== ==================== =========================== ============
 level           cells at synthesis   cell area routed (mm2)      run
 =============== ==================== =========================== ============
-``eaves_recon`` 21,982               0.392                       ``release-11``
-``eaves_dhr``   13,218               0.274                       ``release-11``
-whole           101,146              1.842                       ``release-11``
+``eaves_recon`` 21,982               0.395                       ``release-19``
+``eaves_dhr``   13,231               0.276                       ``release-19``
+whole           101,159              1.856                       ``release-19``
 =============== ==================== =========================== ============
 
 Floorplan
@@ -467,7 +467,8 @@ to 0.23 mm2 against the plan's 0.34 mm2. With the plan's 120 um strip and
 130 um, which put the top at 53.4% after its clock tree in release 1.2. The
 notch is 130 um narrower than the plan's for that reason. Shared ties took
 8,731 um2 of tie cells out of release 2.0, more than its spares and read
-drivers add, so the routed top now stands at 52.2%. A strip of 27 rows would
+drivers add, so the routed top stood at 52.2%, and with release 2.1's
+``scan_enable`` tree it stands at 52.7% (run ``release-19``). A strip of 27 rows would
 bring it to about 54%, but its global route overflowed one Metal5 edge at the
 east edge of ``u_recon1`` beside the wire column's top end, so the strip
 keeps 28 rows and the utilization is an open item (run record
@@ -568,14 +569,14 @@ decaps placed either before detailed routing or after it (run record
 =========================== ======================== ========================
 figure                      ``eaves_recon``          ``eaves_dhr``
 =========================== ======================== ========================
-``sg13g2_decap_8``          21,714                   12,722
-``sg13g2_decap_4``          5,091                    3,604
-decap area                  312,734 um2 (42% of the  187,736 um2 (36% of the
+``sg13g2_decap_8``          21,511                   12,580
+``sg13g2_decap_4``          5,052                    3,585
+decap area                  309,872 um2 (42% of the  185,795 um2 (35% of the
                             rows)                    rows)
 leakage, typical corner     0.019 mW                 0.011 mW
-clock leaf buffers with a   385 of 385 (20.2 a leaf) 298 of 298 (19.3 a leaf)
+clock leaf buffers with a   384 of 384 (19.9 a leaf) 301 of 301 (19.4 a leaf)
 decap within 10 um
-decap in the 20 um band     2,256 to 2,609 um2 a     1,833 um2 (lower), 851
+decap in the 20 um band     2,221 to 2,609 um2 a     2,011 um2 (lower), 454
 along each SRAM's pin edge  bank                     um2 (upper)
 =========================== ======================== ========================
 
@@ -583,7 +584,7 @@ The decaps take whatever the logic leaves, so they stand beside every clock
 leaf and along the SRAMs' pin edges, where the macros' Metal4 supply pins
 come down. The upper kernel SRAM's band holds less because its read drivers
 and the height packer's cells stand there. The figures come from ``make
-decap-report`` on the final databases of run ``release-11``, and the
+decap-report`` on the final databases of run ``release-19``, and the
 leakage from the kit's typical Liberty (791 pW a ``sg13g2_decap_8``, 396 pW a
 ``sg13g2_decap_4``).
 
@@ -765,6 +766,20 @@ and sets a sticky mismatch flag for a copy whose bit differs from the majority
 of the other three. ``scan_out[1:0]`` carries the selected copy's chains (copy 0
 unless ``SCAN_SELECT`` says otherwise). Comparison starts only once the TAP sets
 its enable bit, after the first pattern is loaded.
+
+The capture pulse comes one period after the last shift edge, and
+``scan_enable`` falls in between, so it must reach every scan flop of the top
+and of all four copies within 10 ns less its 5 ns port budget. Each level
+builds its own enable tree in the scan stage: a spanning tree of the flops'
+enable pins is cut into nets of at most 8 loads, with buffers from
+``sg13g2_buf_4`` up, at most two stacked among the flops, and
+``sg13g2_buf_16`` repeaters toward the far loads. The top gives the copies'
+enable pins a net of their own, and its ``scan_enable`` pin stands at
+2,600 um on the south edge, apart from the other test pins, about 2.2 mm
+from the west copies' pins and beside the fabric's flops. In run
+``release-19`` the enable reached a copy's pin 1.22 ns after the top's pin
+and its far flops 2.16 ns after the copy's pin, at the slow corner with the
+flow's own extraction.
 
 The copies must answer alike in capture, so in scan mode the SRAMs are disabled
 and each bank read register captures its bank's write data in place of

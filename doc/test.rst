@@ -40,8 +40,8 @@ pins           chain        shift cycles from pin to pin      flop at position `
 ============== ============ ================================= ============================
 ``scan_*[0]``  copy chain 0 1,329 + 2 = 1,331                 ``1,331 - p``
 ``scan_*[1]``  copy chain 1 1,330 + 2 = 1,332                 ``1,332 - p``
-``scan_*[2]``  top chain 2  929                               ``929 - p``
-``scan_*[3]``  top chain 3  929                               ``929 - p``
+``scan_*[2]``  top chain 2  930                               ``930 - p``
+``scan_*[3]``  top chain 3  930                               ``930 - p``
 ============== ============ ================================= ============================
 
 Shift edge ``k`` is the ``k``-th rising edge of the scan clock after the
@@ -51,9 +51,9 @@ comparator's registers held and are not compared. A pattern is therefore
 1,332 shift cycles long for every chain, numbered 0 to 1,331. The bit for the
 flop at position ``p`` is applied to ``scan_in`` in cycle ``1,331 - p``, so
 the first bits of each load fall through: 3 for chain 0, 2 for
-chain 1 and 403 for each top chain. For example, the first flop of chain 2,
-``u_distributor.accepted_pixel[3]$_DFFE_PP_`` at position 0, takes the bit applied
-in the last load cycle and reaches ``scan_out[2]`` at shift edge 929 of the
+chain 1 and 402 for each top chain. For example, the first flop of chain 2,
+``u_distributor.input_data[0]$_DFF_P_`` at position 0, takes the bit applied
+in the last load cycle and reaches ``scan_out[2]`` at shift edge 930 of the
 unload.
 
 Capture masks
@@ -221,7 +221,7 @@ and compared with expected values, together with the top's chains.
 #. For each pattern: one capture pulse, then 1,332 shift cycles that unload
    it while the next one loads. Compare ``scan_out[0]`` at shift edges 3 to
    1,331, ``scan_out[1]`` at edges 3 to 1,332 and ``scan_out[3:2]`` at edges
-   1 to 929, leaving out the masked flops. The other strobes show the
+   1 to 930, leaving out the masked flops. The other strobes show the
    comparator's registers or bits of the next load falling through.
 #. Stop the clock and read SCAN_STATUS. Any flag set fails the die and names
    the copy.
@@ -269,8 +269,8 @@ Results
 The final-netlist simulations (``make sim-final``, and ``make sim-final-sdf``
 with each corner's SDF) run these procedures on the routed top with its four
 partitions. Run record ``test-final-1`` gives what each annotated and left
-out, and run record ``test-final-6`` the runs on the netlists of release
-2.0 (``release-11``), without delays and with each corner's SDF. Their
+out, and run record ``test-final-7`` the runs on the netlists of release
+2.1 (``release-19``), without delays and with each corner's SDF. Their
 results are those of the table. The spare cells are left out of the SDF,
 because every input of a spare sits on one tie net and the simulator places
 only the first module path from inputs that share a net.
@@ -278,19 +278,19 @@ only the first module path from inputs that share a net.
 ======================================== ================ ============================================ ================
 test                                     delays           result                                       run
 ======================================== ================ ============================================ ================
-flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 929, 929;     ``test-final-6``
+flush of all six chains                  none, slow,      measured lengths 1,331, 1,332, 930, 930;     ``test-final-7``
                                          fast, typ        no bad cycle
-comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-6``
+comparison patterns                      none, slow,      SCAN_STATUS ``0000``; annotated unloads      ``test-final-7``
                                          fast, typ        equal the zero-delay ones off the capture
                                                           mask
-one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-6``
-port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-6``
+one chain flop of copy 2 held at 0       none             SCAN_STATUS ``0100``                         ``test-final-7``
+port patterns, ``kernel_data[7]`` of     none             1 bit of copy 2 changes, no other copy's;    ``test-final-7``
 ``u_recon2`` held                                         with SCAN_SELECT[3] clear, none
-IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-6``
+IDCODE, BYPASS                           none, slow,      ``0x1D4E5001``; ``0xB2`` returns ``0x64``    ``test-final-7``
                                          fast, typ
-March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-6``
+March C-, all 18 SRAMs                   none, slow,      ``00001``                                    ``test-final-7``
                                          fast, typ
-March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-6``
+March C-, stuck cells planted            none, and slow,  the planted macro's flag alone (``00081``,   ``test-final-7``
                                          fast, typ for    ``00011``, ``00201``, ``40001``)
                                          ``00081``
 ======================================== ================ ============================================ ================
