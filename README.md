@@ -167,7 +167,13 @@ These are known:
   planned over `u_recon1`, into the band. A rule that moves a far leaf onto
   a nearer parent gave 0.213 ns in a trial that passed the top's full
   sign-off (`runs/skew-trace-1.rst`, run `skew-trace-2`). It is not in the
-  flow, and release 2.1's tree was not traced.
+  flow, and release 2.1's tree was not traced. The top's clock slew at the
+  typical corner rose from 91.0 to 144.9 ps, within its limit, which was
+  not traced either.
+- In the annotated scan runs of release 2.1, 28 bits of the top's chains
+  differ from the zero-delay unload at every corner, all of them on the
+  capture mask, against 4 in release 2.0 (`runs/test-final-7.rst`). Which
+  edges moved was not traced.
 
 - No ECO has used a spare cell yet, so nothing shows that a given fix can be
   made in metal alone with the spares' mix.
