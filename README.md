@@ -74,8 +74,8 @@ floorplan targets with `scripts/check_floorplan.tcl` (its spare cells
 included), checks that no asynchronous reset reaches the kernel SRAMs' pins
 in the top's synthesized netlist (`make check-sram-reset`), and runs
 `signoff --early` on the placed partition and on the top's netlist. It
-took 18 minutes from a clean clone of 6358fa6 with an empty HOME on 15
-cores, beside a release run and its simulations.
+took 10 minutes from a clean clone of 559cbb1 with an empty HOME on 15
+cores.
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
