@@ -12,7 +12,7 @@
 // +test=reset_fabric +seed=9: fabric reset in every cycle of a transfer and before every core edge of a kernel and a carrier write, test port reset mid-shift and around a BIST request with TCK running and stopped, both during traffic
 // +test=reset_all +seed=10: all three resets together in mid-traffic, then each reset twice in quick succession with a clock stopped between the two
 // +test=corners +seed=11: corners case
-// +test=stall_reset +seed=12: heights stalled until a copy waits on its own crop, then a core reset with the core clock stopped during a readout
+// +test=stall_reset +seed=12: heights stalled until a copy waits on its own crop, then a core reset with the core clock stopped during a readout, then heights stalled over eight tiles and a core reset with a tile loaded behind each copy's readout
 `timescale 1ns / 1ps
 
 module eaves_dhr_tb;
@@ -2541,6 +2541,47 @@ module eaves_dhr_tb;
     wait_drained(100000, "tiles after the core reset with the core clock stopped");
     ahb_write(CONTROL, 32'h1, OKAY, "hold at the end");
     wait_status(32'h7, 32'h3, 2000, "idle and empty at the end", seen);
+    core_reset_tiles_loaded();
+  endtask
+
+  // Heights stalled from the first beat while tiles 0 to 7 go in, so each
+  // copy loads its second tile while its first waits on the combiner. The
+  // core reset must clear both. The four tiles after it differ from the ones
+  // left in the banks, and no beat may follow theirs.
+  task automatic core_reset_tiles_loaded();
+    logic [31:0] seen;
+    int unsigned taken_before;
+    int          beats_before;
+
+    set_up_engine(0, 1'b0, 2);
+    u_sink.mode = READY_STALLED;
+    taken_before = u_source.taken;
+    for (int t = 0; t < 8; t++)
+      queue_tile(0, t % case_tiles[0]);
+    wait_pixels(taken_before + 8 * 4096, 100000, "tiles 0 to 7 behind stalled heights");
+    repeat (200) @(posedge clk_core);
+
+    core_reset_assert();
+    $display("core reset with a tile loaded in every copy at %0.1f ns, beat %0d", $realtime, u_sink.beats);
+    #200.0;
+    rst_core_n = 1'b1;
+    u_sink.mode = READY_ALWAYS;
+
+    wait_core_answers();
+    check_reset_values("after a core reset with a tile loaded in every copy");
+    set_up_engine(0, 1'b0, 2);
+    beats_before = u_sink.beats;
+    for (int t = 0; t < 4; t++)
+      queue_tile(0, t);
+    wait_drained(100000, "tiles after a core reset with a tile loaded in every copy");
+
+    // Nothing queued for about a tile's time, and no beat
+    repeat (34000) @(posedge clk_core);
+    if (u_sink.beats - beats_before != 4 * 512)
+      fail($sformatf("%0d beats for the four tiles after a core reset with a tile loaded in every copy, expected 2048",
+                     u_sink.beats - beats_before));
+    ahb_write(CONTROL, 32'h1, OKAY, "hold after the tiles loaded before a core reset");
+    wait_status(32'h7, 32'h3, 2000, "idle and empty after the tiles loaded before a core reset", seen);
   endtask
 
   // Watchdog
