@@ -329,7 +329,7 @@ signoff:
 	signoff run signoff/eaves_recon.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/eaves_dhr.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) handoff decap-report || status=1; \
-	for check in check-reset check-scan check-flat check-targets sim-final; do \
+	for check in check-reset check-scan check-flat check-targets check-antenna sim-final; do \
 	  $(MAKE) $$check || { echo "$$check FAILED"; status=1; }; done; \
 	$(MAKE) check-sram-reset SRAM_RESET_NETLIST=$(top_final)/final.v || { echo "check-sram-reset FAILED"; status=1; }; \
 	exit $$status
@@ -364,6 +364,7 @@ clean:
 #                       comparison at the top
 #   make check-flat     flat timing of the top with its four copies
 #   make check-targets  hold buffers, scan wiring, clock tree and IR drop
+#   make check-antenna  antenna ratios on each level's GDS, macros included
 
 CHECKS := $(BUILD)/checks
 
@@ -453,6 +454,16 @@ check-flat-placed:
 check-targets:
 	python3 scripts/check_targets.py --work $(CHECKS)/targets --flat $(CHECKS)/flat \
 	  --top-build $(top_final) --top-signoff $(top_signoff)
+
+# Antenna ratios on each level's final GDS, with the metal and gates inside
+# the SRAMs and the partition, which check_antennas does not see. The kit's
+# deck is changed at run time so that a diode or driver counts only from
+# the metal that joins it.
+.PHONY: check-antenna
+check-antenna:
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/antenna_gds.py --gds $(BUILD)/$$level/final.gds --top $$level \
+	    --work $(CHECKS)/antenna/$$level --threads $(THREADS) || status=1; done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Final-netlist simulations of the test procedures: the routed top with its

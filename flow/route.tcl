@@ -9,12 +9,16 @@ read_constraints
 set_route_estimates
 set_dont_use $kit_dont_use
 
-# Diodes at the partitions' edges. The partition's abstract carries no
-# antenna figures, so the router cannot see the gates behind its inputs or
-# guard the top's gates on its outputs. Each net that crosses a partition's
-# edge gets a diode beside the pin (north-row pins face the channel, which
-# has no rows, so theirs stand in the strip at the same x) and beside every
-# top gate that it reaches.
+# Diodes at the hardened blocks' edges. Neither the SRAM's LEF nor the
+# partition's abstract states the metal and gates behind a pin: the SRAM's
+# own wire takes up to 41% of the limit, and the partition's abstract has
+# no antenna figures at all, so the router can neither see the gates behind
+# an input nor guard the gates on an output. Each net that crosses a
+# block's edge therefore gets a diode beside the pin and beside every gate
+# that the block drives. A partition pin's diode stands at the pin's x and
+# no higher than the strip (north-row pins face the channel, which has no
+# rows). An SRAM pin's diode stands outside the halo on the pin's edge, so
+# that it joins the net on Metal2 beside the pin. Clock pins get one too.
 proc add_diode {name net x y} {
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
@@ -23,26 +27,36 @@ proc add_diode {name net x y} {
   [$diode findITerm A] connect $net
 }
 set block [ord::get_db_block]
+set row_height [ord::microns_to_dbu 3.78]
+set halo [ord::microns_to_dbu $macro_halo]
 set diodes 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq $sram_cell} {
+  if {![$master isBlock]} {
     continue
   }
+  set sram [expr {[$master getName] eq $sram_cell}]
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set y [expr {min($y, [ord::microns_to_dbu $partition_pin_row])}]
-    add_diode diode_partition$diodes $net $x $y
+    if {$sram && $y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - $row_height}]
+    } elseif {$sram} {
+      set y [expr {[$box yMax] + $halo}]
+    } else {
+      set y [expr {min($y, [ord::microns_to_dbu $partition_pin_row])}]
+    }
+    add_diode diode_block$diodes $net $x $y
     incr diodes
     if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
-          add_diode diode_partition$diodes $net $x $y
+          add_diode diode_block$diodes $net $x $y
           incr diodes
         }
       }
@@ -73,7 +87,7 @@ if {[info exists input_diodes] && $input_diodes} {
   incr diodes $inputs
 }
 if {$diodes} {
-  utl::info FLW 61 "$diodes diodes at the partitions' edges and inputs"
+  utl::info FLW 61 "$diodes diodes at the blocks' edges and the inputs"
   global_connect
   legalize
 }
