@@ -26,6 +26,16 @@ proc set_route_estimates {} {
   }
 }
 
+# Setup that hold repair must leave on the paths that it lengthens, where
+# the settings give it
+proc hold_repair_options {} {
+  global hold_setup_margin
+  if {[info exists hold_setup_margin]} {
+    return [list -setup_margin $hold_setup_margin]
+  }
+  return {}
+}
+
 # Buffers that hold repair adds are named hold*, delay cells included
 proc hold_buffer_area {} {
   set area 0
