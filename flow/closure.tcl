@@ -26,14 +26,64 @@ proc set_route_estimates {} {
   }
 }
 
-# Setup that hold repair must leave on the paths that it lengthens, where
-# the settings give it
-proc hold_repair_options {} {
-  global hold_setup_margin
-  if {[info exists hold_setup_margin]} {
-    return [list -setup_margin $hold_setup_margin]
+# Hold repair. Where the settings name ports in hold_repair_trunks, the
+# trunk of each such port's buffered net is kept out of the repair: every
+# net from the port down to the last one before the flops, the nets into
+# partition pins included. A delay cell on the trunk would slow every flop
+# behind it, so the repair has to put it on a branch next to the flops
+# that need it.
+proc trunk_nets {port} {
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set trunk {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set buffers {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+        lappend buffers [$iterm getInst]
+      } elseif {![$master isBlock]} {
+        set flops 1
+      }
+    }
+    if {$flops} {
+      continue
+    }
+    lappend trunk $net
+    foreach buffer $buffers {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
   }
-  return {}
+  return $trunk
+}
+
+proc repair_hold {args} {
+  global hold_repair_trunks
+  set kept {}
+  if {[info exists hold_repair_trunks]} {
+    foreach port $hold_repair_trunks {
+      foreach net [trunk_nets $port] {
+        if {![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend kept $net
+        }
+      }
+    }
+    utl::info FLW 42 "hold repair keeps off [llength $kept] trunk nets of $hold_repair_trunks"
+  }
+  repair_timing -hold {*}$args
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
 }
 
 # Buffers that hold repair adds are named hold*, delay cells included

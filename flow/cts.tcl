@@ -686,7 +686,7 @@ if {[info exists repair_wire_length]} {
 # The margin of 0.05 ns came out at -0.046 ns at a bank's data pin once the
 # routed partition was extracted, so it is 0.1 ns.
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 {*}[hold_repair_options]
+repair_hold -hold_margin 0.1 -max_buffer_percent 10
 legalize
 check_placement -verbose
 estimate_parasitics -placement

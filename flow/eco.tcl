@@ -279,7 +279,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
     repair_timing -setup -repair_tns 100 -setup_margin 0.02
   }
   if {$round != $last_round - 1} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 {*}[hold_repair_options]
+    repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 2
   }
 
   # Only new and resized cells move

@@ -134,7 +134,7 @@ if {![info exists groute_repair_design] || $groute_repair_design} {
 # 0.04 to 0.08 ns of hold at the fast corner from here to extraction.
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0.1} {
   repair_timing -setup -repair_tns 100 -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10 {*}[hold_repair_options]
+  repair_hold -hold_margin 0.1 -max_buffer_percent 10
 }
 detailed_placement
 route_globally

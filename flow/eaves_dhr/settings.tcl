@@ -111,13 +111,12 @@ set groute_repair_design 0
 # pins 0.009 to 0.023 ns below sign-off's, and the ECO's 0.03 ns left
 # A_ADDR[0] at +0.046 ns and A_ADDR[2] at +0.013 ns at sign-off.
 set eco_hold_margin 0.06
-# Hold repair at every stage keeps 0.2 ns of setup on the paths that it
-# lengthens, the goal of 0.15 ns and some room for routing. Without it, the
-# tree stage of run release-20 put a 0.60 ns delay cell behind the
-# scan_enable pin, ahead of every scan flop of both levels, for scan flops
-# of the kernel store that had about 0.1 ns of hold from it, and the
-# fabric's enable paths kept +0.03 ns of setup in the flow's timing.
-set hold_setup_margin 0.2
+# Hold repair keeps off the scan_enable trunk. In run preview-20 the tree
+# stage put a 0.60 ns delay cell behind the pin, for scan flops of the
+# kernel store that had about 0.1 ns of hold from it, and so delayed the
+# enable of every scan flop of both levels (sign-off setup +0.195 ns in
+# capture, on the fabric's flops).
+set hold_repair_trunks {scan_enable}
 # The ECO routes in explicit steps (flow/eco.tcl), since the router's own
 # schedule stalled on the top (run record eco-stall-1).
 set eco_route_in_steps 1
