@@ -447,12 +447,22 @@ legalize
 # from the centre of their sinks go back to the nearest site there, held
 # while the cells around them are legalized again. Where the rows near the
 # sinks are full or missing, legalization took some of the top's leaves 80
-# to 450 um away.
+# to 450 um away. The trees of the ports in leaf_reach_ports get the same
+# rule. The builder's tree for the fabric clock, whose 116 flops lie along
+# the strip, put all its leaf buffers near x = 3,100 um, with flops up to
+# 880 um away, and two clock pins came out at 153 ps of slew at the typical
+# corner in the sign-off of run release-20, against 150.
 if {[info exists leaf_reach]} {
   set reach [ord::microns_to_dbu $leaf_reach]
   set held {}
   set held_boxes {}
-  foreach tree_root $tree_roots {
+  set reach_roots $tree_roots
+  if {[info exists leaf_reach_ports]} {
+    foreach port $leaf_reach_ports {
+      lappend reach_roots [[$block findBTerm $port] getNet]
+    }
+  }
+  foreach tree_root $reach_roots {
     foreach leaf [tree_leaves $tree_root] {
       if {$leaf in $parent_side_leaves} {
         continue

@@ -144,6 +144,7 @@ set macro_clock_at_reads 1
 # Leaf buffers more than this from the centre of their sinks after
 # legalization are put back there (um)
 set leaf_reach 50
+set leaf_reach_ports {ahb_hclk}
 
 # Power grid: Metal1 rails and TopMetal1 straps (as in the partition) over
 # the top's own rows, TopMetal2 pairs over the whole die
