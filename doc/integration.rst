@@ -80,6 +80,14 @@ on Metal5. The partition keeps its own wires out of it by a routing
 obstruction, and its abstract leaves the band open apart from the grid's via
 pads, so the top runs its buses east and west over the south row there.
 
+Neither abstract LEF states antenna figures. Inside the block, every pin of
+the kernel SRAMs, the banks and the partitions has a diode beside it, and so
+has every gate that one of them drives (1,381 diodes at the top and 1,110 in
+a partition), and ``make check-antenna`` finds no ratio over the kit's 200
+in either GDS with the macros' own metal and gates counted. The top's own
+pins have no diode, so the chip's router must treat each input pin as an
+unprotected gate.
+
 Power
 -----
 

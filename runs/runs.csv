@@ -92,3 +92,10 @@ replay-19,2026-12-25,6358fa6,eaves_dhr,eco,0.462,0.000,0.067,,0,,"the top's ECO 
 preview-19,2026-12-25,6358fa6,eaves_dhr,signoff,0.493,0.000,0.080,0,0,276050.1,"replay-19's top finished and signed off beside release-19 on release-18's partition: every item passed but levels and record (non-record runs); flat timing passed in every mode; scan_enable worst flat slack +0.441 ns (fabric) and +0.583 ns (copies)"
 release-19,2026-12-25,6358fa6,eaves_recon,signoff,0.131,0.000,0.078,0,0,395065.6,"make signoff from a clean clone with --record; SIGNOFF PASS, --release PASS"
 release-19,2026-12-25,6358fa6,eaves_dhr,signoff,0.493,0.000,0.080,0,0,276050.1,"make signoff from a clean clone with --record; three ECO rounds and one antenna round; SIGNOFF PASS with the release goals, --release PASS; flat setup +0.300 ns, hold +0.046 ns, scan_enable timed to all 12,496 scan flops"
+antenna-base-1,2026-12-26,b13af54,eaves_recon,finish,0.120,0.000,0.046,0,0,395065.6,"release 2.1's partition built again in a clean clone (flow figures after the ECO); make check-antenna on its GDS: 4 gate areas on two bank nets over 200 (225.1 and 212.6 from Metal3 on), 422 s (record antenna-macro-1)"
+preview-20,2026-12-26,133435f,eaves_recon,signoff,0.034,0.000,0.069,0,0,400920.7,"diodes beside every SRAM pin and every gate that an SRAM drives (1,110 diodes); SIGNOFF PASS; worst setup the lockup latch to scan_out[0]; make check-antenna clean, 432 s (record antenna-macro-1)"
+preview-20,2026-12-26,133435f,eaves_dhr,eco,0.033,0.000,0.061,0,0,279499.2,"flow figures; 1,381 diodes; a 0.60 ns delay cell behind scan_enable from the tree stage's hold repair; sign-off slack alone: setup +0.195 ns (capture, scan_enable into the fabric's flops); make check-antenna clean, 776 s (record release-20)"
+release-20,2026-12-26,133435f,eaves_recon,signoff,0.034,0.000,0.069,0,0,400920.7,"make signoff from a clean clone with --record; SIGNOFF PASS; the partition equals preview-20's"
+release-20,2026-12-26,133435f,eaves_dhr,signoff,0.195,0.000,0.080,0,0,279500,"SIGNOFF FAIL on clocks: 153.34 ps of clock-pin slew at the typical corner against 150 (fabric tree); flat capture setup -0.085 ns by hand on its outputs (delay cell behind scan_enable); stopped during check-scan (record release-20)"
+preview-21,2026-12-26,ad5ce7c,eaves_dhr,eco,,,,,,,"hold repair keeps off the scan_enable trunk: no delay cell on the trunk at the tree stage (31 trunk nets kept); stopped in the ECO for the fabric tree's fix (record release-20)"
+preview-22,2026-12-26,3dedd7c,eaves_dhr,signoff,0.320,0.000,0.082,0,0,279570.0,"fabric tree leaves held within 50 um of their flops (15 moved); every sign-off item passed but record (a run without --record); clock-pin slew 73.6 ps; flat setup +0.263 ns, hold +0.053 ns; scan_enable worst flat slack +0.612 ns (fabric) and +0.732 ns (copies); make check-antenna clean, 893 s"
