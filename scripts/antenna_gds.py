@@ -67,9 +67,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
-    work = Path(args.work)
+    # KLayout takes a relative report path from the layout's folder
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    gds = Path(args.gds)
+    gds = Path(args.gds).resolve()
     kit_deck = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / \
         "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     for path in (gds, kit_deck):
@@ -96,8 +97,11 @@ def main():
         print(f"ANTENNA FAIL {args.top}: the deck ran past {args.timeout} s, see {log}")
         return 1
     seconds = time.time() - start
-    if result.returncode != 0 or not report.is_file():
+    if result.returncode != 0:
         print(f"ANTENNA FAIL {args.top}: klayout exited with {result.returncode}, see {log}")
+        return 1
+    if not report.is_file():
+        print(f"ANTENNA FAIL {args.top}: klayout wrote no report, see {log}")
         return 1
     if "Executing rules Ant.b and Ant.e" not in log.read_text(errors="replace"):
         print(f"ANTENNA FAIL {args.top}: the deck's log does not show the metal rules, see {log}")
