@@ -99,3 +99,5 @@ release-20,2026-12-26,133435f,eaves_recon,signoff,0.034,0.000,0.069,0,0,400920.7
 release-20,2026-12-26,133435f,eaves_dhr,signoff,0.195,0.000,0.080,0,0,279500,"SIGNOFF FAIL on clocks: 153.34 ps of clock-pin slew at the typical corner against 150 (fabric tree); flat capture setup -0.085 ns by hand on its outputs (delay cell behind scan_enable); stopped during check-scan (record release-20)"
 preview-21,2026-12-26,ad5ce7c,eaves_dhr,eco,,,,,,,"hold repair keeps off the scan_enable trunk: no delay cell on the trunk at the tree stage (31 trunk nets kept); stopped in the ECO for the fabric tree's fix (record release-20)"
 preview-22,2026-12-26,3dedd7c,eaves_dhr,signoff,0.320,0.000,0.082,0,0,279570.0,"fabric tree leaves held within 50 um of their flops (15 moved); every sign-off item passed but record (a run without --record); clock-pin slew 73.6 ps; flat setup +0.263 ns, hold +0.053 ns; scan_enable worst flat slack +0.612 ns (fabric) and +0.732 ns (copies); make check-antenna clean, 893 s"
+release-22,2026-12-26,3dedd7c,eaves_recon,signoff,0.034,0.000,0.069,0,0,400920.7,"make signoff from a clean clone with --record; SIGNOFF PASS, --release PASS; the partition equals release-20's"
+release-22,2026-12-26,3dedd7c,eaves_dhr,signoff,0.320,0.000,0.082,0,0,279570.0,"make signoff from a clean clone with --record; SIGNOFF PASS with the release goals, --release PASS; flat setup +0.263 ns, hold +0.053 ns; check-antenna failed on its script's relative report path and passed on the same GDS with the fixed script (764c80b) (record release-22)"

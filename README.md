@@ -10,7 +10,7 @@ at the synthetic wavelength on a 32-bit stream. It is built in IHP SG13G2 at
 
 ![routed top level](runs/eaves_dhr.png)
 
-The routed top level of release 2.1 (run `release-19`), drawn without its
+The routed top level of release 2.2 (run `release-22`), drawn without its
 TopMetal2 power straps, with its spare cell clusters marked in red: the
 four partitions in the west, the strip along the south edge, the arm with
 the two kernel SRAMs back to back beside a wire-only column, and the notch
@@ -18,11 +18,13 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Release 2.1 at commit 6358fa6, SIGNOFF PASS at both levels, with one own target pending (the top's utilization).** One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 6358fa6 (run `release-19`, `runs/release-19.rst`) built both levels from their sources and gave SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, with release 2.0's goals (top setup +0.493 ns against +0.150, hold +0.080 ns against +0.050, power 79.08 mW against 80.19). The four-state reset check, the scan flush and capture of every chain, flat timing over the hierarchy in every mode (setup +0.300 ns against +0.150, hold +0.046 ns against +0.022), the targets script and the check that no asynchronous reset reaches a kernel SRAM's control pins passed, and the final-netlist scan and BIST simulations passed on its netlists.
+**Release 2.2 at commit 3dedd7c, SIGNOFF PASS at both levels, with one own target pending (the partition's utilization).** One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 3dedd7c (run `release-22`, `runs/release-22.rst`) built both levels from their sources and gave SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, with release 2.0's goals (top setup +0.320 ns against +0.150, hold +0.082 ns against +0.050, power 79.12 mW against 80.19). The four-state reset check, the scan flush and capture of every chain, flat timing over the hierarchy in every mode (setup +0.263 ns against +0.150, hold +0.053 ns against +0.022) and the targets script passed. The run's own step of the stricter antenna check failed on a fault of its script, which handed KLayout a relative report path. With the script fixed (commit 764c80b), the same check on the run's GDS found no violation at either level. The final-netlist scan and BIST simulations, with and without each corner's SDF, passed on the same netlists (`runs/test-final-8.rst`), and the run's own simulation step was still running when this was written.
 
-Release 2.1 mends three RTL faults of release 2.0: the combiner's ratio queue under a long height stall, a BIST start against a write that clears hold, and the kernel SRAMs' control pins in a core reset. It also times the fall of `scan_enable` before the capture edge at both levels and in the flat check. Each mend has a test or check that fails on release 2.0 and passes on release 2.1 (`runs/mends-2.1.rst`). To meet that timing, the `scan_enable` trees of both levels were rebuilt with stronger buffers and repeaters, and the top's `scan_enable` pin moved to 2,600 um (`runs/scan-enable-1.rst`). In flat capture timing the copies' scan flops went from -0.397 to +0.583 ns and the fabric's from -0.249 to +0.441 ns. The top's ECO routes in explicit router steps, because the router's own schedule stalled on the top (`runs/eco-stall-1.rst`). Its last antenna rounds route with the router's own schedule, since the steps routed the whole top again and left a new violation each time (`runs/eco-antenna-1.rst`).
+Release 2.2 puts a diode beside every pin of the SRAMs and beside every gate that an SRAM drives. Sign-off's antenna check cannot see an SRAM's own wire behind its pins, and in release 2.1's partition two bank nets were over the kit's limit in the GDS. `make check-antenna` now holds both GDS to that limit with a stricter reading of the kit's antenna deck, which counts the macros' metal and gates (`runs/antenna-macro-1.rst`). The bench's `stall_reset` run now also resets the core while every copy holds a loaded tile, a case that no run reached before. The first build with the diodes (`runs/release-20.rst`) had a 0.6 ns delay cell behind the `scan_enable` pin and two fabric clock pins over the slew limit. Hold repair now keeps off the enable's trunk, and the fabric clock's leaf buffers stay near their flops.
 
-Release 2.0 (commit ec1cb3a, run `release-11`) and release 1.2 (commit 7ac284e, run `release-7`) are the previous releases signed off. Release 2.0 is release 1.2's RTL built with spare cells (`runs/spares-1.rst`), decap cells in the fill (`runs/decap-fill-1.rst`), shared tie cells at the top (`runs/top-ties-1.rst`), and the kernel SRAM read fix of release 1.2 built into the top's place and tree stages instead of an ECO (`runs/kernel-read-flow-1.rst`). `make signoff` at commit 7ac284e runs release 1.2's ECO, and at commit ec1cb3a it builds release 2.0, whose ECO routes the top with the router's own schedule.
+Release 2.1 (commit 6358fa6, run `release-19`) mends three RTL faults of release 2.0 and times the fall of `scan_enable` before the capture edge (`runs/mends-2.1.rst`, `runs/scan-enable-1.rst`). The top's ECO routes in explicit router steps, because the router's own schedule stalled on the top (`runs/eco-stall-1.rst`). Its last antenna rounds route with the router's own schedule, since the steps routed the whole top again and left a new violation each time (`runs/eco-antenna-1.rst`).
+
+Release 2.1, release 2.0 (commit ec1cb3a, run `release-11`) and release 1.2 (commit 7ac284e, run `release-7`) are the previous releases signed off. Release 2.0 is release 1.2's RTL built with spare cells (`runs/spares-1.rst`), decap cells in the fill (`runs/decap-fill-1.rst`), shared tie cells at the top (`runs/top-ties-1.rst`), and the kernel SRAM read fix of release 1.2 built into the top's place and tree stages instead of an ECO (`runs/kernel-read-flow-1.rst`). `make signoff` at commit 7ac284e runs release 1.2's ECO, and at commit ec1cb3a it builds release 2.0, whose ECO routes the top with the router's own schedule.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 `runs/freeze.rst`. From there an RTL change needs a reason from a report, a
@@ -39,22 +41,22 @@ top, both within the specification's die-area goals.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.131 ns, top +0.493 ns at sign-off (release goal +0.150); flat +0.300 ns | `release-19`, `make check-flat` |
-| hold, slow and fast corners | slack >= 0 | partition +0.078 ns, top +0.080 ns at sign-off (release goal +0.050 at the top); flat +0.046 ns (release goal: no worse than +0.022) | same |
-| `scan_enable` into every scan flop in capture | slack >= 0 at its port budget | flat +0.441 ns (fabric's flops), +0.583 ns (copies' flops), all 12,496 scan flops timed | `release-19`, `runs/scan-enable-1.rst` |
-| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-19`, bench `workload` |
+| core clock, setup at 1.08 V, 125 C | slack >= 0 at 10 ns | partition +0.034 ns (a port path; +0.639 ns inside), top +0.320 ns at sign-off (release goal +0.150); flat +0.263 ns | `release-22`, `make check-flat` |
+| hold, slow and fast corners | slack >= 0 | partition +0.069 ns, top +0.082 ns at sign-off (release goal +0.050 at the top); flat +0.053 ns (release goal: no worse than +0.022) | same |
+| `scan_enable` into every scan flop in capture | slack >= 0 at its port budget | flat +0.612 ns (fabric's flops), +0.732 ns (copies' flops), all 12,496 scan flops timed | `preview-22` (same netlists as `release-22`) |
+| sustained throughput | >= 0.48 pixel a cycle | 0.5 | `release-22`, bench `workload` |
 | time per tile in a partition | <= 34,000 cycles | 32,768 at full load (the sensor's pace sets it) | same |
-| memory BIST run | < 12,000 core cycles | 10,278 | `release-19`, bench `mbist` |
-| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-19` |
-| utilization | 52% partition, 54% top | 53.4% and 52.7% routed (the top's is pending) | `release-19` |
+| memory BIST run | < 12,000 core cycles | 10,278 | `release-22`, bench `mbist` |
+| die area | partition <= 1,387,700 um2, top <= 7,096,500 um2 | 1,354,649 um2 and 6,856,361 um2 | `release-22` |
+| utilization | 52% partition, 54% top | 54.2% and 53.4% routed (the partition's is pending) | `release-22` |
 | channels between partitions | <= 30 um | 23.04 um and 26.46 um | floorplan |
-| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,231 top (with the mapper's buffers) | `release-19` |
-| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 930 and 930 (0.00%), none longer than a partition chain | `release-19` |
-| hold buffers | < 10% of cell area | partition 1.44%, top 0.86% | `release-19`, `make check-targets` |
-| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.111 ns, top 0.171 ns | `release-19` |
-| scan-only wiring | < 5% of signal wirelength | partition 4.71%, top 3.61% | `release-19`, `make check-targets` |
-| static IR drop | 2% per rail at 1.25 x the larger load | 0.790% for both levels at the BIST load (partition 0.202% against its share of 0.6%, top 0.588% against its share of 1.0%); the IR solver overstates both (`runs/ir-trace-1.rst`) | `release-19`, `make check-targets` |
-| DRC and LVS | clean | clean at both levels, decap cells included, the partition a black box at the top on its passing run | `release-19` |
+| cells at synthesis | about 17,000 a partition, 14,000 top | 21,982 a partition, 13,231 top (with the mapper's buffers) | `release-22` |
+| scan chains, lengths within 1% | two per copy, two at the top | partition 1,329 and 1,330 flops (0.08%); top 930 and 930 (0.00%), none longer than a partition chain | `release-22` |
+| hold buffers | < 10% of cell area | partition 1.39%, top 1.05% | `release-22`, `make check-targets` |
+| clock skew at port registers, slow corner | <= 0.5 ns (sign-off) | partition 0.101 ns, top 0.312 ns (capture mode; 0.114 ns in functional mode) | `release-22` |
+| scan-only wiring | < 5% of signal wirelength | partition 4.70%, top 3.42% | `release-22`, `make check-targets` |
+| static IR drop | 2% per rail at 1.25 x the larger load | 0.714% for both levels at the BIST load (partition 0.203% against its share of 0.6%, top 0.510% against its share of 1.0%); the IR solver overstates both (`runs/ir-trace-1.rst`) | `release-22`, `make check-targets` |
+| DRC and LVS | clean | clean at both levels, decap cells included, the partition a black box at the top on its passing run | `release-22` |
 
 Figures of the bench come from `signoff run signoff/eaves_dhr.toml --only
 bench`. The table of runs is `runs/runs.csv`, with a record of each deciding
@@ -74,8 +76,8 @@ floorplan targets with `scripts/check_floorplan.tcl` (its spare cells
 included), checks that no asynchronous reset reaches the kernel SRAMs' pins
 in the top's synthesized netlist (`make check-sram-reset`), and runs
 `signoff --early` on the placed partition and on the top's netlist. It
-took 10 minutes from a clean clone of 559cbb1 with an empty HOME on 15
-cores.
+took 15 minutes from a clean clone of 3dedd7c with an empty HOME on 15
+cores, beside a release run (10 minutes alone, at 559cbb1).
 
 The test procedures of `doc/test.rst` are simulated on the final netlists
 of the routed top and its four partitions by `make sim-final`: a flush of
@@ -84,8 +86,8 @@ every chain, comparison patterns, a forced chain, the port-capture patterns
 planted (`scripts/mbist_final.py`). `make sim-final-sdf` repeats the first
 scan run and a clean and a faulty BIST run with each corner's SDF. Both read
 the netlists that the flow has written and start no stage. Their results are
-in `runs/test-final-1.rst` and, for release 2.1's netlists, in
-`runs/test-final-7.rst`.
+in `runs/test-final-1.rst` and, for release 2.2's netlists, in
+`runs/test-final-8.rst`.
 
 `make doc-tables` writes the generated tables of the test and integration
 notes from the final netlists and databases, and `make results-tables
@@ -99,7 +101,7 @@ partition's from the partition's report. It then writes the hand-off views
 parasitics for each corner, the constraints of every mode as the timing tool
 writes them, and a manifest, in `build/handoff`) and the decap report (`make
 decap-report`), and runs the project's own checks (`make check-reset
-check-scan check-flat check-targets`), the final-netlist simulations
+check-scan check-flat check-targets check-antenna`), the final-netlist simulations
 (`make sim-final`) and `make check-sram-reset` on the top's final netlist. It takes hours and runs outside CI.
 `SIGNOFF_FLAGS=--record` writes both levels' sign-off figures to
 `runs/signoff.csv`.
@@ -130,13 +132,15 @@ SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 
 One row is pending, held by the project's own scripts:
 
-- `top_utilization`: the top's routed utilization is 52.7% (run
-  `release-19`) against the specification's 54% (54 +/- 1% in the floorplan
-  targets). Shared ties took about 8,700 um2 of tie cells out of the top. A
-  strip of 27 rows, which would bring it back to about 54%, overflowed one
-  Metal5 edge in global routing, at the east edge of `u_recon1` beside the
-  wire column's top end and not in the strip (`runs/top-ties-1.rst`), so
-  the strip keeps its 28 rows.
+- `partition_utilization`: the partition's routed utilization is 54.2%
+  (run `release-22`) against the specification's 52% (52 +/- 1% in the
+  floorplan targets, `scripts/check_floorplan.tcl` on the final database).
+  The diodes beside the banks' pins and beside the gates that the banks
+  drive add 1,016 cells and 5,500 um2 (`runs/antenna-macro-1.rst`).
+  Release 2.1's partition, at 53.4% without them, was above the band too,
+  which was not listed then. The placed partition passes at 52.6% with the
+  growth that the flow allows for. The top is at 53.4% routed, within its
+  band, so its row of release 2.1 is closed.
 
 These are known:
 
@@ -153,27 +157,27 @@ These are known:
   trees, and only `make check-flat` holds them. This was not traced.
 
 - The sign-off's static IR figures since release 2.0 are higher than
-  release 1.2's (release 2.1: 0.068% against 0.037% in the partition,
-  0.209% against 0.162% at the top) with the same grid and current. The IR
+  release 1.2's (release 2.2: 0.068% against 0.037% in the partition,
+  0.182% against 0.162% at the top) with the same grid and current. The IR
   solver cuts short stretches of Metal1 rail off the straps where a decap's
   finger and a logic cell's finger meet across a rail. With the decaps'
   supply pins off the net, release 2.0's figures were 0.039% and 0.155%
   (`runs/ir-trace-1.rst`). The sign-off figures stand, within their limits.
-- The top's clock skew over all registers was 0.476 ns in release 2.0
-  (release 1.2 0.290 ns built again) and is 0.286 ns in release 2.1. The
-  specification bounds the skew at port registers, which is 0.171 ns. In
-  release 2.0 one branch of 24 strip registers took a 1.9 mm detour because
-  legalization moved its two branch buffers, which the tree builder had
-  planned over `u_recon1`, into the band. A rule that moves a far leaf onto
-  a nearer parent gave 0.213 ns in a trial that passed the top's full
-  sign-off (`runs/skew-trace-1.rst`, run `skew-trace-2`). It is not in the
-  flow, and release 2.1's tree was not traced. The top's clock slew at the
-  typical corner rose from 91.0 to 144.9 ps, within its limit, which was
-  not traced either.
-- In the annotated scan runs of release 2.1, 28 bits of the top's chains
-  differ from the zero-delay unload at every corner, all of them on the
-  capture mask, against 4 in release 2.0 (`runs/test-final-7.rst`). Which
-  edges moved was not traced.
+- The top's clock skew over all registers is 0.416 ns in release 2.2,
+  against 0.286 ns in release 2.1, and the worst skew at port registers is
+  0.312 ns, in capture mode at `u_kernel_store.port_burst` (0.171 ns in
+  release 2.1), within the limit of 0.5 ns. Release 2.2 moved the fabric
+  tree's leaf buffers to their flops and changed the hold repair, and which
+  change raised the skew was not traced. The clock-pin slew at the typical
+  corner fell from 144.9 ps in release 2.1 to 73.6 ps. In release 2.0 one
+  branch of 24 strip registers took a 1.9 mm detour because legalization
+  moved its two branch buffers, which the tree builder had planned over
+  `u_recon1`, into the band. A rule that moves a far leaf onto a nearer
+  parent gave 0.213 ns in a trial that passed the top's full sign-off
+  (`runs/skew-trace-1.rst`, run `skew-trace-2`). It is not in the flow.
+- In the annotated scan runs of release 2.2, 4 bits of the top's chain 3
+  differ from the zero-delay unload at every corner, all on the capture
+  mask (28 in release 2.1, 4 in release 2.0; `runs/test-final-8.rst`).
 
 - No ECO has used a spare cell yet, so nothing shows that a given fix can be
   made in metal alone with the spares' mix.
@@ -181,10 +185,12 @@ These are known:
   fill. The decap cells were checked against the kit's main rule deck by
   hand before they went into the fill (`runs/decap-fill-1.rst`), and the
   sign-off runs' DRC passed with them.
-- A stricter antenna check, the kit's antenna deck changed so that a diode
-  counts only where it joins the net below the layer being judged, was run
-  by hand as a probe on release 1.1 and 1.2 only, and that changed deck is
-  not kept in the repository.
+- Sign-off's antenna item uses `check_antennas`, which sees only what a
+  macro's LEF states, so it misses the SRAMs' own wire and the partition's
+  gates behind a pin. `make check-antenna` stands in for that part: it runs
+  the kit's antenna deck on each level's GDS, changed at run time so that a
+  diode or a driver counts only from the metal that joins it, and fails on
+  any ratio over 200 (`runs/antenna-macro-1.rst`).
 - OpenROAD's global router takes TopMetal1 for blocked over a partition
   wherever the partition's abstract obstructs Metal5, because nothing above
   TopMetal1 is in its range. The top's global route therefore reaches up to
