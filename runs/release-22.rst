@@ -71,9 +71,16 @@ script, run on this run's GDS files from the same relative folders, gave::
   antenna_gds: eaves_dhr, 0 items in 1053 s, 0 gates over the metal ratio, 0 other violations
   ANTENNA PASS eaves_dhr
 
-The run's own ``make sim-final`` and ``make check-sram-reset`` steps were
-still running when this record was written. The same simulations passed on
-identical netlists in record ``test-final-8``.
+Then ``make sim-final`` and ``make check-sram-reset`` on the top's final
+netlist gave::
+
+  scan_flush: 9 simulations in 3497 s
+  scan_flush: PASS top
+  mbist_final: 4 simulations in 370 s
+  mbist_final: PASS without delays
+  SRAM RESET PASS no asynchronous reset reaches 28 pins (312 bits) of 2 kernel SRAMs; 59 registers walked in 1.9 s, build/eaves_dhr/final.v
+
+``make signoff`` ended with ``Error 1``, for the antenna step alone.
 
 Figures
 -------

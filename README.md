@@ -18,7 +18,7 @@ left free at the northeast corner. The top's wires cross the south row in
 the partitions' feedthrough band. The routed partition, with its own
 spares, is in `runs/eaves_recon.png`.
 
-**Release 2.2 at commit 3dedd7c, SIGNOFF PASS at both levels, with one own target pending (the partition's utilization).** One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 3dedd7c (run `release-22`, `runs/release-22.rst`) built both levels from their sources and gave SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, with release 2.0's goals (top setup +0.320 ns against +0.150, hold +0.082 ns against +0.050, power 79.12 mW against 80.19). The four-state reset check, the scan flush and capture of every chain, flat timing over the hierarchy in every mode (setup +0.263 ns against +0.150, hold +0.053 ns against +0.022) and the targets script passed. The run's own step of the stricter antenna check failed on a fault of its script, which handed KLayout a relative report path. With the script fixed (commit 764c80b), the same check on the run's GDS found no violation at either level. The final-netlist scan and BIST simulations, with and without each corner's SDF, passed on the same netlists (`runs/test-final-8.rst`), and the run's own simulation step was still running when this was written.
+**Release 2.2 at commit 3dedd7c, SIGNOFF PASS at both levels, with one own target pending (the partition's utilization).** One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 3dedd7c (run `release-22`, `runs/release-22.rst`) built both levels from their sources and gave SIGNOFF PASS at `eaves_recon` and at `eaves_dhr`, with release 2.0's goals (top setup +0.320 ns against +0.150, hold +0.082 ns against +0.050, power 79.12 mW against 80.19). The four-state reset check, the scan flush and capture of every chain, flat timing over the hierarchy in every mode (setup +0.263 ns against +0.150, hold +0.053 ns against +0.022) and the targets script passed. The run's own step of the stricter antenna check failed on a fault of its script, which handed KLayout a relative report path. With the script fixed (commit 764c80b), the same check on the run's GDS found no violation at either level. The run's final-netlist scan and BIST simulations and the check that no asynchronous reset reaches a kernel SRAM's control pins passed, and `make signoff` ended with an error for the antenna step alone. The simulations with each corner's SDF passed on the same netlists (`runs/test-final-8.rst`).
 
 Release 2.2 puts a diode beside every pin of the SRAMs and beside every gate that an SRAM drives. Sign-off's antenna check cannot see an SRAM's own wire behind its pins, and in release 2.1's partition two bank nets were over the kit's limit in the GDS. `make check-antenna` now holds both GDS to that limit with a stricter reading of the kit's antenna deck, which counts the macros' metal and gates (`runs/antenna-macro-1.rst`). The bench's `stall_reset` run now also resets the core while every copy holds a loaded tile, a case that no run reached before. The first build with the diodes (`runs/release-20.rst`) had a 0.6 ns delay cell behind the `scan_enable` pin and two fabric clock pins over the slew limit. Hold repair now keeps off the enable's trunk, and the fabric clock's leaf buffers stay near their flops.
 
